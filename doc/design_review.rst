@@ -1,0 +1,223 @@
+LLC cluster design review
+=========================
+
+The plan of the cluster was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported only faults that they could
+show, each with its failing case. The first review found DR1 to DR10. A second
+review of the amended plan found R1 to R6. Each fix is written into *LLC
+cluster specification* and *LLC cluster interface*.
+
+A finding is rated high where it gives a wrong result or misses a stated
+requirement in ordinary operation, and medium where it does so only in a
+narrow case. Each test is named by the run that covers it, and a row stays
+"test planned" until that run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR1
+     - FILL B issues two cycles after lookup A, whose unreused victim has B's
+       signature. B reads its counter before A's decrement is written and
+       allocates where issue order says bypass, so a later READ hits instead
+       of missing. A training held in the update queue makes it worse.
+     - high
+     - The fill's counter is the word read, adjusted in order and saturating
+       by every older training of that word not yet written, and the
+       insertion is decided at t+3.
+     - ``+test=predictor_order`` in both insertion modes,
+       ``+test=predictor_random`` with 2 to 4 signatures over few sets, the
+       pipeline model (``make model``)
+     - fixed in the plan; test planned
+   * - DR2
+     - Fills of one signature evicting unreused lines of another signature in
+       the same bank need a fill read, a training read and a training write
+       on one single-port bank for each lookup. Issue holds and a slice makes
+       0.25 to 0.33 lookups per cycle against 0.5.
+     - high
+     - A 4-entry buffer of recent counter words serves reads, and a training
+       that leaves its word unchanged writes nothing. The remaining case is
+       the stated exception to the lookup rate, as amended by R6.
+     - ``+test=predictor_bank_rate`` with a same-bank signature pair and a
+       control pair, reporting lookups per cycle and issue-hold cycles
+     - fixed in the plan; test planned
+   * - DR3
+     - A slice queues a 2-beat response for the east port, then a 1-beat
+       response for the west port. The west arbiter grants the second while
+       the east one still sends the first, so two beats need the slice's one
+       response bus in one cycle.
+     - medium
+     - A slice requests one port at a time, for its head response only, and
+       the arbiter masks a slice after granting it, as amended by R2.
+     - ``+test=response_overlap`` with an assertion of at most one grant per
+       slice and no overlapping beats, random traffic from both ports into
+       one slice and random response ready
+     - fixed in the plan; test planned
+   * - DR4
+     - A one-cycle ``rst_n`` pulse resets the top two cycles before the
+       slices. Ready, computed from the slices' stale ``cfg_init_done``,
+       accepts beats that the slices then lose, and a beat taken on the edge
+       at which reset acts is never answered.
+     - high
+     - Every part stays in reset for at least 16 cycles. Port ready is its
+       register ANDed with the inverted reset and with every slice's
+       ``cfg_init_done``, and issue waits for the slice's own
+       initialization.
+     - ``+test=reset_pulse`` with pulses of 1, 2, 3 and 20 cycles in
+       mid-traffic, an assertion that ready is low in reset, and a request in
+       the first cycle after release
+     - fixed in the plan; test planned
+   * - DR5
+     - The sensor has no reset pin. A conversion on one channel runs through
+       a sensor-domain reset, and its done and code are taken as the result of
+       a start on another channel. A reset bit set and cleared in
+       consecutive cycles is seen by no sample clock edge.
+     - high
+     - After any reset the interface runs a flush conversion and discards it,
+       raises start only while the sensor is idle, and the reset bit clears
+       itself after 16 cycles, as amended by R4.
+     - ``+test=sensor_reset`` with a sensor model that converts through
+       reset, a different channel started in the first cycle after each
+       reset, and set and clear writes in consecutive cycles
+     - fixed in the plan; test planned
+   * - DR6
+     - Done is registered one sample edge before the code, so a status read
+       in the 8 cycles between returns done with the previous conversion's
+       code.
+     - medium
+     - Code, done and busy change in SENSOR_STATUS on one edge.
+     - ``+test=sensor_status`` with a status read in each of the 8 cycles
+       after done
+     - fixed in the plan; test planned
+   * - DR7
+     - A dirty line takes a double-bit tag error. A READ of it answers MISS
+       and the memory's stale copy is used, or writing back the re-encoded
+       raw bits makes another address hit with this line's data.
+     - medium
+     - The bad way is written back invalid and counted, and the lookup
+       answers ERROR, as amended by R3. Tag and data errors can be injected
+       through the configuration registers.
+     - ``+test=tag_error`` with double-bit injections into a dirty way, then
+       the line's address and the aliased one, and single-bit injections
+       that must return corrected results
+     - fixed in the plan; test planned
+   * - DR8
+     - A one-cycle arbiter round trip needs about 700 um of wire (245 to 315
+       ps) and a 9-way round robin (150 to 200 ps), against the 222 ps that
+       60% slice budgets leave the top.
+     - high
+     - The grant is registered in the top at the arbiter and taken by the
+       slice at the next edge, so the loop takes two cycles of about 340 um
+       each. Beat 0 still leaves the port at cycle 10 or 11.
+     - top timing with the slice port budgets, reporting the request and
+       grant pins, and flat timing across the hierarchy
+     - fixed in the plan; test planned
+   * - DR9
+     - On one port, a mix of READ hits and misses and FILLs returns one
+       response beat per request beat. The egress credit loop is longer than
+       its 4 entries cover, so the port sends 0.67 to 0.8 beats per cycle and
+       accepts no more.
+     - high
+     - The egress FIFO has 6 entries, sized to the credit loop with the
+       registered grant.
+     - ``+test=port_rate``, one port with that mix and response ready high,
+       one request beat per cycle over 2,000 cycles
+     - fixed in the plan; test planned
+   * - DR10
+     - The sensor shares the core VSS. The top may let VSS rise 14 mV at the
+       hot spot while ``VDD_SENSOR`` drops 5 mV. Each net passes alone, but
+       the sensor sees 2.7% less than its supply.
+     - medium
+     - One dedicated bump feeds ``VDD_SENSOR`` and another its return
+       ``VSS_SENSOR``, both cut from the core grid, and the sum of the two
+       drops at the sensor pins is held to 2%.
+     - static IR of the top with the 2 mA sensor load and the core load,
+       reporting the supply difference at the sensor pins
+     - fixed in the plan; test planned
+   * - R1
+     - A FILL that evicts a dirty line returns the line's data without its
+       address, so the home agent can't tell where to write it.
+     - high
+     - A victim is a 3-beat response whose first beat, VICTIM_ADDRESS,
+       carries address [45:6], followed by the two data beats.
+     - ``+test=victim`` with dirty victims of FILL and INVALIDATE in both
+       insertion modes
+     - fixed in the plan; test planned
+   * - R2
+     - The grant is registered in the top and again in the slice, and the
+       slice raises its next request only after that. Each response holds the
+       request for three cycles, so a slice with one response per lookup
+       manages one lookup every three cycles.
+     - high
+     - The slice updates its request register from the grant pin on the edge
+       at which it sees the grant. The arbiter masks the slice for one cycle.
+       The path from the grant pin has its own budget, with 60% of the cycle
+       in the slice.
+     - ``+test=workload`` (slice lookups per 1000 cycles at least 500),
+       ``+test=response_overlap``, and slice timing of the grant pins
+     - fixed in the plan; test planned
+   * - R3
+     - ERROR had two lengths, one beat for a tag error and two for a data
+       error, so a receiver could not know the length from the status. A
+       lookup that met a tag error could still evict a good dirty line and
+       answer ERROR without returning it.
+     - high
+     - ERROR is always one beat, and data errors answer DATA_POISONED or
+       VICTIM_POISONED. A tag error invalidates only the bad ways and has no
+       other effect, so a WRITE or FILL answered ERROR did not take effect
+       and a retry sees the good ways.
+     - ``+test=tag_error``, ``+test=data_error``
+     - fixed in the plan; test planned
+   * - R4
+     - The sensor ignores the flush start while it still converts from
+       before the reset, and the flush then ends on that old conversion's
+       done.
+     - high
+     - The interface keeps start low for 8 sample cycles, longer than a
+       conversion, before the flush start. The flush ends only on a done
+       sampled low after the sensor took the start, and then high.
+     - ``+test=sensor_reset`` with the reset placed at every sample cycle of
+       a conversion in flight
+     - fixed in the plan; test planned
+   * - R5
+     - The slices enter the top's IR analysis as abstracts without current,
+       so the top's grid is checked without the load of the eight slices.
+     - high
+     - Each slice's full power (SRAMs and logic) from its own run is applied
+       at its M6 supply pins in the top's analysis, and the top grid is sized
+       for it.
+     - static IR of the top with the slice currents
+     - fixed in the plan; test planned
+   * - R6
+     - A queued training writes its word back two cycles after its read. When
+       that slot falls on an edge taken by a fill read, the write misses its
+       fixed slot.
+     - high
+     - Even slots carry fill reads only, and training reads and writes use
+       odd slots only, so a training's write slot is always free. The
+       exception to the lookup rate is restated for this schedule.
+     - ``+test=predictor_order``, ``+test=predictor_bank_rate``, the
+       pipeline model (``make model``)
+     - fixed in the plan; test planned
+
+The first review also noted that the top's estimate of 14,000 cells is likely
+about a quarter low once the ingress and egress buffers, the bus repeaters and
+the merge gates are counted. This is no fault. The first synthesis decides,
+and the planned size is then corrected, without padding or cutting the
+design.
+
+The reviewers checked these points and found them sound: the tag word (53
+data bits, 7 check bits, 4 spare) and the 64 check bits of a line, same-set
+lookups two cycles apart with the forward at t+2, a dirty-victim fill followed
+by a hit, the top and slice outlines with both macro rows inside a slice,
+about 1,000 slice pins against about 4,400 M5 tracks on the spine edge, the
+1,250 bus wires past the sensor keep-out, the request and response crossings
+at about 520 to 560 ps of the top's 667 ps, the hit latency of 10 or 11
+cycles, and two sample clock edges inside the 16-cycle reset stretch.
