@@ -49,7 +49,7 @@ package llc_pkg;
   localparam int TAG_LSB = 12;
   localparam int MAX_WAYS = 8;
 
-  // tag word: 53 field bits, 7 check bits at [59:53], bits [63:60] zero
+  // tag word, with check bits at [59:53] and bits [63:60] always zero
   localparam int TAG_WORD_WIDTH = 64;
   localparam int TAG_FIELD_WIDTH = 53;
   localparam int TAG_CHECK_WIDTH = 7;
@@ -69,7 +69,7 @@ package llc_pkg;
     logic valid;
   } tag_entry_t;
 
-  // data words: one (72,64) code per 64-bit word of the line
+  // one (72,64) code per 64-bit word of a line
   localparam int DATA_WORD_WIDTH = 64;
   localparam int DATA_CHECK_WIDTH = 8;
   localparam int LINE_WORDS = 8;
@@ -89,9 +89,6 @@ package llc_pkg;
     RESPONSE_VICTIM = 2'd2
   } response_kind_t;
 
-  // SEC-DED column of data bit `index`: the odd-weight values of at least three
-  // bits, by weight and then by value (Hsiao code), so every column differs
-  // from the single-bit columns of the check bits
   function automatic int bit_count(input int value);
     int count;
     count = 0;
@@ -101,6 +98,9 @@ package llc_pkg;
     return count;
   endfunction
 
+  // column of data bit `index` in the SEC-DED check matrix (Hsiao code). The
+  // columns are the odd-weight values of three or more bits in order of weight
+  // and then value, so none equals the single-bit column of a check bit.
   function automatic logic [7:0] secded_column(input int check_width, input int index);
     int count;
     logic [7:0] column;
