@@ -1,0 +1,23 @@
+# synthesis, layout, simulation and equivalence tools
+
+THREADS ?= 4
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# synthesize TOP SDC OUT_DIR WORDS: the words are options of tools/synth.tcl and the RTL files
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) -threads $(THREADS) $(4)
+
+# layout LOG SCRIPT: one stage script in a fresh session
+layout = $(PNR) -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null
+
+# layout_log_check LOG: a stage fails on a constraint that named nothing
+layout_log_check = tools/check_layout_log.sh $(1)
+
+# simulate FILE_LIST TOP WORDS
+simulate = $(SIM) sim -f $(1) --top $(2) $(3)
+
+# prove CONFIG
+prove = $(EQUIV) --config $(1)
