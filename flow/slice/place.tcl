@@ -1,0 +1,31 @@
+source flow/common/open_design.tcl
+source flow/slice/settings.tcl
+
+read_db $stage_dir/scan.odb
+read_flow_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set reports $stage_dir/place_reports
+file mkdir $reports
+
+# port buffers, then slew, capacitance and fanout, which builds the scan_en tree
+estimate_parasitics -placement
+buffer_ports
+repair_design
+report_wns > $reports/wns_before_repair.txt
+report_tns > $reports/tns_before_repair.txt
+repair_timing -setup
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_wns > $reports/wns.txt
+report_tns > $reports/tns.txt
+report_worst_slack -max > $reports/worst_setup.txt
+report_worst_slack -min > $reports/worst_hold.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/setup_paths.txt
+report_design_area > $reports/area.txt
+
+write_stage place
