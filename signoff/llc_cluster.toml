@@ -1,0 +1,56 @@
+include = "signoff/llc_cluster.limits.toml"
+design = "designs/llc_cluster.json"
+patience = 4
+
+[files]
+synth = "build/llc_cluster/synth.v"
+def = "build/llc_cluster/final.def"
+gds = "build/llc_cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llc_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llc_cluster_shift.sdc"]
+
+[[macro]]
+name = "llc_slice"
+lef = "build/llc_slice/views/llc_slice.lef"
+gds = "build/llc_slice/final.gds"
+lib = { slow = "build/llc_slice/views/llc_slice_ss.lib", typical = "build/llc_slice/views/llc_slice_tt.lib", fast = "build/llc_slice/views/llc_slice_ff.lib" }
+
+[[macro]]
+name = "thermal_voltage_sensor"
+lef = "views/thermal_voltage_sensor.lef"
+lib = { slow = "views/thermal_voltage_sensor_ss.lib", typical = "views/thermal_voltage_sensor_tt.lib", fast = "views/thermal_voltage_sensor_ff.lib" }
+model = ["models/thermal_voltage_sensor.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the cluster reset is an outside pin, synchronized by two flops before it is stretched and distributed"
