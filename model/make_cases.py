@@ -1,0 +1,744 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+import llc_model as m
+
+WEST = 0
+EAST = 1
+
+# Each case file holds one 128-bit record a line, read by the testbench with $readmemh.
+#   BEGIN    [31:0] number of records, BEGIN and END included
+#   REQUEST  [123] east port, [122] send only after every earlier response, [121] hit latency sample,
+#            [119:116] measurement phase, [115:112] data kind, [111:80] line tag or value, [79:0] header;
+#            always followed by its EXPECT record
+#   EXPECT   [123:120] status of the first beat, [119:116] status of the data beats, [115:113] slice,
+#            [111:104] 64-bit words left unchecked, [103:100] data kind, [99:98] value check,
+#            [95:56] victim address [45:6], [55:24] line tag or value
+#   RESET    [31:0] cycles of rst_n low, [63:32] cycles of unchecked traffic before it,
+#            [67:64] sensor channel started after it, [68] start it, [69] check the status is cleared
+#   WAIT     [31:0] idle cycles after every earlier response
+#   SENSOR   [123] east port, [3:0] channel, [7:4] channel started while busy, [8] start while busy,
+#            [9] sensor reset first, [10] clear it in the next cycle, [11] a conversion in flight first,
+#            [15:12] its channel, [16] check the status after the reset, [17] start only
+#   REPORT   [3:0] measurement phase, [7:4] figure, [10:8] slice
+# A line's data is sixteen 32-bit words, word k = tag ^ (0x9E3779B9 * (k + 1)).
+REQUEST = 1
+EXPECT = 2
+RESET = 3
+WAIT = 4
+SENSOR = 5
+REPORT = 7
+END = 8
+BEGIN = 10
+
+DATA_ZERO = 0
+DATA_LINE = 1
+DATA_VALUE = 2
+
+CHECK_ALL = 0
+CHECK_NONE = 1
+CHECK_CHANNEL = 2
+
+PORT_BEATS = 1
+SLICE_LOOKUPS = 2
+HIT_LATENCY = 3
+ONE_PORT_BEATS = 4
+SAME_BANK = 5
+DIFFERENT_BANKS = 6
+
+LINE_STEP = 0x9E3779B9
+
+
+def line_of(tag):
+    return sum((((tag ^ (LINE_STEP * (word + 1))) & 0xFFFFFFFF) << (32 * word)) for word in range(16))
+
+
+class CaseFile:
+    def __init__(self, name):
+        self.name = name
+        self.model = m.Cluster()
+        self.records = []
+        self.next_id = 0
+        self.next_tag = 1
+        self.lines = {0: 0}
+
+    def new_line(self):
+        tag = self.next_tag
+        self.next_tag += 1
+        self.lines[line_of(tag)] = tag
+        return tag
+
+    def request(self, port, opcode, address, signature=0, tag=None, value=None,
+                serialise=False, latency=False, phase=0):
+        data_kind = DATA_ZERO
+        payload = 0
+        line = 0
+        if opcode in (m.FILL, m.WRITE):
+            tag = self.new_line() if tag is None else tag
+            data_kind = DATA_LINE
+            payload = tag
+            line = line_of(tag)
+        elif value is not None:
+            data_kind = DATA_VALUE
+            payload = value
+            line = value
+
+        source = self.next_id
+        self.next_id += 1
+        assert source < 0x8000, "source identifiers are exhausted"
+        header = (address & ((1 << 46) - 1)) | opcode << 46 | signature << 50 | source << 64
+        self.records.append(REQUEST << 124 | port << 123 | int(serialise) << 122 | int(latency) << 121
+                            | phase << 116 | data_kind << 112 | payload << 80 | header)
+
+        response = self.model.request(opcode, address, signature, line)
+        self.records.append(self.expect(response))
+        return response
+
+    def expect(self, response):
+        beats = response.beats
+        first = beats[0]
+        data_status = first.status
+        victim_address = 0
+        data_beats = beats
+        if first.status == m.VICTIM_ADDRESS:
+            victim_address = first.data
+            data_beats = beats[1:]
+            data_status = data_beats[0].status
+        unchecked = 0
+        data_kind = DATA_ZERO
+        payload = 0
+        check = CHECK_ALL
+        if len(data_beats) == 2:
+            unchecked = data_beats[0].unchecked_words | data_beats[1].unchecked_words << 4
+            line = data_beats[0].data | data_beats[1].data << 256
+            data_kind = DATA_LINE
+            payload = self.lines[line]
+        elif first.status == m.CONFIG:
+            data_kind = DATA_VALUE
+            payload = first.data
+            if response.value_mask == 0:
+                check = CHECK_NONE
+            elif response.value_mask == 0xF:
+                check = CHECK_CHANNEL
+        return (EXPECT << 124 | first.status << 120 | data_status << 116 | first.slice << 113
+                | unchecked << 104 | data_kind << 100 | check << 98 | victim_address << 56 | payload << 24)
+
+    def reset(self, pulse, filler=0, channel=None, check_cleared=False):
+        sensor = 0 if channel is None else 1 << 68 | channel << 64
+        self.records.append(RESET << 124 | sensor | int(check_cleared) << 69 | filler << 32 | pulse)
+        self.model.reset()
+        if channel is not None:
+            self.model.sensor_channel = channel
+
+    def wait(self, cycles):
+        self.records.append(WAIT << 124 | cycles)
+
+    def sensor(self, port, channel, busy_channel=None, reset=False, clear=False, in_flight=None,
+               check_cleared=False, start_only=False):
+        record = SENSOR << 124 | port << 123 | channel | int(start_only) << 17
+        if busy_channel is not None:
+            record |= 1 << 8 | busy_channel << 4
+        if in_flight is not None:
+            record |= 1 << 11 | in_flight << 12
+        record |= int(reset) << 9 | int(clear) << 10 | int(check_cleared) << 16
+        # one conversion at a time, whichever port runs it
+        self.wait(1)
+        self.records.append(record)
+        self.model.sensor_channel = channel if busy_channel is None else busy_channel
+
+    def report(self, kind, phase=0, slice_number=0):
+        self.records.append(REPORT << 124 | slice_number << 8 | kind << 4 | phase)
+
+    def write(self, folder):
+        records = [BEGIN << 124 | (len(self.records) + 2)] + self.records + [END << 124]
+        path = os.path.join(folder, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// generated by model/make_cases.py, do not edit\n")
+            for record in records:
+                handle.write(f"{record:032x}\n")
+        return len(records)
+
+
+# addressing
+
+def address(slice_number, set_index, tag_high):
+    return m.make_address(slice_number, set_index, tag_high)
+
+
+def register_read(case, port, register, **options):
+    return case.request(port, m.CONFIG_READ, register, **options)
+
+
+def register_write(case, port, register, value, **options):
+    return case.request(port, m.CONFIG_WRITE, register, value=value, **options)
+
+
+def set_mode(case, distant):
+    register_write(case, WEST, m.CONTROL, int(distant), serialise=True)
+    register_read(case, EAST, m.CONTROL, serialise=True)
+
+
+def fill_set(case, port, slice_number, set_index, signature, tags, **options):
+    for tag in tags:
+        case.request(port, m.FILL, address(slice_number, set_index, tag), signature, **options)
+
+
+# directed cases
+
+def registers(case):
+    for port in (WEST, EAST):
+        register_read(case, port, m.IDENTIFICATION, serialise=True)
+        register_read(case, port, (0x2A5 << 12) | m.IDENTIFICATION)
+        register_read(case, port, m.STATUS)
+        register_read(case, port, m.CONTROL)
+        register_read(case, port, m.ERROR_COUNTS)
+        register_read(case, port, m.SENSOR_STATUS)
+        for register in (0x02, 0x24, 0x80, 0xFC):
+            register_read(case, port, register)
+            register_write(case, port, register, 0x1111)
+        for opcode in range(6, 16):
+            case.request(port, opcode, address(port * 4, 0, 1), 3)
+
+    register_write(case, WEST, m.INJECT_MASK_LOW, 0xDEADBEEF, serialise=True)
+    register_write(case, WEST, m.INJECT_MASK_HIGH, 0x01234567)
+    register_write(case, WEST, m.INJECT_CONTROL, 0x512)
+    register_read(case, WEST, m.INJECT_MASK_LOW)
+    register_read(case, WEST, m.INJECT_MASK_HIGH)
+    register_read(case, WEST, m.INJECT_CONTROL)
+    register_write(case, WEST, m.INJECT_MASK_LOW, 0)
+    register_write(case, WEST, m.INJECT_MASK_HIGH, 0)
+    register_write(case, WEST, m.INJECT_CONTROL, 0)
+    register_write(case, EAST, m.SENSOR_CONTROL, 0x5, serialise=True)
+    register_read(case, EAST, m.SENSOR_CONTROL)
+    register_write(case, EAST, m.IDENTIFICATION, 0x1234)
+    register_read(case, EAST, m.IDENTIFICATION)
+    register_write(case, EAST, m.STATUS, 0)
+    register_read(case, EAST, m.STATUS)
+    register_write(case, EAST, m.SENSOR_STATUS, 0xFFFF)
+    register_write(case, EAST, m.ERROR_COUNTS, 0xFF)
+    register_read(case, EAST, m.ERROR_COUNTS)
+
+
+def basic_lookups(case):
+    for slice_number in range(8):
+        port = slice_number & 1
+        set_index = 8 + slice_number + 32 * port
+        signature = 0x100 * port + slice_number
+        first = address(slice_number, set_index, 0x10)
+        case.request(port, m.READ, first)
+        case.request(port, m.FILL, first, signature)
+        case.request(port, m.READ, first)
+        case.request(port, m.FILL, first, signature)
+        case.request(port, m.WRITE, first)
+        case.request(port, m.READ, first)
+        case.request(port, m.WRITE, address(slice_number, set_index, 0x11))
+        case.request(port, m.INVALIDATE, address(slice_number, set_index, 0x12))
+
+        others = [0x20 + way for way in range(7)]
+        fill_set(case, port, slice_number, set_index, signature, others)
+        case.request(port, m.WRITE, address(slice_number, set_index, others[1]))
+        case.request(port, m.READ, address(slice_number, set_index, others[2]))
+        case.request(port, m.FILL, address(slice_number, set_index, 0x30), signature)
+        case.request(port, m.FILL, address(slice_number, set_index, 0x31), signature)
+        case.request(port, m.FILL, address(slice_number, set_index, 0x32), signature)
+        case.request(port, m.INVALIDATE, address(slice_number, set_index, others[2]))
+        case.request(port, m.INVALIDATE, address(slice_number, set_index, 0x30))
+        case.request(port, m.WRITE, address(slice_number, set_index, 0x31))
+        case.request(port, m.INVALIDATE, address(slice_number, set_index, 0x31))
+        case.request(port, m.READ, address(slice_number, set_index, 0x31))
+
+
+def aging(case):
+    # every way hit, then fills that age the set by different amounts
+    slice_number = 6
+    set_index = 20
+    tags = [0x40 + way for way in range(8)]
+    fill_set(case, WEST, slice_number, set_index, 0x21, tags, serialise=True)
+    for tag in tags:
+        case.request(WEST, m.READ, address(slice_number, set_index, tag))
+    for tag in (0x50, 0x51, 0x52):
+        case.request(WEST, m.FILL, address(slice_number, set_index, tag), 0x21)
+    for tag in tags[3:6]:
+        case.request(WEST, m.READ, address(slice_number, set_index, tag))
+    for tag in (0x53, 0x54, 0x55, 0x56, 0x57, 0x58):
+        case.request(WEST, m.FILL, address(slice_number, set_index, tag), 0x21)
+    for tag in tags + list(range(0x50, 0x59)):
+        case.request(WEST, m.READ, address(slice_number, set_index, tag))
+
+
+def training(case, port, slice_number, grow, other):
+    # one counter pushed past 3, then past 0, observed by the fill decision
+    base = 32 * port
+    for set_index in (base + 1, base + 2):
+        fill_set(case, port, slice_number, set_index, grow, [0x60 + way for way in range(8)], serialise=True)
+    for set_index in (base + 1, base + 2):
+        for way in range(8):
+            case.request(port, m.READ, address(slice_number, set_index, 0x60 + way))
+    fill_set(case, port, slice_number, base + 3, grow, [0x70 + way for way in range(8)])
+    fill_set(case, port, slice_number, base + 3, other, [0x80, 0x81, 0x82])
+    case.request(port, m.FILL, address(slice_number, base + 4, 0x90), grow)
+    case.request(port, m.READ, address(slice_number, base + 4, 0x90))
+    fill_set(case, port, slice_number, base + 3, other, [0x83])
+    case.request(port, m.FILL, address(slice_number, base + 4, 0x91), grow)
+    case.request(port, m.READ, address(slice_number, base + 4, 0x91))
+    case.request(port, m.READ, address(slice_number, base + 3, 0x77))
+    case.request(port, m.FILL, address(slice_number, base + 4, 0x92), grow)
+    case.request(port, m.READ, address(slice_number, base + 4, 0x92))
+
+    # distant insertion at zero, seen in the eviction order
+    fill_set(case, port, slice_number, base + 3, other, [0x84, 0x85, 0x86, 0x87])
+    set_mode(case, True)
+    fill_set(case, port, slice_number, base + 3, grow, [0x93], serialise=True)
+    fill_set(case, port, slice_number, base + 3, other, [0x88, 0x89])
+    for tag in list(range(0x80, 0x8A)) + [0x93]:
+        case.request(port, m.READ, address(slice_number, base + 3, tag))
+    set_mode(case, False)
+
+
+def same_address(case):
+    # one port back to back, then both ports serialised
+    target = address(4, 30, 0xD0)
+    for opcode in (m.FILL, m.READ, m.WRITE, m.READ, m.INVALIDATE, m.READ, m.WRITE, m.FILL,
+                   m.FILL, m.WRITE, m.WRITE, m.READ, m.INVALIDATE, m.INVALIDATE):
+        case.request(WEST, opcode, target, 0x2D)
+    same_set = [address(4, 31, 0xE0 + way) for way in range(10)]
+    for index, value in enumerate(same_set):
+        case.request(EAST, m.FILL, value, 0x12E)
+        if index % 3 == 0:
+            case.request(EAST, m.WRITE, value)
+        case.request(EAST, m.READ, same_set[index // 2])
+
+    common_line = address(5, 33, 0xF0)
+    sequence = [(WEST, m.FILL), (EAST, m.READ), (EAST, m.WRITE), (WEST, m.READ), (WEST, m.FILL),
+                (EAST, m.INVALIDATE), (WEST, m.READ), (EAST, m.FILL), (WEST, m.WRITE),
+                (EAST, m.INVALIDATE), (WEST, m.INVALIDATE)]
+    for port, opcode in sequence:
+        case.request(port, opcode, common_line, 0x33 + 0x100 * port, serialise=True)
+    for way in range(12):
+        port = way & 1
+        case.request(port, m.FILL, address(5, 34, 0x100 + way), 0x40 + 0x100 * port, serialise=True)
+        case.request(1 - port, m.READ, address(5, 34, 0x100 + way // 2), serialise=True)
+
+
+def older_training(case, distant, base_set):
+    # each fill right behind a training lookup must see the trained counter
+    slice_number = 1
+    common_line = 0x155 ^ int(distant) << 11
+    partner = common_line ^ 0x2000
+    driver = 0x377 ^ int(distant) << 11
+    common_set = base_set
+    partner_set = base_set + 1
+    driver_set = base_set + 2
+    new_set = base_set + 3
+    late_set = base_set + 4
+    late = 0x1E9 ^ int(distant) << 11
+    set_mode(case, distant)
+    fill_set(case, WEST, slice_number, common_set, common_line, [0x200 + way for way in range(8)], serialise=True)
+    fill_set(case, WEST, slice_number, partner_set, partner, [0x210 + way for way in range(8)])
+    fill_set(case, WEST, slice_number, driver_set, driver, [0x220, 0x221])
+    fill_set(case, WEST, slice_number, late_set, late, [0x250 + way for way in range(8)])
+    case.request(WEST, m.READ, address(slice_number, driver_set, 0x220))
+    case.request(WEST, m.READ, address(slice_number, driver_set, 0x221))
+
+    # decrement one lookup ahead
+    case.request(WEST, m.FILL, address(slice_number, common_set, 0x230), driver, serialise=True)
+    case.request(WEST, m.FILL, address(slice_number, new_set, 0x231), common_line)
+    case.request(WEST, m.READ, address(slice_number, new_set, 0x231), serialise=True)
+
+    # another counter of the same word
+    case.request(WEST, m.FILL, address(slice_number, partner_set, 0x232), driver, serialise=True)
+    case.request(WEST, m.FILL, address(slice_number, new_set, 0x233), common_line)
+    case.request(WEST, m.FILL, address(slice_number, new_set, 0x234), partner)
+    case.request(WEST, m.READ, address(slice_number, new_set, 0x233), serialise=True)
+    case.request(WEST, m.READ, address(slice_number, new_set, 0x234))
+
+    # increment one lookup ahead
+    case.request(WEST, m.READ, address(slice_number, common_set, 0x203), serialise=True)
+    case.request(WEST, m.FILL, address(slice_number, new_set, 0x235), common_line)
+    case.request(WEST, m.READ, address(slice_number, new_set, 0x235), serialise=True)
+
+    # two trainings, the first two lookups ahead
+    case.request(WEST, m.READ, address(slice_number, partner_set, 0x215), serialise=True)
+    case.request(WEST, m.FILL, address(slice_number, partner_set, 0x236), driver)
+    case.request(WEST, m.FILL, address(slice_number, new_set, 0x237), partner)
+    case.request(WEST, m.READ, address(slice_number, new_set, 0x237), serialise=True)
+
+    # training two lookups ahead with an unrelated lookup between
+    case.request(WEST, m.FILL, address(slice_number, late_set, 0x238), driver, serialise=True)
+    case.request(WEST, m.READ, address(slice_number, driver_set, 0x2FF))
+    case.request(WEST, m.FILL, address(slice_number, new_set, 0x239), late)
+    case.request(WEST, m.READ, address(slice_number, new_set, 0x239), serialise=True)
+
+    # fill the new set up so that the insertion values show in the eviction order
+    fill_set(case, WEST, slice_number, new_set, driver, [0x240 + way for way in range(8)], serialise=True)
+    for tag in list(range(0x231, 0x23A)) + list(range(0x240, 0x248)):
+        case.request(WEST, m.READ, address(slice_number, new_set, tag), serialise=tag == 0x231)
+    set_mode(case, False)
+
+
+def directed():
+    case = CaseFile("directed")
+    registers(case)
+    basic_lookups(case)
+    aging(case)
+    training(case, WEST, 2, 0x3A5, 0x0A6)
+    training(case, EAST, 7, 0x2B1, 0x2B2)
+    same_address(case)
+    older_training(case, False, 44)
+    older_training(case, True, 50)
+    return case
+
+
+# error injection
+
+def arm(case, slice_number, data, index, mask):
+    register_write(case, EAST, m.INJECT_MASK_LOW, mask & 0xFFFFFFFF, serialise=True)
+    register_write(case, EAST, m.INJECT_MASK_HIGH, mask >> 32)
+    register_write(case, EAST, m.INJECT_CONTROL, 1 | int(data) << 1 | index << 4 | slice_number << 8)
+    register_read(case, EAST, m.INJECT_CONTROL)
+    case.wait(16)
+
+
+def counts(case, clear=True):
+    register_read(case, EAST, m.ERROR_COUNTS, serialise=True)
+    if clear:
+        register_write(case, EAST, m.ERROR_COUNTS, 0)
+        register_read(case, EAST, m.ERROR_COUNTS)
+
+
+def errors():
+    case = CaseFile("errors")
+    slice_number = 3
+    tags = [0x300 + way for way in range(8)]
+
+    # single tag error, corrected and scrubbed
+    fill_set(case, WEST, slice_number, 10, 0x51, tags, serialise=True)
+    arm(case, slice_number, False, 4, 1 << 20)
+    case.request(WEST, m.READ, address(slice_number, 10, tags[1]), serialise=True)
+    case.request(WEST, m.READ, address(slice_number, 10, tags[4]))
+    case.request(WEST, m.READ, address(slice_number, 10, tags[4]))
+    counts(case)
+
+    # double tag error in a dirty way, the request address first
+    fill_set(case, WEST, slice_number, 11, 0x52, tags, serialise=True)
+    case.request(WEST, m.WRITE, address(slice_number, 11, tags[5]))
+    case.request(WEST, m.WRITE, address(slice_number, 11, tags[2]))
+    arm(case, slice_number, False, 5, 3 << 20)
+    case.request(WEST, m.READ, address(slice_number, 11, tags[0]), serialise=True)
+    case.request(WEST, m.READ, address(slice_number, 11, tags[5]))
+    case.request(WEST, m.READ, address(slice_number, 11, tags[5]))
+    case.request(WEST, m.READ, address(slice_number, 11, tags[2]))
+    case.request(WEST, m.FILL, address(slice_number, 11, 0x310), 0x52)
+    case.request(WEST, m.INVALIDATE, address(slice_number, 11, tags[2]))
+    counts(case)
+
+    # double tag error met by another address of the set
+    fill_set(case, WEST, slice_number, 12, 0x53, tags, serialise=True)
+    case.request(WEST, m.WRITE, address(slice_number, 12, tags[5]))
+    arm(case, slice_number, False, 5, 3 << 40)
+    case.request(WEST, m.READ, address(slice_number, 12, tags[6]), serialise=True)
+    case.request(WEST, m.WRITE, address(slice_number, 12, 0x320))
+    case.request(WEST, m.READ, address(slice_number, 12, tags[5]))
+    case.request(WEST, m.READ, address(slice_number, 12, tags[6]))
+    counts(case)
+
+    # double tag error met by a fill, in another slice over the other port
+    other = 6
+    fill_set(case, EAST, other, 40, 0x54, tags, serialise=True)
+    arm(case, other, False, 0, 1 << 30 | 1 << 31)
+    case.request(EAST, m.READ, address(other, 40, tags[7]), serialise=True)
+    case.request(EAST, m.FILL, address(other, 40, 0x330), 0x54)
+    case.request(EAST, m.FILL, address(other, 40, 0x331), 0x54)
+    case.request(EAST, m.READ, address(other, 40, 0x331))
+    case.request(EAST, m.READ, address(other, 40, tags[0]))
+    counts(case)
+
+    # single data error, corrected on every read
+    target = address(slice_number, 13, 0x340)
+    case.request(WEST, m.FILL, target, 0x55, serialise=True)
+    arm(case, slice_number, True, 3, 1 << 5)
+    case.request(WEST, m.WRITE, target, serialise=True)
+    case.request(WEST, m.READ, target)
+    case.request(WEST, m.READ, target)
+    counts(case)
+
+    # double data error, poisoned read and poisoned victim
+    arm(case, slice_number, True, 6, 1 << 5 | 1 << 40)
+    case.request(WEST, m.WRITE, target, serialise=True)
+    case.request(WEST, m.READ, target)
+    case.request(WEST, m.INVALIDATE, target)
+    case.request(WEST, m.READ, target)
+    counts(case)
+
+    # poisoned dirty victim of a fill, and a fill written with an error
+    victim = address(slice_number, 14, 0x350)
+    arm(case, slice_number, True, 1, 1 << 63 | 1)
+    case.request(WEST, m.FILL, victim, 0x56, serialise=True)
+    case.request(WEST, m.READ, victim)
+    case.request(WEST, m.WRITE, victim)
+    case.request(WEST, m.READ, victim)
+    arm(case, slice_number, True, 7, 1 << 9 | 1 << 10)
+    case.request(WEST, m.WRITE, victim, serialise=True)
+    fill_set(case, WEST, slice_number, 14, 0x56, [0x360 + way for way in range(8)])
+    counts(case)
+
+    # poisoned responses on the east port
+    target = address(other, 41, 0x370)
+    fill_set(case, EAST, other, 41, 0x57, [0x370 + way for way in range(8)], serialise=True)
+    arm(case, other, True, 2, 1 << 12 | 1 << 13)
+    case.request(EAST, m.WRITE, target, serialise=True)
+    case.request(EAST, m.READ, target)
+    case.request(EAST, m.INVALIDATE, target)
+    case.request(EAST, m.READ, target)
+    counts(case, clear=False)
+    return case
+
+
+# random traffic, kept order-free between the ports
+
+def port_signatures(port, count, rng):
+    # west signatures have row bit 7 clear and east ones set, so they never share a word
+    chosen = []
+    while len(chosen) < count:
+        signature = rng.randrange(1 << 14)
+        signature = (signature & ~(1 << 9)) | port << 9
+        if signature not in chosen:
+            chosen.append(signature)
+    return chosen
+
+
+def random_traffic(case, rng, requests, slices, sets_per_port, tags, signatures, weights,
+                   extras=True, phase=0):
+    pools = {}
+    for port in (WEST, EAST):
+        sets = rng.sample(range(32 * port, 32 * port + 32), sets_per_port)
+        pools[port] = (sets, port_signatures(port, signatures, rng))
+    opcodes = [m.READ, m.FILL, m.WRITE, m.INVALIDATE]
+    for index in range(requests):
+        port = rng.randrange(2)
+        sets, port_sigs = pools[port]
+        if extras and rng.random() < 0.04:
+            choice = rng.randrange(4)
+            if choice == 0:
+                register_read(case, port, rng.choice([m.IDENTIFICATION, m.STATUS, m.CONTROL]))
+            elif choice == 1:
+                register = m.INJECT_MASK_LOW if port == WEST else m.INJECT_MASK_HIGH
+                register_write(case, port, register, rng.randrange(1 << 32))
+                register_read(case, port, register)
+            elif choice == 2:
+                case.request(port, rng.randrange(6, 16), rng.randrange(1 << 46))
+            else:
+                register_read(case, port, rng.choice([0x28, 0x30, 0x03]))
+            continue
+        opcode = rng.choices(opcodes, weights)[0]
+        target = address(rng.choice(slices), rng.choice(sets), rng.randrange(tags))
+        case.request(port, opcode, target, rng.choice(port_sigs), phase=phase)
+
+
+def random_case(name, seed):
+    case = CaseFile(name)
+    rng = random.Random(seed)
+    random_traffic(case, rng, 900, range(8), 3, 12, 5, [40, 35, 15, 10])
+    set_mode(case, True)
+    random_traffic(case, rng, 900, range(8), 2, 14, 4, [35, 40, 15, 10])
+    set_mode(case, False)
+    register_read(case, WEST, m.ERROR_COUNTS, serialise=True)
+    return case
+
+
+def older_training_random():
+    case = CaseFile("dr1")
+    rng = random.Random(11)
+    base = 0x0F4
+    west = [base | 1 << 10, base | 2 << 10, base ^ 1, base ^ 4 | 3 << 10]
+    for distant in (False, True):
+        set_mode(case, distant)
+        for index in range(500):
+            opcode = rng.choices([m.FILL, m.READ, m.WRITE, m.INVALIDATE], [50, 35, 10, 5])[0]
+            target = address(2, rng.choice([5, 6]), rng.randrange(12))
+            case.request(WEST, opcode, target, rng.choice(west[:2 + index // 200]))
+    case.wait(1)
+    east = [0x2F4 | 1 << 10, 0x2F5]
+    for index in range(500):
+        port = rng.randrange(2)
+        opcode = rng.choices([m.FILL, m.READ, m.WRITE, m.INVALIDATE], [50, 35, 10, 5])[0]
+        sets = [5, 6] if port == WEST else [37, 38]
+        target = address(2, rng.choice(sets), rng.randrange(10))
+        case.request(port, opcode, target, rng.choice(west[:2] if port == WEST else east))
+    set_mode(case, False)
+    return case
+
+
+def contention():
+    case = CaseFile("dr3")
+    rng = random.Random(3)
+    random_traffic(case, rng, 1200, [5], 6, 14, 3, [60, 30, 5, 5], extras=False)
+    return case
+
+
+# resets
+
+def reset_case():
+    case = CaseFile("reset")
+    rng = random.Random(4)
+    random_traffic(case, rng, 120, range(8), 2, 10, 3, [40, 40, 15, 5])
+    for pulse, channel in ((1, 3), (2, 9), (3, 12), (20, 5)):
+        if pulse == 2:
+            case.sensor(EAST, 11, start_only=True)
+        case.reset(pulse, filler=40, channel=channel, check_cleared=True)
+        case.request(WEST, m.READ, address(pulse % 8, 7, 0x400))
+        case.request(WEST, m.FILL, address(pulse % 8, 7, 0x400), 0x99)
+        case.request(WEST, m.READ, address(pulse % 8, 7, 0x400))
+        random_traffic(case, rng, 100, range(8), 2, 10, 3, [40, 40, 15, 5])
+
+    # sensor-domain reset alone, with west traffic running through it
+    for index, channel in enumerate((10, 6)):
+        case.sensor(EAST, channel, reset=True, clear=bool(index), check_cleared=True)
+        for _ in range(150):
+            target = address(rng.randrange(8), rng.randrange(4), rng.randrange(10))
+            case.request(WEST, rng.choice([m.READ, m.FILL, m.WRITE]), target, 0x44)
+    register_read(case, WEST, m.STATUS, serialise=True)
+    return case
+
+
+# sensor
+
+def sensor_case():
+    case = CaseFile("sensor")
+    case.sensor(EAST, 1)
+    case.sensor(EAST, 2)
+    case.sensor(WEST, 3, busy_channel=12)
+    case.sensor(EAST, 7, in_flight=2, reset=True, clear=True, check_cleared=True)
+    case.sensor(WEST, 4, reset=True, check_cleared=True)
+    rng = random.Random(5)
+    case.sensor(EAST, 15)
+    for _ in range(120):
+        target = address(rng.randrange(8), rng.randrange(4), rng.randrange(10))
+        case.request(WEST, rng.choice([m.READ, m.FILL, m.WRITE]), target, 0x66)
+    case.sensor(WEST, 0, in_flight=8, reset=True, check_cleared=True)
+    register_read(case, EAST, m.SENSOR_CONTROL, serialise=True)
+    return case
+
+
+# throughput
+
+def counter_pair_phase(case, phase, signatures):
+    # every lookup trains: unreused lines are evicted and half of the new lines are hit once
+    slice_number = 4
+    set_mode(case, True)
+    for port in (WEST, EAST):
+        second = signatures[port][1]
+        for set_index in range(4):
+            fill_set(case, port, slice_number, set_index + 32 * port, second, [0x500 + way for way in range(8)])
+    case.wait(1)
+    for index in range(420):
+        for port in (WEST, EAST):
+            first, second = signatures[port]
+            target = address(slice_number, index % 4 + 32 * port, 0x600 + index)
+            case.request(port, m.FILL, target, first if index % 4 < 2 else second, phase=phase)
+            if index % 2:
+                case.request(port, m.READ, target, phase=phase)
+    case.report(SAME_BANK if phase == 3 else DIFFERENT_BANKS, phase, slice_number)
+    set_mode(case, False)
+
+
+def one_port_phase(case, phase):
+    rng = random.Random(9)
+    resident = []
+    for slice_number in range(8):
+        for way in range(4):
+            resident.append(address(slice_number, 60, 0x700 + way))
+    for target in resident:
+        case.request(WEST, m.FILL, target, 0x11, serialise=target == resident[0])
+    case.wait(1)
+    tag = 0x800
+    for index in range(1650):
+        slice_number = index % 8
+        kind = index % 3
+        if kind == 0:
+            case.request(WEST, m.READ, rng.choice(resident[slice_number * 4:slice_number * 4 + 4]),
+                         phase=phase)
+        elif kind == 1:
+            case.request(WEST, m.FILL, address(slice_number, 61, tag), 0x11, phase=phase)
+            tag += 1
+        else:
+            case.request(WEST, m.READ, address(slice_number, 62, tag), phase=phase)
+    case.report(ONE_PORT_BEATS, phase)
+
+
+def throughput():
+    case = CaseFile("throughput")
+    counter_pair_phase(case, 3, {WEST: (0x0100, 0x0200), EAST: (0x0300 | 1 << 10, 0x0104 | 1 << 10)})
+    case.wait(1)
+    case.reset(20)
+    counter_pair_phase(case, 4, {WEST: (0x0100, 0x0201), EAST: (0x0302, 0x0303)})
+    case.wait(1)
+    one_port_phase(case, 5)
+    return case
+
+
+def workload():
+    case = CaseFile("workload")
+
+    # uncontended read hits
+    lines = []
+    for slice_number in range(8):
+        for port in (WEST, EAST):
+            target = address(slice_number, 1 + port * 32, 0x900 + slice_number)
+            case.request(port, m.FILL, target, 0x21 + 0x200 * port)
+            lines.append((port, target))
+    for port, target in lines:
+        case.request(port, m.READ, target, serialise=True, latency=True)
+    case.report(HIT_LATENCY)
+
+    # both ports at one beat a cycle, fills and read misses over every slice
+    case.wait(1)
+    for index in range(1400):
+        slice_number = index % 8
+        for port in (WEST, EAST):
+            set_index = 2 + (index // 8) % 30 + 32 * port
+            target = address(slice_number, set_index, 0xA00 + index)
+            if index % 2 == 0:
+                case.request(port, m.FILL, target, 0x22 + 0x200 * port, phase=1)
+            else:
+                case.request(port, m.READ, target, phase=1)
+    case.report(PORT_BEATS, 1)
+
+    # one slice held busy by both ports with hits and misses
+    case.wait(1)
+    slice_number = 3
+    resident = {}
+    for port in (WEST, EAST):
+        resident[port] = [address(slice_number, 40 * port + 5, 0xF00 + way) for way in range(8)]
+        for target in resident[port]:
+            case.request(port, m.FILL, target, 0x23 + 0x200 * port)
+    case.wait(1)
+    for index in range(650):
+        for port in (WEST, EAST):
+            if index % 2 == 0:
+                target = resident[port][index % 8]
+            else:
+                target = address(slice_number, 40 * port + 6, 0x1000 + index)
+            case.request(port, m.READ, target, phase=2)
+    case.report(SLICE_LOOKUPS, 2, slice_number)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the directed and random bench cases.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    arguments = parser.parse_args()
+    builders = [directed, errors, lambda: random_case("random", 1), older_training_random, contention,
+                reset_case, sensor_case, throughput, workload]
+    for builder in builders:
+        case = builder()
+        count = case.write(arguments.out)
+        print(f"{case.name}: {count} records")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
