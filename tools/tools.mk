@@ -21,3 +21,6 @@ simulate = $(SIM) sim -f $(1) --top $(2) $(3)
 
 # prove CONFIG
 prove = $(EQUIV) --config $(1)
+
+# top placement hook: layer ranges of the spine buses, in the router's own command
+export TOP_PLACE_HOOK = tools/top_place_hook.tcl
