@@ -49,10 +49,6 @@ set_input_delay {*}$outside -max $mesh_delay $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $mesh_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# With scan_en low every scan flop takes its data input, so scan_in reaches only scan inputs and
-# scan_out is read only in shift, which has its own mode. Setup is left out here, and hold is kept.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
 
 # reset
 # rst_n may change at any time and enters only the 2-flop synchronizer, so it has no hold check and

@@ -23,12 +23,55 @@ proc write_stage {name} {
 }
 
 # every endpoint timed, every register clocked, every port with its delays
-proc require_constrained {report} {
-    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $report
-    set file [open $report]
+# An input bounded by set_max_delay alone, such as an asynchronous reset, has no input delay, so it and
+# the endpoints that it feeds are allowed to show as unconstrained. Such inputs are found in the
+# constraints as read.
+proc bounded_inputs {} {
+    set written $::stage_dir/constraints_as_read.sdc
+    write_sdc $written
+    set file [open $written]
     set text [read $file]
     close $file
-    if {[regexp -line {^Warning: .*} $text found]} {
-        error "constraints: $found (see $report)"
+    regsub -all {\\\n\s*} $text " " text
+    set ports {}
+    foreach {line names} [regexp -all -inline -line {^set_max_delay .*-from \[get_ports \{?([^\]\}]+)\}?\].*$} $text] {
+        lappend ports {*}$names
+    }
+    return [lsort -unique $ports]
+}
+
+proc require_constrained {report} {
+    set exempt [bounded_inputs]
+    foreach port $exempt {
+        foreach pin [get_fanout -from [get_ports $port] -endpoints_only] {
+            lappend exempt [get_full_name $pin]
+        }
+    }
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    set problems {}
+    set warning {}
+    set names 0
+    foreach line [concat $lines [list "Warning: end"]] {
+        if {[string match "Warning: *" $line]} {
+            if {$warning ne "" && $names == 0} {
+                lappend problems $warning
+            }
+            set warning $line
+            set names 0
+        } elseif {[string match "  *" $line]} {
+            incr names
+            if {[string trim $line] ni $exempt} {
+                lappend problems "$warning [string trim $line]"
+            }
+        }
+    }
+    if {[llength $problems]} {
+        error "constraints: [lindex $problems 0] and [expr {[llength $problems] - 1}] more (see $report)"
+    }
+    if {[llength $exempt]} {
+        puts "constraints: bounded by set_max_delay only: [join $exempt {, }]"
     }
 }

@@ -12,8 +12,8 @@ foreach inst [$block getInsts] {
         lappend flops [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst]
     }
 }
-if {[llength $flops] < $scan_chains} {
-    error "scan stitch: [llength $flops] scan flops for $scan_chains chains"
+if {[llength $flops] == 0} {
+    error "scan stitch: no scan flops for $scan_chains chains"
 }
 set flops [lsort -real -index 0 $flops]
 set share [expr {int(ceil([llength $flops] / double($scan_chains)))}]
@@ -76,9 +76,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach inst $old_drivers {
         remove_driver $inst
     }
-    set last [lindex $members end 2]
+    # A chain left without flops, where there are fewer flops than chains, passes scan_in straight
+    # to its scan_out through the driver, which then stands at the scan_in pin.
+    if {[llength $members]} {
+        set location [[lindex $members end 2] getLocation]
+    } else {
+        set location [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+        set location [list [$location xMin] [$location yMin]]
+    }
     set buffer [odb::dbInst_create $block $driver "scan_out_driver_$chain"]
-    $buffer setLocation {*}[$last getLocation]
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net

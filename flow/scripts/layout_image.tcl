@@ -1,7 +1,12 @@
 source flow/common/platform.tcl
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+# partitions and other macros of the level, as a list in LAYOUT_LEFS
+set extra_lefs {}
+if {[info exists ::env(LAYOUT_LEFS)]} {
+    set extra_lefs $::env(LAYOUT_LEFS)
+}
+foreach lef [concat $cell_lefs $macro_lefs $extra_lefs] {
     read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
@@ -12,4 +17,9 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$options $::env(LAYOUT_IMAGE)
+# microns a pixel
+set resolution 0.1
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+    set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(LAYOUT_IMAGE)

@@ -1,4 +1,9 @@
-# bump grid, centred on the die
+# bump grid, centred on the die, with as many columns and rows as the die holds at the pitch
+proc size_bump_grid {} {
+    set ::bump_columns [expr {int(floor($::die_width / $::bump_pitch_x))}]
+    set ::bump_rows [expr {int(floor($::die_height / $::bump_pitch_y))}]
+}
+
 proc bump_column_x {column} {
     expr {$::die_width / 2 + $::bump_pitch_x * ($column - ($::bump_columns - 1) / 2.0)}
 }

@@ -41,6 +41,17 @@ proc master_size {master} {
     list [ord::dbu_to_microns [$cell getWidth]] [ord::dbu_to_microns [$cell getHeight]]
 }
 
+# outline
+# Two rows of four slices with channels between the columns, and the spine between the rows.
+set slices [instances_of $slice_master]
+if {[llength $slices] != 8} {
+    error "floorplan: found [llength $slices] $slice_master, expected 8"
+}
+lassign [master_size $slice_master] slice_width slice_height
+set die_width [expr {round(1000 * (4 * $slice_width + 3 * $channel_width + 2 * $side_margin)) / 1000.0}]
+set die_height [expr {round(1000 * (2 * $slice_height + $spine_height + 2 * $end_margin)) / 1000.0}]
+puts "floorplan: slice $slice_width x $slice_height um, die $die_width x $die_height um"
+
 # sensor supply region
 # It spans the keep-out and the two sensor bumps above and below it. The core grid is cut there,
 # and the region must exist before the rows are made, so that none are made inside it.
@@ -51,6 +62,7 @@ set keepout [list \
     [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
     [expr {$sensor_x + $sensor_width + $sensor_halo}] [expr {$sensor_y + $sensor_height + $sensor_halo}]]
 source flow/top/bumps.tcl
+size_bump_grid
 set supply_bottom [expr {min([lindex $keepout 1], [bump_row_y [lindex [sensor_return_bump] 1]] - $bump_size / 2 - 1.0)}]
 set supply_top [expr {max([lindex $keepout 3], [bump_row_y [lindex [sensor_supply_bump] 1]] + $bump_size / 2 + 1.0)}]
 set supply_region [list [lindex $keepout 0] [snap_down $supply_bottom $y_step] \
@@ -77,11 +89,6 @@ foreach row [$block getRows] {
 # slices: two rows of four facing the spine
 # The north row stands upright with its pins on its south edge, and the south row is mirrored
 # about x so that its pins face north.
-set slices [instances_of $slice_master]
-if {[llength $slices] != 8} {
-    error "floorplan: found [llength $slices] $slice_master, expected 8"
-}
-lassign [master_size $slice_master] slice_width slice_height
 set spine_bottom [snap [expr {($die_height - $spine_height) / 2}] $y_step]
 set spine_top [snap [expr {($die_height + $spine_height) / 2}] $y_step]
 set west_margin [expr {($die_width - 4 * $slice_width - 3 * $channel_width) / 2}]
@@ -126,5 +133,46 @@ place_pin -pin_name clk -layer $clock_pin_layer \
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 source flow/common/scan_swap.tcl
+
+# port regions
+# The registers of each port's ingress and egress are held to a strip of the spine at that port's
+# edge, sized for their area at port_register_density, so that the port paths stay short and the
+# timing-driven placer can't pull them towards the slices. The strip comes after the scan swap,
+# which makes the flops anew. Other cells may enter it.
+set core_box [$block getCoreArea]
+set region_bottom [expr {$spine_bottom + $slice_halo}]
+set region_top [expr {$spine_top - $slice_halo}]
+foreach port {west east} {
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_${port}_(ingress|egress)\\." [$inst getName]]} {
+            lappend members $inst
+            set master [$inst getMaster]
+            set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+    if {[llength $members] == 0} {
+        error "floorplan: no registers of the $port ingress or egress"
+    }
+    set width [snap_up [expr {$area / $port_register_density / ($region_top - $region_bottom)}] $x_step]
+    if {$port eq "west"} {
+        set left [ord::dbu_to_microns [$core_box xMin]]
+        set right [expr {$left + $width}]
+    } else {
+        set right [ord::dbu_to_microns [$core_box xMax]]
+        set left [expr {$right - $width}]
+    }
+    set region [odb::dbRegion_create $block ${port}_port]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $region_bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $region_top]
+    set group [odb::dbGroup_create $region ${port}_port]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "floorplan: %s port region x %.3f to %.3f, y %.3f to %.3f um, %d registers of %.1f um2" \
+        $port $left $right $region_bottom $region_top [llength $members] $area]
+}
 
 write_stage floorplan

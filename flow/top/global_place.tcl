@@ -15,7 +15,21 @@ set_false_path -setup -from [get_ports scan_en]
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# bus layers, set by the tool layer's hook
+source $::env(TOP_PLACE_HOOK)
 
 global_placement -timing_driven -density $place_density
+
+# The port regions guide the global placement only. The legalizer would push every other cell out of
+# them, and repair buffers join no group, so they are removed once the registers stand at the edges.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    if {[string match *_port [$region getName]]} {
+        foreach group [$region getGroups] {
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+}
 
 write_stage global_place

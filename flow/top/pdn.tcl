@@ -16,6 +16,10 @@ proc dbu {value} {
     ord::microns_to_dbu $value
 }
 
+set die_width [microns [[$block getDieArea] dx]]
+set die_height [microns [[$block getDieArea] dy]]
+size_bump_grid
+
 # supply nets
 # The sensor rails are nets of their own, joined to nothing of the core.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

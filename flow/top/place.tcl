@@ -16,10 +16,8 @@ set_false_path -setup -from [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# the router's own settings for this stage, where the tool set gives them
-if {[info exists ::env(PLACE_HOOK)]} {
-    source $::env(PLACE_HOOK)
-}
+# bus layers, set by the tool layer's hook
+source $::env(TOP_PLACE_HOOK)
 
 # port buffers, then slew, capacitance and fanout, which builds the scan_en tree
 estimate_parasitics -placement

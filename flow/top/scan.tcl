@@ -58,29 +58,62 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "scan hookup: chain $chain from [$slice getName] chain $slice_chain through [$lockup getName]"
 }
 
-# every endpoint timed, every register clocked, every port with its delays
-# rst_n alone has no input delay, because a set_max_delay bounds it, so the synchronizer stage that it
-# feeds is the one endpoint allowed to show as unconstrained.
-set reset_endpoints [lmap pin [get_fanout -from [get_ports rst_n] -endpoints_only] { get_full_name $pin }]
-set report $stage_dir/scan_constraints.txt
-check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $report
-set file [open $report]
-set lines [split [read $file] "\n"]
-close $file
-set problems {}
-set listed {}
-foreach line $lines {
-    if {[string match "Warning: *" $line]} {
-        set listed $line
-    } elseif {[string match "  *" $line]} {
-        set name [string trim $line]
-        if {$name ni $reset_endpoints && $name ne "rst_n"} {
-            lappend problems "$listed $name"
+# entry and exit flops
+# The scan ports carry the mesh budget of 450 ps in the functional mode, which a port can't meet
+# across the spine to a slice pin or from a far top flop. Each chain therefore begins and ends on a
+# scan flop in the row nearest its pins, clocked by clk, with D and SI on the same net. Each adds one
+# inverting bit to its chain.
+set pipe_master [$db findMaster SDFHx1_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+proc nearest_row_location {bterm} {
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best {}
+    set best_distance {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set row_x [expr {max([$box xMin], min($x, [$box xMax] - 2000))}]
+        set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best [list $row_x [$box yMin]]
+            set best_distance $distance
         }
     }
+    return $best
 }
-if {[llength $problems]} {
-    error "constraints: [lindex $problems 0] and [expr {[llength $problems] - 1}] more (see $report)"
+
+proc pipe_flop {name input output location} {
+    set flop [odb::dbInst_create $::block $::pipe_master $name]
+    [$flop findITerm D] connect $input
+    [$flop findITerm SI] connect $input
+    [$flop findITerm SE] connect $::scan_enable
+    [$flop findITerm CLK] connect $::clock_net
+    [$flop findITerm QN] connect $output
+    $flop setLocation {*}$location
+    $flop setPlacementStatus PLACED
 }
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set slice [$block findInst [lindex $slices [expr {$chain / 2}]]]
+    set slice_in [$slice findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set entry_net [odb::dbNet_create $block "scan_entry_out_$chain"]
+    $slice_in disconnect
+    $slice_in connect $entry_net
+    pipe_flop "scan_entry_$chain" [$in_port getNet] $entry_net [nearest_row_location $in_port]
+
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set driver [$block findInst "scan_out_driver_$chain"]
+    set exit_net [odb::dbNet_create $block "scan_exit_in_$chain"]
+    set driver_out [$driver findITerm Y]
+    $driver_out disconnect
+    $driver_out connect $exit_net
+    pipe_flop "scan_exit_$chain" $exit_net [$out_port getNet] [nearest_row_location $out_port]
+}
+puts "scan ports: [expr {2 * $scan_chains}] entry and exit flops"
+
+require_constrained $stage_dir/scan_constraints.txt
 
 write_stage scan

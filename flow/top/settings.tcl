@@ -9,15 +9,16 @@ set sensor_lef views/thermal_voltage_sensor.lef
 set sensor_lib views/thermal_voltage_sensor_ss.lib
 
 # floorplan
-set die_width 908.0
-set die_height 454.0
 set core_margin 2.16
 set channel_width 12.0
 set spine_height 90.0
+set side_margin 10.0
+set end_margin 5.0
 set slice_halo 2.0
 set row_min_width 14.0
 set sensor_fraction 0.65
 set sensor_halo 5.0
+set port_register_density 0.25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_pin_layer M7
@@ -31,8 +32,6 @@ set strap_width 1.6
 set strap_offset 2.4
 set bump_pitch_x 30.24
 set bump_pitch_y 32.4
-set bump_columns 30
-set bump_rows 14
 set bump_size 15.0
 
 # placement

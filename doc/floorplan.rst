@@ -1,0 +1,259 @@
+Top floorplan
+=============
+
+The top ``llc_cluster`` is 963.2 x 480.16 um. The eight slices stand in two rows
+of four with their pin edges facing a spine of about 90 um along the middle of
+the die, which holds all of the top's logic and the sensor. The mesh ports
+enter at the two ends of the spine, and the clock, reset and test pins enter
+on the north edge at the central channel. Power comes from bumps on M9 and is
+carried on M8 and M9. The plan that this layout follows is given in *LLC
+cluster specification*, section Floorplan.
+
+The floorplan script takes the slice's size from its LEF view and derives
+the outline and every position from it, so a slice of another size moves the
+slices, the spine edges, the sensor and the bumps but keeps the rules. The
+figures below were printed by the run of the top flow on the slice views
+written from the placed slice (226.8 x 190.08 um), which is recorded in
+*Top, first placement*. They are estimates until the views of the routed
+slice take their place.
+
+Outline
+-------
+
+Every position snaps to 0.432 um in x and 2.16 um in y, where the placement
+sites (0.054 um), the rows (0.27 um) and the M4 and M5 tracks (0.048 um)
+meet. The core is inset 2.16 um from the die.
+
+========= ============================================= =========
+Direction Derivation                                    Size (um)
+========= ============================================= =========
+width     4 x 226.8 (slices) + 3 x 12 (channels)        943.2
+          + 2 x 10 (margins)                            963.2
+height    2 x 190.08 (slices) + 90 (spine)              470.16
+          + 2 x 5 (margins)                             480.16
+========= ============================================= =========
+
+The outline is 2.01 to 1. The spine edges snap to 194.4 and 285.12 um, so the
+spine is 90.72 um high, with margins of 4.32 um at the south edge and 4.96 um
+at the north edge.
+
+Slices
+------
+
+North-row slices are placed R0 with their pins on the south edge. South-row
+slices are mirrored about x (MX), so their pins are on the north edge. Both
+rows abut the spine.
+
+============= ======= ======= ===========
+Instance      x (um)  y (um)  Orientation
+============= ======= ======= ===========
+``u_slice_0`` 9.936   285.12  R0
+``u_slice_1`` 248.832 285.12  R0
+``u_slice_2`` 487.728 285.12  R0
+``u_slice_3`` 726.192 285.12  R0
+``u_slice_4`` 9.936   4.32    MX
+``u_slice_5`` 248.832 4.32    MX
+``u_slice_6`` 487.728 4.32    MX
+``u_slice_7`` 726.192 4.32    MX
+============= ======= ======= ===========
+
+The channels between columns are 12.10 or 12.14 um wide, after the slices
+snap to the 0.432 um step. The central one runs from x = 475.6 to 487.6 um,
+centred on 481.6 um, and carries ``clk`` on M7 and the reset and test nets
+from the north edge to the spine.
+
+Rows are kept 2 um back from the slices. Row pieces under 14 um wide are
+removed, because the taps at their ends would not cover them, so the
+channels and the 10 um margins beside the slices hold no cells. Taps stand
+every 25 um along the rows.
+
+Spine
+-----
+
+The spine holds, from west to east, the west ingress and egress, the
+arbiters, merges and configuration decoder around x = 482 um, the sensor
+interface, the sensor, and the east ingress and egress. The timing-driven
+placer places the logic, with the port registers held to their edges as
+described below.
+
+Each port's ingress and egress registers (2,745 of them, 1,000.6 um2 at each
+port) are held during global placement to a region at that port's end of the
+spine. Its width is their area at a density of 0.25 over the spine height
+less the 2 um slice halo, which gives 46.2 um.
+
+=============== =========================================== ==================
+Region          Members                                     Box (um)
+=============== =========================================== ==================
+``west_port``   registers of ``u_west_ingress``,            2.16 196.4
+                ``u_west_egress``                           48.384 283.12
+``east_port``   registers of ``u_east_ingress``,            914.814 196.4
+                ``u_east_egress``                           961.038 283.12
+=============== =========================================== ==================
+
+The regions are removed after global placement. The legalizer would move every
+other cell out of them, including the repair buffers of the port paths, which
+join no region. Without the regions the placer pulled both egress FIFOs to the
+spine centre (x = 445 to 555 um), next to the arbiters, and the port paths
+then crossed 430 um of spine.
+
+The request and response buses pass the sensor on the horizontal layers
+(M2, M4 and M6) above and below its keep-out. The bus nets, and all the nets
+that leave the slices, are held to M4 to M7, whose resistance is a quarter to a
+half of that of M2 and M3, because they cross up to 800 um in one cycle.
+
+=================================== ====================
+Item                                Value
+=================================== ====================
+spine height                        90.72 um
+keep-out height                     26 um
+height left beside the keep-out     64.72 um
+M2 tracks (0.036 um)                1,797
+less one in 7.5 under the rails     1,558
+M4 tracks (0.048 um)                1,348
+less those at rail via stacks       about 1,110
+M6 tracks (0.064 um)                1,011
+less 6.4 um under the M8 straps     about 910
+usable horizontal tracks            about 3,580
+bus wires across any cut            1,250
+track use beside the keep-out       35% (limit 60%)
+=================================== ====================
+
+Sensor
+------
+
+The sensor ``u_sensor`` (20 x 16 um) is placed R0 with its pins on its west
+edge. Its centre is at x = 626.03 um, 65% of the die width, and y = 239.12
+um, in the middle of the spine.
+
+================================= ===================================
+Item                              Box (um)
+================================= ===================================
+macro                             616.03 231.12 636.03 247.12
+keep-out (macro and 5 um halo)    611.03 226.12 641.03 252.12
+signal corridor (west halo)       611.03 233.48 616.03 245.10
+supply region                     611.03 213.84 641.03 265.68
+================================= ===================================
+
+No cell is placed in the supply region, which also covers the halo. M1 to M7
+are blocked over the macro and its halo, except in the corridor, which spans
+the sensor's pins with 1 um to spare. In the corridor the vertical layers
+stay blocked and the horizontal ones are open, so a wire can enter it only
+from the west and only to end on a sensor pin. Only the sensor's 19 signal
+nets have a reason to go there.
+
+Pins
+----
+
+==================================== ====== ======================================
+Pins                                 Layer  Place
+==================================== ====== ======================================
+``west_*`` (620)                     M4     west edge, y = 194.4 to 285.12 um
+``east_*`` (620)                     M4     east edge, y = 194.4 to 285.12 um
+``clk``                              M7     north edge, x = 481.6 um
+``rst_n``, ``scan_en``,              M5     north edge, x = 476.6 to 486.6 um
+``test_mode``, ``scan_in``,
+``scan_out``
+``VDD``, ``VSS``                     M9     the straps of the grid
+``VDD_SENSOR``, ``VSS_SENSOR``       M9     the sensor straps under their bumps
+==================================== ====== ======================================
+
+Power grid
+----------
+
+The core rails ``VDD`` and ``VSS`` form one grid. The sensor's supply
+``VDD_SENSOR`` and return ``VSS_SENSOR`` are separate nets with their own
+straps and bumps, and the core grid is kept out of the whole supply region.
+
+======== ====================================== ======== ======================
+Layer    Use                                    Width    Pitch
+======== ====================================== ======== ======================
+M1, M2   rails along every row edge             0.018    0.27
+M5       straps in the spine, rails to M8       0.12     10.8 a pair
+M8       a pair under every bump row            1.6      32.4 a pair
+M9       a pair under every bump column         1.6      30.24 a pair
+======== ====================================== ======== ======================
+
+In each pair VDD lies 2.4 um west of (or south of) the bump line and VSS 2.4
+um east of (or north of) it. The vias between M5, M8 and M9, and the via
+stacks from M9 down to the slices' M6 supply pins, have a cut pitch of
+0.114 um, as the ASAP7 deck requires above M6. The slices take their supply
+from every M9 strap that crosses them.
+
+The sensor has a pair of M8 straps across the macro that meet its M7 supply
+pins, and one M9 strap for each rail. The ``VDD_SENSOR`` strap runs from the
+sensor up under its bump and the ``VSS_SENSOR`` strap runs down under its
+bump, both on the lines of the core pair of that column.
+
+Bumps
+-----
+
+The bumps form a regular grid centred on the die, with pads of 15 um. The
+grid has as many columns and rows as the die holds at the bump pitch of
+30.24 x 32.4 um, which gives 31 columns and 14 rows, 434 bumps in all.
+
+================ ======================================
+Item             Value
+================ ======================================
+columns          x = 28.0 + 30.24 i um, i = 0 to 30
+rows             y = 29.48 + 32.4 j um, j = 0 to 13
+``VDD``          (i + j) even, 216 bumps
+``VSS``          (i + j) odd, 216 bumps
+``VDD_SENSOR``   column 20, row 7: (632.8, 256.28)
+``VSS_SENSOR``   column 20, row 6: (632.8, 223.88)
+================ ======================================
+
+Each rail's bumps are 60.5 um apart along a row and 64.8 um along a
+column, and the nearest bump of the same rail is 44.3 um away on the
+diagonal. The two sensor bumps are 18.4 um (supply) and 16.7 um (return)
+from the sensor's centre, well within 50 um. The static IR check takes three feed points for
+each bump on its own strap, at the pad centre and 5 um to either side.
+
+Scan at the top
+---------------
+
+There are sixteen chains. Chain k starts on an entry flop
+(``scan_entry_k``), enters slice k/2 on its chain k mod 2, leaves it through
+a lockup latch (``scan_lockup_k``, a latch open while ``clk`` is low), runs
+through the k-th of sixteen shares of the top's scan flops, taken from west
+to east, and ends on an exit flop (``scan_exit_k``) that drives
+``scan_out[k]``. The latch holds the slice's last bit for half a cycle, so
+that the slice's later clock can't race the top's first capture.
+
+The entry and exit flops are scan flops on ``clk`` with D and SI on the same
+net, placed in the spine row nearest the scan pins. In the functional mode the
+scan ports keep the mesh budget of 450 ps, and a port can't reach a slice pin
+up to 480 um away, or be reached from a far top flop, within the 631 ps left.
+With the flops in place the ports meet it with no exception, and each chain
+is one inverting bit longer at each end.
+
+===================================== =================================
+Path (functional mode, SS)            Setup slack (ps)
+===================================== =================================
+``scan_in`` to ``scan_entry_k``       343.5 or more
+``scan_exit_k`` to ``scan_out``       231.7 or more
+``scan_in`` straight to a slice pin   down to -378.0 (before the flops)
+last top flop to ``scan_out``         down to -418.4 (before the flops)
+===================================== =================================
+
+Files
+-----
+
+=============================== =================================================
+File                            Contents
+=============================== =================================================
+``flow/top/settings.tcl``       sizes, margins, grid and bump settings
+``flow/top/floorplan.tcl``      outline, slices, sensor, rows, taps, pins and
+                                port regions
+``flow/top/pdn.tcl``            power grid, sensor rails and routing keep-out
+``flow/top/bumps.tcl``          bump grid, shared by floorplan and grid
+``flow/top/bumps.py``           writes ``flow/top/bumps.toml``, the feed points,
+                                from the outline of the floorplan DEF
+``flow/top/global_place.tcl``   timing-driven global placement, then the port
+                                regions are removed
+``flow/top/scan.tcl``           chain stitching, the partition hookup and the
+                                entry and exit flops
+``flow/top/place.tcl``          repair, detailed placement and setup reports
+=============================== =================================================
+
+The layer ranges of the spine bus nets are set by the tool layer's placement
+hook (see ``tools/README.rst``).
