@@ -58,6 +58,15 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
+      "+test=directed",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=dr1",
+      "+test=dr3 +seed=3",
+      "+test=reset +seed=4",
+      "+test=sensor",
+      "+test=throughput",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

@@ -1,4 +1,4 @@
-include = "signoff/llc_cluster.limits.toml"
+include = ["signoff/llc_cluster.limits.toml", "flow/top/bumps.toml"]
 design = "designs/llc_cluster.json"
 patience = 4
 
@@ -47,10 +47,15 @@ model = ["models/fakeram7_256x32.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, with entry and exit flops on scan_in and scan_out"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the cluster reset is an outside pin, synchronized by two flops before it is stretched and distributed"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on clk between each slice chain and the top's share, open while clk is low, so that the slice's later clock cannot race the top's first capture"
