@@ -98,25 +98,27 @@ package llc_pkg;
     return count;
   endfunction
 
-  // column of data bit `index` in the SEC-DED check matrix (Hsiao code). The
+  // columns of the SEC-DED check matrix (Hsiao code), one per data bit. The
   // columns are the odd-weight values of three or more bits in order of weight
-  // and then value, so none equals the single-bit column of a check bit.
-  function automatic logic [7:0] secded_column(input int check_width, input int index);
+  // and then value, so none equals the single-bit column of a check bit. The
+  // whole table is built in one pass, because a call per bit made elaboration
+  // take minutes.
+  function automatic logic [63:0][7:0] secded_columns(input int check_width);
     int count;
-    logic [7:0] column;
+    logic [63:0][7:0] columns;
     count = 0;
-    column = '0;
+    columns = '0;
     for (int weight = 3; weight <= 7; weight = weight + 2) begin
       for (int value = 0; value < (1 << check_width); value = value + 1) begin
         if (bit_count(value) == weight) begin
-          if (count == index) begin
-            column = 8'(value);
+          if (count < 64) begin
+            columns[count] = 8'(value);
           end
           count = count + 1;
         end
       end
     end
-    return column;
+    return columns;
   endfunction
 
 endpackage

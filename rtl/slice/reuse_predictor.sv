@@ -101,9 +101,15 @@ module reuse_predictor (
     .result    (update_new)
   );
 
+  // the counter is replaced by a loop over constant positions, because one front end dropped the
+  // upper bit of a variable part-select write
   always_comb begin
     update_word = update_source;
-    update_word[2 * update_signature[13:10] +: 2] = update_new;
+    for (int counter = 0; counter < 16; counter++) begin
+      if (update_signature[13:10] == 4'(counter)) begin
+        update_word[2 * counter +: 2] = update_new;
+      end
+    end
   end
 
   assign write_valid = apply && update_new != update_old;

@@ -27,9 +27,10 @@ module secded_decoder #(
 
   assign syndrome = check ^ expected_check;
 
+  localparam logic [63:0][7:0] COLUMNS = secded_columns(CHECK_WIDTH);
+
   for (genvar i = 0; i < DATA_WIDTH; i = i + 1) begin : g_flip
-    localparam logic [7:0] COLUMN = secded_column(CHECK_WIDTH, i);
-    assign flip[i] = syndrome == COLUMN[CHECK_WIDTH-1:0];
+    assign flip[i] = syndrome == COLUMNS[i][CHECK_WIDTH-1:0];
   end
 
   // a syndrome of weight one is an error in a check bit

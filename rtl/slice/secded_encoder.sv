@@ -8,12 +8,13 @@ module secded_encoder #(
 
   import llc_pkg::*;
 
+  localparam logic [63:0][7:0] COLUMNS = secded_columns(CHECK_WIDTH);
+
   for (genvar c = 0; c < CHECK_WIDTH; c = c + 1) begin : g_check
     logic [DATA_WIDTH-1:0] mask;
 
     for (genvar i = 0; i < DATA_WIDTH; i = i + 1) begin : g_bit
-      localparam logic [7:0] COLUMN = secded_column(CHECK_WIDTH, i);
-      assign mask[i] = COLUMN[c];
+      assign mask[i] = COLUMNS[i][c];
     end
 
     assign check[c] = ^(data & mask);
