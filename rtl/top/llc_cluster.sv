@@ -60,7 +60,15 @@ module llc_cluster (
     .crossing_enable(crossing_enable)
   );
 
+  // Ready falls with the synchronized reset, a cycle before the stretched reset reaches the ingress,
+  // so that no beat is taken on the edge where the reset acts.
+  logic ports_enabled;
+
+  assign ports_enabled = slices_ready & synchronized_rst_n;
+
   // request broadcast
+  localparam int CONFIG_DEPTH = 4;
+
   logic [8:0]   west_bus_valid;
   logic [79:0]  west_bus_header;
   logic [255:0] west_bus_data;
@@ -71,10 +79,12 @@ module llc_cluster (
   logic [7:0]   slice_east_credit;
   logic [1:0]   decoder_credit;
 
-  mesh_ingress u_west_ingress (
+  mesh_ingress #(
+    .DECODER_CREDITS(CONFIG_DEPTH)
+  ) u_west_ingress (
     .clk(clk),
     .rst_n(core_rst_n),
-    .enable(slices_ready),
+    .enable(ports_enabled),
     .req_valid(west_req_valid),
     .req_ready(west_req_ready),
     .req_header(west_req_header),
@@ -86,10 +96,12 @@ module llc_cluster (
     .bus_data(west_bus_data)
   );
 
-  mesh_ingress u_east_ingress (
+  mesh_ingress #(
+    .DECODER_CREDITS(CONFIG_DEPTH)
+  ) u_east_ingress (
     .clk(clk),
     .rst_n(core_rst_n),
-    .enable(slices_ready),
+    .enable(ports_enabled),
     .req_valid(east_req_valid),
     .req_ready(east_req_ready),
     .req_header(east_req_header),
@@ -423,7 +435,9 @@ module llc_cluster (
   logic             sensor_status_busy;
   logic             sensor_flush_pending;
 
-  config_decoder u_config_decoder (
+  config_decoder #(
+    .REQUEST_DEPTH(CONFIG_DEPTH)
+  ) u_config_decoder (
     .clk(clk),
     .rst_n(core_rst_n),
     .request_valid({east_bus_valid[8], west_bus_valid[8]}),
@@ -571,5 +585,24 @@ module llc_cluster (
     .code(sensor_code),
     .done(sensor_done)
   );
+
+  // response grants, over both ports
+  for (genvar slice = 0; slice < 8; slice++) begin : g_grant_check
+    single_grant: assert property (@(posedge clk) disable iff (!core_rst_n)
+      west_grant[slice] |-> !east_grant[slice]);
+
+    // A grant is sampled one edge after the beats it was given for. The grants are written out in
+    // full because the simulator takes the past of a local wire one edge late.
+    grant_after_beats: assert property (@(posedge clk) disable iff (!core_rst_n)
+      (west_grant[slice] | east_grant[slice])
+      |-> !($past(west_grant[slice] | east_grant[slice]) & ($past(slice_rsp_beats[slice], 2) >= 2'd2))
+          & !($past(west_grant[slice] | east_grant[slice], 2) & ($past(slice_rsp_beats[slice], 3) == 2'd3)));
+  end
+
+  // The slice reset term counts only the release cycle after a stretched reset, because before
+  // the first reset the registers behind ready hold no known value.
+  ready_in_reset: assert property (@(posedge clk)
+    (!synchronized_rst_n | !core_rst_n | ((slice_rst_n != 8'hFF) & !$past(core_rst_n)))
+    |-> !west_req_ready & !east_req_ready);
 
 endmodule

@@ -1,6 +1,8 @@
 module mesh_ingress
   import llc_pkg::*;
-(
+#(
+  parameter int DECODER_CREDITS = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
@@ -19,6 +21,7 @@ module mesh_ingress
 );
 
   localparam int DECODER = 8;
+  localparam int DECODER_CREDIT_WIDTH = $clog2(DECODER_CREDITS + 1);
 
   // destination of an accepted beat
   logic       accept;
@@ -99,12 +102,15 @@ module mesh_ingress
   end
 
   // credits
-  logic [1:0] slice_credits [8];
-  logic       decoder_credits;
-  logic       head_credit;
+  logic [1:0]                      slice_credits [8];
+  logic [DECODER_CREDIT_WIDTH-1:0] decoder_credits;
+  logic                            decoder_send;
+  logic                            head_credit;
+
+  assign decoder_send = send & (head_destination == 4'(DECODER));
 
   always_comb begin
-    head_credit = decoder_credits & (head_destination == 4'(DECODER));
+    head_credit = (decoder_credits != '0) & (head_destination == 4'(DECODER));
     for (int slice = 0; slice < 8; slice++) begin
       head_credit = head_credit | ((slice_credits[slice] != 2'd0) & (head_destination == 4'(slice)));
     end
@@ -147,7 +153,7 @@ module mesh_ingress
       for (int slice = 0; slice < 8; slice++) begin
         slice_credits[slice] <= 2'd2;
       end
-      decoder_credits <= 1'b1;
+      decoder_credits <= DECODER_CREDIT_WIDTH'(DECODER_CREDITS);
     end else begin
       for (int slice = 0; slice < 8; slice++) begin
         if (send & head_first & (head_destination == 4'(slice)) & ~slice_credit[slice]) begin
@@ -156,10 +162,10 @@ module mesh_ingress
           slice_credits[slice] <= slice_credits[slice] + 2'd1;
         end
       end
-      if (send & (head_destination == 4'(DECODER))) begin
-        decoder_credits <= 1'b0;
-      end else if (decoder_credit) begin
-        decoder_credits <= 1'b1;
+      if (decoder_send & ~decoder_credit) begin
+        decoder_credits <= decoder_credits - 1'b1;
+      end else if (~decoder_send & decoder_credit) begin
+        decoder_credits <= decoder_credits + 1'b1;
       end
     end
   end

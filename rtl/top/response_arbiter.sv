@@ -7,6 +7,8 @@ module response_arbiter (
   output logic [8:0]      grant
 );
 
+  localparam int DECODER = 8;
+
   logic [2:0] credits;
   logic [8:0] eligible;
   logic [8:0] last_mask;
@@ -16,10 +18,12 @@ module response_arbiter (
   logic [3:0] last;
   logic [1:0] hold;
 
-  // a requester sees its grant one cycle late, so it is masked for that cycle
+  // A slice sees its grant one cycle late, so it is masked for that cycle. The decoder takes the
+  // grant into its request in the same cycle and is never masked.
   always_comb begin
     for (int source = 0; source < 9; source++) begin
-      eligible[source] = request[source] & ~grant[source] & ({1'b0, beats[source]} <= credits) & (hold == 2'd0);
+      eligible[source] = request[source] & ~(grant[source] & (source != DECODER))
+                         & ({1'b0, beats[source]} <= credits) & (hold == 2'd0);
     end
   end
 
