@@ -24,3 +24,6 @@ prove = $(EQUIV) --config $(1)
 
 # top placement hook: layer ranges of the spine buses, in the router's own command
 export TOP_PLACE_HOOK = tools/top_place_hook.tcl
+
+# slice clock tree hook: skew and slew limits, in the tree builder's own options
+export SLICE_CTS_HOOK = tools/slice_cts_hook.tcl
