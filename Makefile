@@ -6,8 +6,9 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
-        global-place-slice check-slice early-slice model bench ci-function ci-flow FORCE
+.PHONY: all ci synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
+        global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
+        views-slice image-slice model bench ci-function ci-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -32,7 +33,7 @@ define level_flow
 $(1)_DIR = $(BUILD)/$(2)
 $(1)_SDC = constraints/$(2)_func.sdc
 $(1)_COMMON = $$(sort $$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl
-$(1)_HELPERS = $$(filter-out $$(addprefix flow/$(1)/,$$(addsuffix .tcl,floorplan $(LAYOUT_STAGES) settings)),$$(wildcard flow/$(1)/*.tcl))
+$(1)_HELPERS = $$(filter-out $$(addprefix flow/$(1)/,$$(addsuffix .tcl,floorplan $(LAYOUT_STAGES) $(VIEW_SCRIPTS) settings)),$$(wildcard flow/$(1)/*.tcl))
 
 $$($(1)_DIR)/synth.stamp: $(3) $$($(1)_SDC) $$($(1)_SYNTH_INPUTS) tools/synth.tcl flow/common/platform.tcl FORCE
 	$$(call stamp,$(4))
@@ -58,7 +59,8 @@ $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.stamp
 	$$(call layout_log_check,$$(@D)/floorplan.log)
 endef
 
-LAYOUT_STAGES = pdn global_place scan place
+LAYOUT_STAGES = pdn global_place scan place cts global_route route final
+VIEW_SCRIPTS = abstract timing_model
 
 # layout_stage LEVEL STAGE PREVIOUS
 define layout_stage
@@ -77,6 +79,37 @@ $(eval $(call layout_stage,slice,pdn,floorplan))
 $(eval $(call layout_stage,slice,global_place,pdn))
 $(eval $(call layout_stage,slice,scan,global_place))
 $(eval $(call layout_stage,slice,place,scan))
+$(eval $(call layout_stage,slice,cts,place))
+$(eval $(call layout_stage,slice,global_route,cts))
+$(eval $(call layout_stage,slice,route,global_route))
+$(eval $(call layout_stage,slice,final,route))
+$(slice_DIR)/cts.stamp: $(SLICE_CTS_HOOK)
+
+# stream of the routed slice; the platform has no layout of the srams, so their cells stay empty
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+$(slice_DIR)/final.gds: $(slice_DIR)/final.odb flow/scripts/merge_gds.py
+	$(PYTHON) flow/scripts/merge_gds.py --def $(slice_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --top llc_slice --allow-empty '^fakeram' --out $@
+
+# hand-off views: abstract, netlist and parasitics, then one timing view a corner, each in a session of its own
+slice_VIEWS = $(addprefix $(slice_DIR)/views/llc_slice,.lef .v .spef _ss.lib _tt.lib _ff.lib)
+slice_VIEWS_SDC = constraints/llc_slice_views.sdc
+slice_timing_view = STAGE_DIR=$(slice_DIR) VIEW_CORNER=$(1) SDC=$(slice_VIEWS_SDC) \
+    $(call layout,$(slice_DIR)/views/timing_model_$(1).log,flow/slice/timing_model.tcl) && \
+    $(call layout_log_check,$(slice_DIR)/views/timing_model_$(1).log)
+
+$(slice_DIR)/views.stamp: $(addprefix flow/slice/,$(addsuffix .tcl,$(VIEW_SCRIPTS))) $(slice_COMMON) $(slice_SDC) \
+        $(slice_VIEWS_SDC) $(slice_DIR)/final.odb FORCE
+	$(call stamp,$(PNR) $(THREADS))
+
+$(slice_VIEWS) &: $(slice_DIR)/views.stamp
+	mkdir -p $(slice_DIR)/views
+	STAGE_DIR=$(slice_DIR) $(call layout,$(slice_DIR)/views/abstract.log,flow/slice/abstract.tcl)
+	$(call layout_log_check,$(slice_DIR)/views/abstract.log)
+	$(call slice_timing_view,SS)
+	$(call slice_timing_view,TT)
+	$(call slice_timing_view,FF)
 
 # top, with the slice as a hardened block and the sensor by its views
 EXTRA_LEFS_top = views/thermal_voltage_sensor.lef
@@ -86,6 +119,7 @@ $(eval $(call layout_stage,top,pdn,floorplan))
 $(eval $(call layout_stage,top,global_place,pdn))
 $(eval $(call layout_stage,top,scan,global_place))
 $(eval $(call layout_stage,top,place,scan))
+$(top_DIR)/global_place.stamp $(top_DIR)/place.stamp: $(TOP_PLACE_HOOK)
 
 # picture of a placed level
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/scripts/layout_image.tcl
@@ -96,6 +130,17 @@ synth-slice: $(slice_DIR)/synth.v
 floorplan-slice: $(slice_DIR)/pdn.odb
 global-place-slice: $(slice_DIR)/scan.odb
 place-slice: $(slice_DIR)/place.odb $(slice_DIR)/place.png check-slice
+cts-slice: $(slice_DIR)/cts.odb
+global-route-slice: $(slice_DIR)/global_route.odb
+route-slice: $(slice_DIR)/route.odb
+final-slice: $(slice_DIR)/final.odb $(slice_DIR)/final.gds
+views-slice: $(slice_VIEWS)
+
+# picture of the routed slice for the documents
+image-slice: $(slice_DIR)/final.odb flow/scripts/layout_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(slice_DIR)/final.def LAYOUT_IMAGE=doc/images/llc_slice.png LAYOUT_RESOLUTION=0.28 \
+	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(slice_DIR)/final_image.log 2>&1
 
 synth-top: $(top_DIR)/synth.v
 floorplan-top: $(top_DIR)/pdn.odb
@@ -115,12 +160,18 @@ model:
 bench:
 	$(MAKE) -f tb/bench.mk
 
-# continuous integration
-ci-function:
-	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/llc_cluster.toml --only lock,design,bench
+# continuous integration; each sign-off run gets its own folder, since a run empties it
+ci: ci-function ci-flow
 
-ci-flow: $(slice_DIR)/scan.odb
+ci-function:
+	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/llc_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_cluster_function
+
+ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 	$(PYTHON) flow/scripts/check_floorplan.py --def $(slice_DIR)/scan.def --settings flow/slice/settings.tcl \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS)
-	$(SIGNOFF) run signoff/llc_slice.toml --early $(slice_DIR)/scan.def
+	$(SIGNOFF) run signoff/llc_slice.toml --early $(slice_DIR)/scan.def --out $(BUILD)/signoff/ci_slice_early
+	$(SIGNOFF) run signoff/llc_cluster.toml --early $(top_DIR)/synth.v --out $(BUILD)/signoff/ci_cluster_early
+
+include checks/checks.mk
+include tools/equiv.mk

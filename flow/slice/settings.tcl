@@ -24,3 +24,17 @@ set min_routing_layer M2
 set max_routing_layer M6
 set place_density 0.55
 set setup_target -55
+
+# clock tree and repair
+set layout_corners {SS FF}
+set clock_wire_layer M5
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_skew_limit 25
+set clock_slew_limit 55
+set setup_margin 10
+set hold_margin 15
+
+# routing
+set routing_adjustment 0.25
+set fill_stems {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
