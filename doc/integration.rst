@@ -1,7 +1,7 @@
 LLC cluster integration notes
 =============================
 
-The cluster ``llc_cluster`` is a hard block of about 908 x 454 um in ASAP7. It
+The cluster ``llc_cluster`` is a hard block of 963.2 x 480.16 um in ASAP7. It
 holds eight ``llc_slice`` partitions, the request and response crossbars, the
 configuration decoder and the thermal and voltage sensor ``u_sensor``. The
 chip places eight clusters and connects each to the mesh by its west and east
@@ -69,7 +69,7 @@ Supplies and bumps
 The cluster's power grid runs on M8 and M9, and its bumps land on M9 on a
 regular grid over the block. The sensor has its own supply ``VDD_SENSOR`` and
 return ``VSS_SENSOR``, each from a dedicated bump within 50 um of the sensor
-(centre at x = 590 um in the spine). Both rails are at core voltage and are
+(centre at x = 626 um in the spine). Both rails are at core voltage and are
 separate from the core grid on every layer of the die. The package must keep
 them separate from ``VDD`` and ``VSS`` as far as the bumps.
 

@@ -444,11 +444,13 @@ Macro               Size (um)    Count Area each (um²) Area (um²)
 total                            16                    17,157.0
 =================== ============ ===== =============== ==========
 
-The cell area is estimated at 26,000 cells of 0.11 um² on average, about
-2,860 um², for a mix with about one register in six. Macros and cells then
-need (17,157 + 2,860) / 0.53 = 37,770 um². The outline of about 213 x 177 um
-(37,701 um²) gives 53.1%. An average cell of 0.13 um² would raise this to
-54.5%, and the first synthesis decides.
+The cell area was estimated at 26,000 cells of 0.11 um² on average, about
+2,860 um², which gave an outline of about 213 x 177 um at 53.1%. The first
+synthesis gave 4,209 um² of cells and 555 um² more once every flop is a scan
+flop, so the slice needs (17,157 + 4,209 + 555) / 0.53 = 41,360 um² of core.
+The floorplan script sizes the slice from its netlist in this way, and gives a
+die of 226.8 x 190.08 um (core 222.48 x 185.76 um, margin 2.16 um). The
+outline therefore follows the first synthesis rather than the estimate.
 
 Every fakeram has its pins on one long edge, so each macro is oriented with
 its pins towards logic. The slice's pins and the request queues sit along the
@@ -456,10 +458,10 @@ spine edge. Behind that logic band, the tag macros, the counter banks and the
 check-bit macros form one row (133.4 um of macros, 46.8 um high). The eight
 data macros form the far row, in four back-to-back pairs (133.8 um, 84 um
 high) with their pin edges facing 12 to 15 um logic channels. Five such
-channels bring that row to about 200 um of the 213 um width.
+channels bring that row to about 200 um of the 226.8 um width.
 
 A slice has 1,047 signal pins, all on the spine edge. At the M5 pitch of
-0.048 um the 213 um edge has about 4,400 tracks, so the pins use about a
+0.048 um the 226.8 um edge has about 4,700 tracks, so the pins use under a
 quarter of them.
 
 Top
@@ -470,14 +472,17 @@ pins on the south edge, and the south row is mirrored (MX) with its pins on
 the north edge, so all pins face the 90 um spine between the rows. Columns are
 12 um apart.
 
-========= ============================= ======
-Direction Contents                      Size
-========= ============================= ======
-width     4 x 213 + 3 x 12 um channels, 908 um
+========= ================================== ========
+Direction Contents                           Size
+========= ================================== ========
+width     4 x 226.8 + 3 x 12 um channels,    963.2 um
           10 um at each edge
-height    2 x 177 + 90 um spine,        454 um
+height    2 x 190.08 + 90 um spine,          480.16 um
           5 um at each edge
-========= ============================= ======
+========= ================================== ========
+
+The outline is derived by the floorplan script from the slice abstract, and
+its ratio is 2.01:1. ``doc/floorplan.rst`` gives the placed coordinates.
 
 The west mesh port pins are on the west edge and the east pins on the east
 edge, at spine height, 620 pins a side. ``clk``, ``rst_n``, scan and test pins
@@ -485,8 +490,8 @@ are on the north edge at the central channel.
 
 The spine holds, from west to east: the west ingress and egress, the request
 and response buses on M2, M4 and M6, the response arbiters and the
-configuration decoder near x = 454 um, the sensor interface, the sensor with
-its centre at x = 590 um (65% of the width), and the east ingress and egress.
+configuration decoder near the centre (x = 482 um), the sensor interface, the
+sensor with its centre at x = 626 um (65% of the width), and the east ingress and egress.
 
 The sensor is 20 x 16 um and its keep-out with the 5 um halo is 30 um wide
 and 26 um high. No cell is placed within the halo, and M1 to M7 are blocked
