@@ -1,0 +1,38 @@
+Runs
+====
+
+One row a run that decided something. Slack is in ps at SS for setup and at
+FF for hold, with 5% OCV and the specification's uncertainty; overflow is the
+global router's, and DRC counts the router's markers. Each run has its record
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - ``llc_slice_first_route``
+     - slice
+     - GDS and views
+     - +38.4
+     - 0
+     - +12.2
+     - 190 tracks
+     - 4 (router), 0 (sign-off)
+     - 5,883 cells, 17,157 macros
+   * - ``llc_cluster_first_place``
+     - top
+     - detailed placement
+     - -21.3
+     - -6,953
+     - +60.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 6,274 cells
