@@ -65,3 +65,8 @@ output_ns = [0.0, 6.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# the bench runs the whole cluster, so the sensor's model is needed here too
+[[macro]]
+name = "thermal_voltage_sensor"
+model = ["models/thermal_voltage_sensor.sv"]
