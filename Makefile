@@ -155,7 +155,7 @@ early-slice: $(slice_DIR)/place.odb
 	$(SIGNOFF) run signoff/llc_slice.toml --early $(slice_DIR)/place.def
 
 model:
-	$(MAKE) -f formal/model.mk
+	$(MAKE) -C formal model BUILD=$(abspath $(BUILD))/formal
 
 bench:
 	$(MAKE) -f tb/bench.mk
