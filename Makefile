@@ -158,7 +158,7 @@ model:
 	$(MAKE) -C formal model BUILD=$(abspath $(BUILD))/formal
 
 bench:
-	$(MAKE) -f tb/bench.mk
+	$(SIGNOFF) run signoff/llc_cluster.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # continuous integration; each sign-off run gets its own folder, since a run empties it
 ci: ci-function ci-flow
