@@ -139,8 +139,10 @@ module mesh_ingress
     end
   end
 
+  // an accepted beat is always written to the free slot, even when it goes straight on, so the
+  // 336-bit load enable does not wait for the hash and the credit check
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (accept) begin
       entry_header[write_pointer] <= req_header;
       entry_data[write_pointer] <= req_data;
       entry_destination[write_pointer] <= incoming_destination;
@@ -181,8 +183,9 @@ module mesh_ingress
     end
   end
 
+  // the bus follows the head whenever there is one; a slice reads it only under its own valid bit
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (head_valid) begin
       bus_header <= head_header;
       bus_data <= head_data;
     end
