@@ -66,7 +66,8 @@
       "+test=reset +seed=4",
       "+test=sensor",
       "+test=throughput",
-      "+test=workload"
+      "+test=workload",
+      "+test=races"
     ],
     "timescale": "1ns/1ps"
   },
@@ -84,8 +85,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/llc_cluster_func.sdc",
-      "constraints/llc_cluster_shift.sdc"
+      "constraints/llc_cluster_func.sdc"
     ]
   },
   "goal": {

@@ -67,7 +67,8 @@
       "+test=reset +seed=4",
       "+test=sensor",
       "+test=throughput",
-      "+test=workload"
+      "+test=workload",
+      "+test=races"
     ],
     "timescale": "1ns/1ps"
   },
@@ -83,8 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/llc_slice_func.sdc",
-      "constraints/llc_slice_shift.sdc"
+      "constraints/llc_slice_func.sdc"
     ]
   },
   "goal": {

@@ -23,7 +23,10 @@ EAST = 1
 #   SENSOR   [123] east port, [3:0] channel, [7:4] channel started while busy, [8] start while busy,
 #            [9] sensor reset first, [10] clear it in the next cycle, [11] a conversion in flight first,
 #            [15:12] its channel, [16] check the status after the reset, [17] start only
-#   REPORT   [3:0] measurement phase, [7:4] figure, [10:8] slice
+#   REPORT   [3:0] measurement phase, [7:4] figure, [10:8] slice, [11] responses back to back too
+#   ALTERNATIVE  the other accepted outcome of an order-free race, laid out as EXPECT, with
+#            [19:16] race group and [20] group rule (0 once taken the alternative stays, 1 one outcome
+#            for the whole group); follows the EXPECT record of its request
 # A line's data is sixteen 32-bit words, word k = tag ^ (0x9E3779B9 * (k + 1)).
 REQUEST = 1
 EXPECT = 2
@@ -32,7 +35,11 @@ WAIT = 4
 SENSOR = 5
 REPORT = 7
 END = 8
+ALTERNATIVE = 9
 BEGIN = 10
+
+ORDERED = 0
+SAME = 1
 
 DATA_ZERO = 0
 DATA_LINE = 1
@@ -48,6 +55,8 @@ HIT_LATENCY = 3
 ONE_PORT_BEATS = 4
 SAME_BANK = 5
 DIFFERENT_BANKS = 6
+BURST = 7
+ISSUE_HOLD = 8
 
 LINE_STEP = 0x9E3779B9
 
@@ -64,6 +73,9 @@ class CaseFile:
         self.next_id = 0
         self.next_tag = 1
         self.lines = {0: 0}
+        self.alternative = None
+        self.group = 0
+        self.rule = ORDERED
 
     def new_line(self):
         tag = self.next_tag
@@ -72,7 +84,7 @@ class CaseFile:
         return tag
 
     def request(self, port, opcode, address, signature=0, tag=None, value=None,
-                serialise=False, latency=False, phase=0):
+                serialise=False, latency=False, phase=0, alone=False):
         data_kind = DATA_ZERO
         payload = 0
         line = 0
@@ -95,9 +107,34 @@ class CaseFile:
 
         response = self.model.request(opcode, address, signature, line)
         self.records.append(self.expect(response))
+        if self.alternative is not None and not alone:
+            other = self.alternative.request(opcode, address, signature, line)
+            if other != response:
+                self.records.append(self.expect(other, ALTERNATIVE) | self.rule << 20 | self.group << 16)
         return response
 
-    def expect(self, response):
+    def race(self, group, rule, early=()):
+        # the alternative model takes the other order, with the early requests applied first
+        self.alternative = self.model.copy()
+        self.group = group
+        self.rule = rule
+        for opcode, register, value in early:
+            self.alternative.request(opcode, register, 0, value)
+
+    def settle(self, signatures=()):
+        # both orders must have left the same state, apart from counters of the given signatures
+        other = self.alternative
+        self.alternative = None
+        for mine, theirs in zip(self.model.slices, other.slices):
+            assert mine.sets == theirs.sets and mine.injection == theirs.injection, "race outcomes differ"
+            for signature in signatures:
+                theirs.counters[signature] = mine.counters[signature]
+            assert mine.counters == theirs.counters, "race outcomes differ in the counters"
+        for name in ("insert_distant", "inject_control", "inject_mask_low", "inject_mask_high",
+                     "tag_corrected", "tag_uncorrectable", "data_corrected", "data_uncorrectable"):
+            assert getattr(self.model, name) == getattr(other, name), f"race outcomes differ in {name}"
+
+    def expect(self, response, kind=EXPECT):
         beats = response.beats
         first = beats[0]
         data_status = first.status
@@ -123,7 +160,7 @@ class CaseFile:
                 check = CHECK_NONE
             elif response.value_mask == 0xF:
                 check = CHECK_CHANNEL
-        return (EXPECT << 124 | first.status << 120 | data_status << 116 | first.slice << 113
+        return (kind << 124 | first.status << 120 | data_status << 116 | first.slice << 113
                 | unchecked << 104 | data_kind << 100 | check << 98 | victim_address << 56 | payload << 24)
 
     def reset(self, pulse, filler=0, channel=None, check_cleared=False):
@@ -149,8 +186,8 @@ class CaseFile:
         self.records.append(record)
         self.model.sensor_channel = channel if busy_channel is None else busy_channel
 
-    def report(self, kind, phase=0, slice_number=0):
-        self.records.append(REPORT << 124 | slice_number << 8 | kind << 4 | phase)
+    def report(self, kind, phase=0, slice_number=0, responses=False):
+        self.records.append(REPORT << 124 | int(responses) << 11 | slice_number << 8 | kind << 4 | phase)
 
     def write(self, folder):
         records = [BEGIN << 124 | (len(self.records) + 2)] + self.records + [END << 124]
@@ -379,6 +416,27 @@ def older_training(case, distant, base_set):
     set_mode(case, False)
 
 
+def credit_returns(case):
+    # a slice's credit can come back in the cycle in which the port sends the second beat of the next
+    # request to that slice; a few one-beat requests to another slice move the two across each other
+    for port in (WEST, EAST):
+        for slice_number in range(8):
+            for spacing in range(6):
+                for repeat in range(2):
+                    first = address(slice_number, 56 + port, 0x1500 + 8 * spacing + repeat)
+                    case.request(port, m.READ, first, serialise=True)
+                    for index in range(spacing):
+                        case.request(port, m.READ, address((slice_number + 1) % 8, 57, 0x1580 + index))
+                    case.request(port, m.FILL, first, 0x70 + port)
+
+    # every slice starts with two credits, so two requests to it can follow each other
+    for port in (WEST, EAST):
+        for index in range(64):
+            target = address(index // 2 % 8, 58, 0x1600 + index)
+            case.request(port, m.READ, target, serialise=index == 0, phase=1 + port)
+        case.report(BURST, 1 + port)
+
+
 def directed():
     case = CaseFile("directed")
     registers(case)
@@ -389,6 +447,8 @@ def directed():
     same_address(case)
     older_training(case, False, 44)
     older_training(case, True, 50)
+    credit_returns(case)
+    register_read(case, WEST, m.ERROR_COUNTS, serialise=True)
     return case
 
 
@@ -493,6 +553,21 @@ def errors():
     case.request(EAST, m.READ, target)
     case.request(EAST, m.INVALIDATE, target)
     case.request(EAST, m.READ, target)
+    counts(case)
+
+    # the counters add pulses of one edge from several slices, then saturate
+    targets = []
+    for slice_number in range(8):
+        target = address(slice_number, 50, 0x380 + slice_number)
+        case.request(WEST, m.FILL, target, 0x58, serialise=True)
+        arm(case, slice_number, True, slice_number, 1 << (3 * slice_number))
+        case.request(WEST, m.WRITE, target, serialise=True)
+        targets.append(target)
+    for index in range(24):
+        case.request(index % 2, m.READ, targets[index // 2 % 8], serialise=index == 0)
+    counts(case, clear=False)
+    for index in range(264):
+        case.request(index % 2, m.READ, targets[index % 8], serialise=index == 0)
     counts(case, clear=False)
     return case
 
@@ -569,6 +644,7 @@ def older_training_random():
         target = address(2, rng.choice(sets), rng.randrange(10))
         case.request(port, opcode, target, rng.choice(west[:2] if port == WEST else east))
     set_mode(case, False)
+    register_read(case, WEST, m.ERROR_COUNTS, serialise=True)
     return case
 
 
@@ -576,6 +652,7 @@ def contention():
     case = CaseFile("dr3")
     rng = random.Random(3)
     random_traffic(case, rng, 1200, [5], 6, 14, 3, [60, 30, 5, 5], extras=False)
+    register_read(case, WEST, m.ERROR_COUNTS, serialise=True)
     return case
 
 
@@ -669,14 +746,247 @@ def one_port_phase(case, phase):
     case.report(ONE_PORT_BEATS, phase)
 
 
+def identification_burst(case, phase):
+    for index in range(12):
+        register_read(case, WEST, m.IDENTIFICATION, serialise=index == 0, phase=phase)
+    case.report(BURST, phase, responses=True)
+
+
+def configuration_burst(case, phase):
+    # each port keeps to registers that the other leaves alone, so the order between them is free
+    own = {WEST: m.INJECT_MASK_LOW, EAST: m.INJECT_MASK_HIGH}
+    for index in range(8):
+        for port in (WEST, EAST):
+            options = {"serialise": index == 0 and port == WEST, "phase": phase}
+            register_read(case, port, (m.IDENTIFICATION, m.STATUS, m.CONTROL, m.ERROR_COUNTS)[index % 4],
+                          **options)
+            options["serialise"] = False
+            register_write(case, port, own[port], 0x1F2E3D4C * (index + 1) + port & 0xFFFFFFFF, **options)
+            case.request(port, 6 + (index + 5 * port) % 10, address(index, 3, 0x20), **options)
+            register_read(case, port, own[port], **options)
+            register_read(case, port, (0x24, 0x40, 0x03, 0xFF)[(index + port) % 4], **options)
+            register_write(case, port, (0x2C, 0x80)[port], index, **options)
+            register_write(case, port, m.ERROR_COUNTS, index, **options)
+    case.report(BURST, phase, responses=True)
+
+
+def mixed_burst(case, phase):
+    # one response beat per request beat: a read miss, a read hit and a fill to three slices, with
+    # register reads between them
+    tag = 0xE00
+    for index in range(80):
+        slice_number = index % 8
+        options = {"phase": phase}
+        case.request(WEST, m.READ, address(slice_number, 62, tag), serialise=index == 0, **options)
+        register_read(case, WEST, (m.IDENTIFICATION, m.CONTROL, m.STATUS, m.INJECT_MASK_LOW)[index % 4],
+                      **options)
+        case.request(WEST, m.READ, address((slice_number + 3) % 8, 60, 0x700 + index % 4), **options)
+        case.request(WEST, m.FILL, address((slice_number + 5) % 8, 61, tag), 0x11, **options)
+        register_read(case, WEST, m.IDENTIFICATION, **options)
+        tag += 1
+    case.report(BURST, phase)
+
+
+def predictor_sweep(case, phase, slice_number):
+    # Both ports feed one slice, and each fill of the phase evicts an unreused line with its own
+    # counter word in one bank, so trainings miss the buffer faster than the bank can take them and
+    # issue must hold. The ports keep to their own sets and counter words, so their order is free.
+    bank = (slice_number + 3) % 4
+    plans = {}
+    for port in (WEST, EAST):
+        rows = range(1, 49) if port == WEST else range(129, 177)
+        trained = [row << 2 | bank for row in rows]
+        saturated = (200 + port) << 2 | bank
+        filler = (0 if port == WEST else 255) << 2 | (bank + 1) % 4
+        plans[port] = (trained, saturated, filler, 40 + 6 * port, 52 + port, 20 * port, [])
+
+    for port, (trained, saturated, _, first_set, saturated_set, _, _) in plans.items():
+        for index, signature in enumerate(trained):
+            case.request(port, m.FILL, address(slice_number, first_set + index // 8, 0xB00 + index), signature,
+                         serialise=index == 0 and port == WEST)
+        fill_set(case, port, slice_number, saturated_set, saturated, [0xB80 + way for way in range(8)])
+    case.wait(1)
+
+    def probe(port, signature, **options):
+        probes = plans[port][6]
+        target = address(slice_number, plans[port][5] + len(probes) % 20, 0xD00 + len(probes))
+        case.request(port, m.FILL, target, signature, **options)
+        probes.append(target)
+
+    for index in range(48):
+        for port, (trained, saturated, filler, first_set, saturated_set, _, _) in plans.items():
+            case.request(port, m.FILL, address(slice_number, first_set + index // 8, 0xC00 + index), filler,
+                         phase=phase)
+            if index % 6 == 5:
+                case.request(port, m.READ, address(slice_number, saturated_set, 0xB80 + index // 6), phase=phase)
+                probe(port, saturated, phase=phase)
+            if index % 4 == 1:
+                probe(port, trained[index - 1], phase=phase)
+            elif index % 4 == 3:
+                probe(port, trained[index - 1] ^ (1 + index // 4 % 3), phase=phase)
+    case.report(ISSUE_HOLD, phase, slice_number)
+
+    for port, (trained, _, _, _, _, _, probes) in plans.items():
+        for index, signature in enumerate(trained):
+            if index % 4 != 0:
+                probe(port, signature, serialise=index == 1 and port == WEST)
+            probe(port, signature ^ (1 + index % 3))
+    for port, (trained, saturated, _, _, _, _, probes) in plans.items():
+        for target in probes:
+            case.request(port, m.READ, target, serialise=target == probes[0] and port == WEST)
+        assert all(case.model.counter(slice_number, signature) == 0 for signature in trained)
+        assert case.model.counter(slice_number, saturated) == 3
+
+
+def last_training(case):
+    # the newest trained word of every slice, taken to 0 just before a reset, must read 1 after it
+    signatures = []
+    for slice_number in range(8):
+        signature = 0x3A4 + slice_number
+        port = slice_number & 1
+        case.request(port, m.FILL, address(slice_number, 63, 0xF80), signature, serialise=True)
+        fill_set(case, port, slice_number, 63, 0x3B0, [0xF81 + way for way in range(8)])
+        signatures.append(signature)
+    return signatures
+
+
+def after_reset(case, signatures):
+    for slice_number, signature in enumerate(signatures):
+        target = address(slice_number, 63, 0xF90)
+        case.request(slice_number & 1, m.FILL, target, signature, serialise=slice_number == 0)
+        case.request(slice_number & 1, m.READ, target)
+
+
 def throughput():
     case = CaseFile("throughput")
     counter_pair_phase(case, 3, {WEST: (0x0100, 0x0200), EAST: (0x0300 | 1 << 10, 0x0104 | 1 << 10)})
+    signatures = last_training(case)
     case.wait(1)
     case.reset(20)
+    after_reset(case, signatures)
     counter_pair_phase(case, 4, {WEST: (0x0100, 0x0201), EAST: (0x0302, 0x0303)})
     case.wait(1)
     one_port_phase(case, 5)
+    case.wait(1)
+    identification_burst(case, 6)
+    configuration_burst(case, 7)
+    mixed_burst(case, 8)
+    for phase, slices in enumerate(((5, 1), (6, 2), (3, 7), (0, 4)), 9):
+        for slice_number in slices:
+            case.wait(1)
+            predictor_sweep(case, phase, slice_number)
+    register_read(case, WEST, m.ERROR_COUNTS, serialise=True)
+    return case
+
+
+# order-free races, each checked against both orders
+
+def zero_counters(case, set_index, signatures, other):
+    # a line evicted without reuse takes its signature's counter from 1 to 0, in every slice
+    for slice_number in range(8):
+        for way, signature in enumerate(signatures):
+            case.request(slice_number & 1, m.FILL, address(slice_number, set_index, 0x1000 + way), signature,
+                         serialise=way == 0)
+        fill_set(case, slice_number & 1, slice_number, set_index, other, [0x1010 + way for way in range(8)])
+    for slice_number in range(8):
+        assert all(case.model.counter(slice_number, signature) == 0 for signature in signatures)
+
+
+def control_during_fills(case, group, signature, delay, distant):
+    # the fills that see the old mode come first, then every later one sees the new mode
+    slice_number = 2
+    set_mode(case, not distant)
+    case.race(group, ORDERED, [(m.CONFIG_WRITE, m.CONTROL, int(distant))])
+    targets = [address(slice_number, set_index, 0x1100 + group) for set_index in range(16)]
+    for target in targets:
+        case.request(WEST, m.FILL, target, signature, serialise=target == targets[0])
+    for _ in range(delay):
+        register_read(case, EAST, m.IDENTIFICATION)
+    register_write(case, EAST, m.CONTROL, int(distant), alone=True)
+    for target in targets:
+        case.request(WEST, m.READ, target, serialise=target == targets[0])
+    for target in targets:
+        case.request(WEST, m.INVALIDATE, target)
+    case.settle([signature])
+    set_mode(case, False)
+
+
+def racing_control_writes(case, group, signature, west, east, lead):
+    # the later write wins in every slice, and the register reads the same
+    case.race(group, SAME, [(m.CONFIG_WRITE, m.CONTROL, east)])
+    for index in range(lead):
+        register_read(case, WEST, m.IDENTIFICATION, serialise=index == 0)
+    register_write(case, WEST, m.CONTROL, west, serialise=lead == 0)
+    register_write(case, EAST, m.CONTROL, east, alone=True)
+    register_read(case, WEST, m.CONTROL, serialise=True)
+    targets = [address(slice_number, 40 + group, 0x1200) for slice_number in range(8)]
+    for target in targets:
+        case.request(m.slice_of(target) & 1, m.FILL, target, signature, serialise=target == targets[0])
+    for target in targets:
+        case.request(m.slice_of(target) & 1, m.READ, target, serialise=target == targets[0])
+    for target in targets:
+        case.request(m.slice_of(target) & 1, m.INVALIDATE, target)
+    set_mode(case, False)
+    case.settle([signature])
+
+
+def second_arming(case):
+    # the second pulse replaces the first, and later mask writes leave the armed slice alone
+    slice_number = 3
+    tags = [0x1300 + way for way in range(8)]
+    fill_set(case, WEST, slice_number, 20, 0x61, tags, serialise=True)
+    arm(case, slice_number, False, 2, 3 << 20)
+    arm(case, slice_number, True, 5, 1 << 7)
+    register_write(case, EAST, m.INJECT_MASK_LOW, 0xFFFF, serialise=True)
+    register_write(case, EAST, m.INJECT_MASK_HIGH, 0xFFFF)
+    case.request(WEST, m.READ, address(slice_number, 20, tags[1]), serialise=True)
+    case.request(WEST, m.READ, address(slice_number, 20, tags[2]))
+    case.request(WEST, m.WRITE, address(slice_number, 20, tags[0]))
+    case.request(WEST, m.READ, address(slice_number, 20, tags[0]))
+    case.request(WEST, m.READ, address(slice_number, 20, tags[2]))
+    counts(case)
+
+
+def racing_arms(case, group, lead):
+    # both arming writes in one cycle: the east one waits, and both slices are armed
+    slices = (4, 6)
+    targets = {}
+    for port, slice_number in zip((WEST, EAST), slices):
+        targets[port] = [address(slice_number, 22 + group, 0x1400 + way) for way in range(2)]
+        fill_set(case, port, slice_number, 22 + group, 0x62, [0x1400 + way for way in range(2)], serialise=True)
+    register_write(case, EAST, m.INJECT_MASK_LOW, 1 << 9, serialise=True)
+    register_write(case, EAST, m.INJECT_MASK_HIGH, 0)
+    west = 1 | 1 << 4 | slices[0] << 8
+    east = 1 | 1 << 1 | 1 << 4 | slices[1] << 8
+    case.race(group, SAME, [(m.CONFIG_WRITE, m.INJECT_CONTROL, east)])
+    for index in range(lead):
+        register_read(case, WEST, m.IDENTIFICATION, serialise=index == 0)
+    register_write(case, WEST, m.INJECT_CONTROL, west, serialise=lead == 0)
+    register_write(case, EAST, m.INJECT_CONTROL, east, alone=True)
+    register_read(case, WEST, m.INJECT_CONTROL, serialise=True)
+    register_write(case, WEST, m.INJECT_CONTROL, 0, serialise=True)
+    case.settle()
+    case.wait(16)
+    case.request(WEST, m.READ, targets[WEST][0], serialise=True)
+    case.request(WEST, m.READ, targets[WEST][1])
+    case.request(EAST, m.WRITE, targets[EAST][1])
+    case.request(EAST, m.READ, targets[EAST][1])
+    counts(case)
+
+
+def races():
+    case = CaseFile("races")
+    signatures = [0x140 + 4 * index for index in range(8)]
+    zero_counters(case, 63, signatures, 0x13)
+    control_during_fills(case, 1, signatures[0], 5, True)
+    control_during_fills(case, 2, signatures[1], 9, False)
+    racing_control_writes(case, 3, signatures[2], 1, 0, 0)
+    racing_control_writes(case, 4, signatures[3], 0, 1, 1)
+    racing_control_writes(case, 5, signatures[4], 1, 0, 2)
+    second_arming(case)
+    racing_arms(case, 6, 0)
+    racing_arms(case, 7, 1)
+    register_read(case, WEST, m.ERROR_COUNTS, serialise=True)
     return case
 
 
@@ -724,6 +1034,7 @@ def workload():
                 target = address(slice_number, 40 * port + 6, 0x1000 + index)
             case.request(port, m.READ, target, phase=2)
     case.report(SLICE_LOOKUPS, 2, slice_number)
+    register_read(case, WEST, m.ERROR_COUNTS, serialise=True)
     return case
 
 
@@ -732,7 +1043,7 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     arguments = parser.parse_args()
     builders = [directed, errors, lambda: random_case("random", 1), older_training_random, contention,
-                reset_case, sensor_case, throughput, workload]
+                reset_case, sensor_case, throughput, workload, races]
     for builder in builders:
         case = builder()
         count = case.write(arguments.out)

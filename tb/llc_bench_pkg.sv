@@ -3,6 +3,9 @@ package llc_bench_pkg;
   localparam int RECORD_LIMIT = 32768;
   localparam int BUFFER_DEPTH = 16;
   localparam int SAMPLE_LIMIT = 4096;
+  localparam int PHASE_LIMIT = 16;
+  localparam int SLICE_SAMPLE_LIMIT = 1024;
+  localparam int GROUP_LIMIT = 16;
 
   // case record kinds
   localparam logic [3:0] KIND_REQUEST = 4'd1;
@@ -12,6 +15,7 @@ package llc_bench_pkg;
   localparam logic [3:0] KIND_SENSOR = 4'd5;
   localparam logic [3:0] KIND_REPORT = 4'd7;
   localparam logic [3:0] KIND_END = 4'd8;
+  localparam logic [3:0] KIND_ALTERNATIVE = 4'd9;
   localparam logic [3:0] KIND_BEGIN = 4'd10;
 
   // request and expected data kinds
@@ -30,6 +34,12 @@ package llc_bench_pkg;
   localparam logic [3:0] REPORT_ONE_PORT_BEATS = 4'd4;
   localparam logic [3:0] REPORT_SAME_BANK = 4'd5;
   localparam logic [3:0] REPORT_DIFFERENT_BANKS = 4'd6;
+  localparam logic [3:0] REPORT_BURST = 4'd7;
+  localparam logic [3:0] REPORT_ISSUE_HOLD = 4'd8;
+
+  // race group rules
+  localparam bit RULE_ORDERED = 1'b0;
+  localparam bit RULE_SAME = 1'b1;
 
   localparam logic [3:0] OP_READ = 4'd0;
   localparam logic [3:0] OP_FILL = 4'd1;

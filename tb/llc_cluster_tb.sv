@@ -69,6 +69,9 @@ module llc_cluster_tb;
   int answered_order [2][8];
   logic [3:0] request_status [0:65535];
   logic [31:0] request_value [0:65535];
+  int request_answer_cycle [0:65535];
+  bit request_alternative [0:65535];
+  bit request_choice [0:65535];
   int outstanding;
   int accepted_requests;
   int answered_requests;
@@ -101,10 +104,15 @@ module llc_cluster_tb;
   bit reset_released;
 
   // measurements
-  int beat_cycles [8][2][SAMPLE_LIMIT];
-  int beat_count [8][2];
-  int response_cycles [8][SAMPLE_LIMIT];
-  int response_count [8];
+  int beat_cycles [PHASE_LIMIT][2][SAMPLE_LIMIT];
+  int beat_count [PHASE_LIMIT][2];
+  int response_cycles [PHASE_LIMIT][SAMPLE_LIMIT];
+  int response_count [PHASE_LIMIT];
+  int port_response_cycles [PHASE_LIMIT][2][SAMPLE_LIMIT];
+  int port_response_order [PHASE_LIMIT][2][SAMPLE_LIMIT];
+  int port_response_count [PHASE_LIMIT][2];
+  int slice_response_cycles [PHASE_LIMIT][8][SLICE_SAMPLE_LIMIT];
+  int slice_response_count [PHASE_LIMIT][8];
   int hit_latency;
   int latency_samples;
 
@@ -114,6 +122,12 @@ module llc_cluster_tb;
   bit filler_active;
   logic [11:0] last_code;
   bit last_code_valid;
+  int done_windows;
+
+  // order-free races
+  int group_choice [GROUP_LIMIT];
+  int group_last_primary [GROUP_LIMIT];
+  int group_first_alternative [GROUP_LIMIT];
 
   // run control
   int cursor_at [2];
@@ -257,6 +271,7 @@ module llc_cluster_tb;
     request_expect[id] = index + 1;
     request_latency[id] = request[121];
     request_phase[id] = int'(request[119:116]);
+    request_alternative[id] = records[index + 2][127:124] == KIND_ALTERNATIVE;
     outstanding++;
     item.header = request[79:0];
     item.data_kind = request[115:112];
@@ -280,6 +295,7 @@ module llc_cluster_tb;
     request_port[id] = p[0];
     request_latency[id] = 1'b0;
     request_phase[id] = 0;
+    request_alternative[id] = 1'b0;
     outstanding++;
     item.header = {id[15:0], 14'(next_random(random_state)), opcode, address};
     item.data_kind = data_kind;
@@ -292,16 +308,14 @@ module llc_cluster_tb;
   endtask
 
   // response monitors
-  function automatic void expect_beat(input int p, input int id, input int index, input logic [23:0] header,
-                                      input logic [255:0] data);
-    logic [127:0] expected;
+  function automatic string beat_fault(input logic [127:0] expected, input int id, input int index,
+                                       input logic [23:0] header, input logic [255:0] data);
     logic [3:0] status;
     logic [3:0] data_kind;
     logic [255:0] wanted;
     logic [255:0] care;
     int beat;
     int half;
-    expected = records[request_expect[id]];
     status = expected[123:120];
     data_kind = expected[103:100];
     beat = index;
@@ -316,15 +330,14 @@ module llc_cluster_tb;
       end
     end
     if (header[19:16] != status) begin
-      fail($sformatf("%s beat %0d: status %s, expected %s", describe(id), index, status_name(header[19:16]),
-                     status_name(status)));
-      return;
+      return $sformatf("%s beat %0d: status %s, expected %s", describe(id), index, status_name(header[19:16]),
+                       status_name(status));
     end
     if (header[20] != beat[0]) begin
-      fail($sformatf("%s beat %0d: beat field %0d, expected %0d", describe(id), index, header[20], beat));
+      return $sformatf("%s beat %0d: beat field %0d, expected %0d", describe(id), index, header[20], beat);
     end
     if (header[23:21] != expected[115:113]) begin
-      fail($sformatf("%s: slice %0d, expected %0d", describe(id), header[23:21], expected[115:113]));
+      return $sformatf("%s: slice %0d, expected %0d", describe(id), header[23:21], expected[115:113]);
     end
 
     care = '1;
@@ -347,14 +360,78 @@ module llc_cluster_tb;
     end else begin
       wanted = '0;
     end
-    if (((data ^ wanted) & care) !== '0) begin
-      for (int word = 0; word < 8; word++) begin
-        if (((data[32*word +: 32] ^ wanted[32*word +: 32]) & care[32*word +: 32]) !== 32'd0) begin
-          fail($sformatf("%s beat %0d word %0d: data %h, expected %h", describe(id), index, word,
-                         data[32*word +: 32], wanted[32*word +: 32]));
-          break;
+    for (int word = 0; word < 8; word++) begin
+      if (((data[32*word +: 32] ^ wanted[32*word +: 32]) & care[32*word +: 32]) !== 32'd0) begin
+        return $sformatf("%s beat %0d word %0d: data %h, expected %h", describe(id), index, word,
+                         data[32*word +: 32], wanted[32*word +: 32]);
+      end
+    end
+    return "";
+  endfunction
+
+  // a race group either keeps to one order, or switches once from the first order to the other
+  function automatic void race_outcome(input int id);
+    logic [127:0] alternative;
+    int group;
+    alternative = records[request_expect[id] + 1];
+    group = int'(alternative[19:16]);
+    if (alternative[20] == RULE_SAME) begin
+      if (group_choice[group] < 0) begin
+        group_choice[group] = int'(request_choice[id]);
+      end else if (group_choice[group] != int'(request_choice[id])) begin
+        fail($sformatf("%s: race group %0d took both orders", describe(id), group));
+      end
+    end else begin
+      if (!request_choice[id] && id > group_last_primary[group]) begin
+        group_last_primary[group] = id;
+      end
+      if (request_choice[id] && id < group_first_alternative[group]) begin
+        group_first_alternative[group] = id;
+      end
+      if (group_last_primary[group] > group_first_alternative[group]) begin
+        fail($sformatf("race group %0d: id %0h took the first order after id %0h took the other", group,
+                       group_last_primary[group], group_first_alternative[group]));
+      end
+    end
+  endfunction
+
+  function automatic void race_summary();
+    for (int group = 1; group < GROUP_LIMIT; group++) begin
+      if (group_choice[group] >= 0) begin
+        $display("INFO race group %0d took the %s order", group, group_choice[group] == 0 ? "first" : "other");
+      end else if (group_last_primary[group] >= 0 || group_first_alternative[group] < 1 << 30) begin
+        $display("INFO race group %0d: %s", group, group_last_primary[group] < 0 ? "every request took the other order"
+                 : group_first_alternative[group] == 1 << 30 ? "every request took the first order"
+                 : $sformatf("first order up to id %0h, the other from id %0h", group_last_primary[group],
+                             group_first_alternative[group]));
+      end
+    end
+  endfunction
+
+  function automatic void expect_beat(input int p, input int id, input int index, input logic [23:0] header,
+                                      input logic [255:0] data);
+    string fault;
+    string other;
+    if (index == 0) begin
+      request_choice[id] = 1'b0;
+    end
+    fault = beat_fault(records[request_expect[id] + int'(request_choice[id])], id, index, header, data);
+    if (index == 0 && request_alternative[id]) begin
+      if (fault != "") begin
+        other = beat_fault(records[request_expect[id] + 1], id, index, header, data);
+        if (other == "") begin
+          request_choice[id] = 1'b1;
+          fault = "";
+        end else begin
+          fault = {fault, ", and in the other order: ", other};
         end
       end
+      if (fault == "") begin
+        race_outcome(id);
+      end
+    end
+    if (fault != "") begin
+      fail(fault);
     end
   endfunction
 
@@ -408,6 +485,7 @@ module llc_cluster_tb;
       end
       answered_order[p][header[23:21]] = request_order[id];
     end
+    request_answer_cycle[id] = cycle;
     if (request_state[id] == STATE_ACCEPTED || request_state[id] == STATE_DROPPED) begin
       if (request_latency[id]) begin
         if (cycle - request_accept_cycle[id] > hit_latency) begin
@@ -418,6 +496,16 @@ module llc_cluster_tb;
       if (request_phase[id] != 0 && response_count[request_phase[id]] < SAMPLE_LIMIT) begin
         response_cycles[request_phase[id]][response_count[request_phase[id]]] = cycle;
         response_count[request_phase[id]]++;
+      end
+      if (request_phase[id] != 0 && slice_response_count[request_phase[id]][header[23:21]] < SLICE_SAMPLE_LIMIT) begin
+        slice_response_cycles[request_phase[id]][header[23:21]][slice_response_count[request_phase[id]][header[23:21]]]
+            = cycle;
+        slice_response_count[request_phase[id]][header[23:21]]++;
+      end
+      if (request_phase[id] != 0 && port_response_count[request_phase[id]][p] < SAMPLE_LIMIT) begin
+        port_response_cycles[request_phase[id]][p][port_response_count[request_phase[id]][p]] = cycle;
+        port_response_order[request_phase[id]][p][port_response_count[request_phase[id]][p]] = request_order[id];
+        port_response_count[request_phase[id]][p]++;
       end
     end
   endfunction
@@ -668,6 +756,7 @@ module llc_cluster_tb;
     int start;
     int write_id;
     int busy_id;
+    int done_index [2];
     bit finished;
     logic [3:0] channels [2];
     logic [31:0] status;
@@ -723,6 +812,7 @@ module llc_cluster_tb;
               last_code_valid = 1'b1;
               state = 2;
               done_reads = 1;
+              done_index[conversion] = checked - 1;
             end
           end
           default: begin
@@ -750,7 +840,29 @@ module llc_cluster_tb;
     if (busy_id >= 0) begin
       sensor_echo(busy_id, 32'h100 | busy_channel);
     end
+    if (ready_percent[p] >= 100) begin
+      for (int index = 0; index <= conversion && state == 2; index++) begin
+        status_reads_around_done(ids, done_index[index]);
+      end
+    end
   endtask
+
+  // With response ready high, the read before done and the eight after it must have been accepted and
+  // answered on consecutive cycles, so that a read was taken in every cycle of the sample period.
+  function automatic void status_reads_around_done(ref int ids [0:2047], input int first_done);
+    int first;
+    first = ids[first_done - 1];
+    for (int index = first_done; index < first_done + 8; index++) begin
+      if (request_accept_cycle[ids[index]] != request_accept_cycle[first] + index - first_done + 1
+          || request_answer_cycle[ids[index]] != request_answer_cycle[first] + index - first_done + 1) begin
+        fail($sformatf("status read %0d after done accepted at cycle %0d and answered at %0d, read before done at %0d and %0d",
+                       index - first_done, request_accept_cycle[ids[index]], request_answer_cycle[ids[index]],
+                       request_accept_cycle[first], request_answer_cycle[first]));
+        return;
+      end
+    end
+    done_windows++;
+  endfunction
 
   task automatic run_sensor(input int p, input logic [127:0] record);
     int set_id;
@@ -854,6 +966,68 @@ module llc_cluster_tb;
     end
   endfunction
 
+  // every request beat of the phase accepted on consecutive cycles, on each port that sent any, and
+  // optionally every response leaving on consecutive cycles in the order of the requests
+  function automatic void burst(input int phase, input bit responses);
+    string name;
+    int ports;
+    ports = 0;
+    for (int p = 0; p < 2; p++) begin
+      name = p == 0 ? "west" : "east";
+      if (beat_count[phase][p] == 0) begin
+        continue;
+      end
+      ports++;
+      for (int index = 1; index < beat_count[phase][p]; index++) begin
+        if (beat_cycles[phase][p][index] != beat_cycles[phase][p][0] + index) begin
+          fail($sformatf("phase %0d: %s request beat %0d accepted at cycle %0d, %0d cycles after the first",
+                         phase, name, index, beat_cycles[phase][p][index],
+                         beat_cycles[phase][p][index] - beat_cycles[phase][p][0]));
+          break;
+        end
+      end
+      if (responses) begin
+        if (port_response_count[phase][p] != beat_count[phase][p]) begin
+          fail($sformatf("phase %0d: %0d %s responses for %0d request beats", phase,
+                         port_response_count[phase][p], name, beat_count[phase][p]));
+        end
+        for (int index = 1; index < port_response_count[phase][p]; index++) begin
+          if (port_response_cycles[phase][p][index] != port_response_cycles[phase][p][0] + index
+              || port_response_order[phase][p][index] != port_response_order[phase][p][0] + index) begin
+            fail($sformatf("phase %0d: %s response %0d left at cycle %0d for request %0d, after request %0d at %0d",
+                           phase, name, index, port_response_cycles[phase][p][index],
+                           port_response_order[phase][p][index], port_response_order[phase][p][index - 1],
+                           port_response_cycles[phase][p][index - 1]));
+            break;
+          end
+        end
+      end
+      $display("INFO phase %0d: %0d %s request beats from cycle %0d%s", phase, beat_count[phase][p], name,
+               beat_cycles[phase][p][0], responses ? $sformatf(", responses from cycle %0d",
+               port_response_cycles[phase][p][0]) : "");
+    end
+    if (ports == 0) begin
+      fail($sformatf("phase %0d: no request beats", phase));
+    end
+  endfunction
+
+  // lookups of one slice in a phase, the first and last eight left out
+  function automatic void slice_hold(input int phase, input int slice_number, output int rate, output int hold);
+    int count;
+    int span;
+    count = slice_response_count[phase][slice_number] - 16;
+    if (count < 32) begin
+      fail($sformatf("phase %0d: only %0d responses from slice %0d", phase,
+                     slice_response_count[phase][slice_number], slice_number));
+      rate = 0;
+      hold = 0;
+      return;
+    end
+    span = slice_response_cycles[phase][slice_number][8 + count - 1] - slice_response_cycles[phase][slice_number][8];
+    rate = per_thousand(count - 1, span);
+    hold = span > 2 * (count - 1) ? span - 2 * (count - 1) : 0;
+  endfunction
+
   task automatic report(input logic [127:0] record);
     string banks;
     int rate;
@@ -892,6 +1066,17 @@ module llc_cluster_tb;
         if (rate < 500) begin
           fail("a counter pair that stays in the predictor buffer must not slow the slice");
         end
+      end
+      REPORT_ISSUE_HOLD: begin
+        slice_hold(int'(record[3:0]), int'(record[10:8]), rate, hold);
+        $display("INFO slice %0d with buffer-missing trainings in one bank: %0d lookups per 1000 cycles, %0d issue-hold cycles",
+                 record[10:8], rate, hold);
+        if (hold == 0) begin
+          fail("the trainings did not make the slice hold issue");
+        end
+      end
+      REPORT_BURST: begin
+        burst(int'(record[3:0]), record[11]);
       end
       REPORT_HIT_LATENCY: begin
         $display("FIGURE hit_latency_cycles %0d", hit_latency);
@@ -965,7 +1150,7 @@ module llc_cluster_tb;
           end else if (int'(record[123]) == p) begin
             push_record(p, index);
           end
-          index += 2;
+          index += records[index + 2][127:124] == KIND_ALTERNATIVE ? 3 : 2;
         end
         KIND_SENSOR: begin
           if (int'(record[123]) == p) begin
@@ -1014,7 +1199,7 @@ module llc_cluster_tb;
       ready_percent[0] = 80;
       ready_percent[1] = 80;
     end else if (test_name != "directed" && test_name != "errors" && test_name != "sensor"
-                 && test_name != "throughput" && test_name != "workload") begin
+                 && test_name != "throughput" && test_name != "workload" && test_name != "races") begin
       return 1'b0;
     end
     return 1'b1;
@@ -1036,6 +1221,7 @@ module llc_cluster_tb;
     filler_active = 1'b0;
     last_code = '0;
     last_code_valid = 1'b0;
+    done_windows = 0;
     barrier_done = -1;
     east_finished = 1'b0;
     reset_grace_end = 4;
@@ -1070,11 +1256,23 @@ module llc_cluster_tb;
       request_expect[id] = 0;
       request_latency[id] = 1'b0;
       request_phase[id] = 0;
+      request_alternative[id] = 1'b0;
+      request_choice[id] = 1'b0;
     end
-    for (int phase = 0; phase < 8; phase++) begin
+    for (int phase = 0; phase < PHASE_LIMIT; phase++) begin
       response_count[phase] = 0;
-      beat_count[phase][0] = 0;
-      beat_count[phase][1] = 0;
+      for (int p = 0; p < 2; p++) begin
+        beat_count[phase][p] = 0;
+        port_response_count[phase][p] = 0;
+      end
+      for (int slice_number = 0; slice_number < 8; slice_number++) begin
+        slice_response_count[phase][slice_number] = 0;
+      end
+    end
+    for (int group = 0; group < GROUP_LIMIT; group++) begin
+      group_choice[group] = -1;
+      group_last_primary[group] = -1;
+      group_first_alternative[group] = 1 << 30;
     end
     for (int index = 0; index < RECORD_LIMIT; index++) begin
       records[index] = '0;
@@ -1122,6 +1320,13 @@ module llc_cluster_tb;
     repeat (20) @(posedge clk);
     if (outstanding != 0) begin
       report_missing();
+    end
+    race_summary();
+    if (test_name == "sensor") begin
+      $display("INFO %0d conversions read in every cycle around done", done_windows);
+      if (done_windows == 0) begin
+        fail("no conversion was read in every cycle around done");
+      end
     end
     finish_run();
   end
