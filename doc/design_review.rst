@@ -10,8 +10,8 @@ cluster specification* and *LLC cluster interface*.
 
 A finding is rated high where it gives a wrong result or misses a stated
 requirement in ordinary operation, and medium where it does so only in a
-narrow case. Each test is named by the run that covers it, and a row stays
-"test planned" until that run exists.
+narrow case. Each test is named by the bench run (``+test=NAME``) or the run
+record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +32,10 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - The fill's counter is the word read, adjusted in order and saturating
        by every older training of that word not yet written, and the
        insertion is decided at t+3.
-     - ``+test=predictor_order`` in both insertion modes,
-       ``+test=predictor_random`` with 2 to 4 signatures over few sets, the
+     - ``+test=directed`` (the case in both insertion modes), ``+test=dr1``
+       (2 to 4 signatures over two sets, both modes, both ports), the
        pipeline model (``make model``)
-     - fixed in the plan; test planned
+     - fixed; tests pass
    * - DR2
      - Fills of one signature evicting unreused lines of another signature in
        the same bank need a fill read, a training read and a training write
@@ -45,9 +45,10 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - A 4-entry buffer of recent counter words serves reads, and a training
        that leaves its word unchanged writes nothing. The remaining case is
        the stated exception to the lookup rate, as amended by R6.
-     - ``+test=predictor_bank_rate`` with a same-bank signature pair and a
-       control pair, reporting lookups per cycle and issue-hold cycles
-     - fixed in the plan; test planned
+     - ``+test=throughput``: the same-bank pair and a control pair each reach
+       500 lookups per 1000 cycles with no issue-hold cycle, and a phase that
+       provokes the exception holds issue in every slice with exact results
+     - fixed; tests pass
    * - DR3
      - A slice queues a 2-beat response for the east port, then a 1-beat
        response for the west port. The west arbiter grants the second while
@@ -56,10 +57,10 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - medium
      - A slice requests one port at a time, for its head response only, and
        the arbiter masks a slice after granting it, as amended by R2.
-     - ``+test=response_overlap`` with an assertion of at most one grant per
-       slice and no overlapping beats, random traffic from both ports into
-       one slice and random response ready
-     - fixed in the plan; test planned
+     - ``+test=dr3`` (both ports into one slice, random response ready), and
+       two assertions in the top, at most one grant per slice per cycle and
+       no grant while a slice's earlier response has beats left, in every run
+     - fixed; tests pass
    * - DR4
      - A one-cycle ``rst_n`` pulse resets the top two cycles before the
        slices. Ready, computed from the slices' stale ``cfg_init_done``,
@@ -70,10 +71,11 @@ narrow case. Each test is named by the run that covers it, and a row stays
        register ANDed with the inverted reset and with every slice's
        ``cfg_init_done``, and issue waits for the slice's own
        initialization.
-     - ``+test=reset_pulse`` with pulses of 1, 2, 3 and 20 cycles in
-       mid-traffic, an assertion that ready is low in reset, and a request in
-       the first cycle after release
-     - fixed in the plan; test planned
+     - ``+test=reset`` (pulses of 1, 2, 3 and 20 cycles in mid-traffic, a
+       request in the first cycle after release), and an assertion in the top
+       that ready is low in any reset, which found ready high one cycle after
+       the synchronized reset fell; ready is now gated by it
+     - fixed; tests pass
    * - DR5
      - The sensor has no reset pin. A conversion on one channel runs through
        a sensor-domain reset, and its done and code are taken as the result of
@@ -83,19 +85,19 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - After any reset the interface runs a flush conversion and discards it,
        raises start only while the sensor is idle, and the reset bit clears
        itself after 16 cycles, as amended by R4.
-     - ``+test=sensor_reset`` with a sensor model that converts through
-       reset, a different channel started in the first cycle after each
-       reset, and set and clear writes in consecutive cycles
-     - fixed in the plan; test planned
+     - ``+test=reset`` and ``+test=sensor`` with the sensor model, which
+       converts through any reset: a different channel started in the first
+       cycle after each reset, and set and clear writes in consecutive cycles
+     - fixed; tests pass
    * - DR6
      - Done is registered one sample edge before the code, so a status read
        in the 8 cycles between returns done with the previous conversion's
        code.
      - medium
      - Code, done and busy change in SENSOR_STATUS on one edge.
-     - ``+test=sensor_status`` with a status read in each of the 8 cycles
-       after done
-     - fixed in the plan; test planned
+     - ``+test=sensor``: a status read in each of the 8 cycles after done,
+       accepted and answered on consecutive cycles
+     - fixed; tests pass
    * - DR7
      - A dirty line takes a double-bit tag error. A READ of it answers MISS
        and the memory's stale copy is used, or writing back the re-encoded
@@ -104,10 +106,10 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - The bad way is written back invalid and counted, and the lookup
        answers ERROR, as amended by R3. Tag and data errors can be injected
        through the configuration registers.
-     - ``+test=tag_error`` with double-bit injections into a dirty way, then
-       the line's address and the aliased one, and single-bit injections
-       that must return corrected results
-     - fixed in the plan; test planned
+     - ``+test=errors``: double-bit injections into a dirty way, then the
+       line's address, the aliased one and a good dirty line of the same set,
+       and single-bit injections that return corrected results
+     - fixed; tests pass
    * - DR8
      - A one-cycle arbiter round trip needs about 700 um of wire (245 to 315
        ps) and a 9-way round robin (150 to 200 ps), against the 222 ps that
@@ -116,9 +118,10 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - The grant is registered in the top at the arbiter and taken by the
        slice at the next edge, so the loop takes two cycles of about 340 um
        each. Beat 0 still leaves the port at cycle 10 or 11.
-     - top timing with the slice port budgets, reporting the request and
-       grant pins, and flat timing across the hierarchy
-     - fixed in the plan; test planned
+     - placed top timing on the slice views (*Top, first placement*); the
+       slice timing of the grant pins (*Slice, first route*); flat timing
+       across the hierarchy (*Flat timing*)
+     - fixed; placed and slice timing meet, flat timing open
    * - DR9
      - On one port, a mix of READ hits and misses and FILLs returns one
        response beat per request beat. The egress credit loop is longer than
@@ -127,9 +130,10 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - high
      - The egress FIFO has 6 entries, sized to the credit loop with the
        registered grant.
-     - ``+test=port_rate``, one port with that mix and response ready high,
-       one request beat per cycle over 2,000 cycles
-     - fixed in the plan; test planned
+     - ``+test=throughput``: one port with that mix and response ready high
+       takes one request beat per cycle over 2,200 cycles; ``+test=workload``
+       prints the port figure
+     - fixed; tests pass
    * - DR10
      - The sensor shares the core VSS. The top may let VSS rise 14 mV at the
        hot spot while ``VDD_SENSOR`` drops 5 mV. Each net passes alone, but
@@ -138,18 +142,18 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - One dedicated bump feeds ``VDD_SENSOR`` and another its return
        ``VSS_SENSOR``, both cut from the core grid, and the sum of the two
        drops at the sensor pins is held to 2%.
-     - static IR of the top with the 2 mA sensor load and the core load,
-       reporting the supply difference at the sensor pins
-     - fixed in the plan; test planned
+     - static IR of the top with the 2 mA sensor load and the core load, and
+       the project's sensor supply check (``make sensor-drop``) on its result
+     - fixed in the plan; not yet measured
    * - R1
      - A FILL that evicts a dirty line returns the line's data without its
        address, so the home agent can't tell where to write it.
      - high
      - A victim is a 3-beat response whose first beat, VICTIM_ADDRESS,
        carries address [45:6], followed by the two data beats.
-     - ``+test=victim`` with dirty victims of FILL and INVALIDATE in both
-       insertion modes
-     - fixed in the plan; test planned
+     - ``+test=directed`` with dirty victims of FILL and INVALIDATE in both
+       insertion modes, each checked with its address beat
+     - fixed; tests pass
    * - R2
      - The grant is registered in the top and again in the slice, and the
        slice raises its next request only after that. Each response holds the
@@ -158,11 +162,12 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - high
      - The slice updates its request register from the grant pin on the edge
        at which it sees the grant. The arbiter masks the slice for one cycle.
-       The path from the grant pin has its own budget, with 60% of the cycle
+       The path from the grant pin has its own budget, with 70% of the cycle
        in the slice.
-     - ``+test=workload`` (slice lookups per 1000 cycles at least 500),
-       ``+test=response_overlap``, and slice timing of the grant pins
-     - fixed in the plan; test planned
+     - ``+test=workload`` (500 slice lookups per 1000 cycles), ``+test=dr3``,
+       and the slice timing of the grant pins, which the top budgets at 30%
+       of the period (*Partition port budgets*)
+     - fixed; tests pass
    * - R3
      - ERROR had two lengths, one beat for a tag error and two for a data
        error, so a receiver could not know the length from the status. A
@@ -173,8 +178,8 @@ narrow case. Each test is named by the run that covers it, and a row stays
        VICTIM_POISONED. A tag error invalidates only the bad ways and has no
        other effect, so a WRITE or FILL answered ERROR did not take effect
        and a retry sees the good ways.
-     - ``+test=tag_error``, ``+test=data_error``
-     - fixed in the plan; test planned
+     - ``+test=errors``
+     - fixed; tests pass
    * - R4
      - The sensor ignores the flush start while it still converts from
        before the reset, and the flush then ends on that old conversion's
@@ -183,9 +188,9 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - The interface keeps start low for 8 sample cycles, longer than a
        conversion, before the flush start. The flush ends only on a done
        sampled low after the sensor took the start, and then high.
-     - ``+test=sensor_reset`` with the reset placed at every sample cycle of
-       a conversion in flight
-     - fixed in the plan; test planned
+     - ``+test=reset`` and ``+test=sensor``, with sensor-domain resets during
+       conversions in flight
+     - fixed; tests pass
    * - R5
      - The slices enter the top's IR analysis as abstracts without current,
        so the top's grid is checked without the load of the eight slices.
@@ -193,8 +198,9 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - Each slice's full power (SRAMs and logic) from its own run is applied
        at its M6 supply pins in the top's analysis, and the top grid is sized
        for it.
-     - static IR of the top with the slice currents
-     - fixed in the plan; test planned
+     - static IR of the top with the slice currents (the sign-off command
+       applies a hardened block's own run's power at its supply pins)
+     - fixed in the plan; not yet measured
    * - R6
      - A queued training writes its word back two cycles after its read. When
        that slot falls on an edge taken by a fill read, the write misses its
@@ -203,9 +209,10 @@ narrow case. Each test is named by the run that covers it, and a row stays
      - Even slots carry fill reads only, and training reads and writes use
        odd slots only, so a training's write slot is always free. The
        exception to the lookup rate is restated for this schedule.
-     - ``+test=predictor_order``, ``+test=predictor_bank_rate``, the
-       pipeline model (``make model``)
-     - fixed in the plan; test planned
+     - the predictor's unit bench (two trainings of new words in one bank,
+       then a fill of that bank 2 to 12 cycles later, and a watch on every
+       bank port), ``+test=throughput``, the pipeline model (``make model``)
+     - fixed; tests pass
 
 The first review also noted that the top's estimate of 14,000 cells is likely
 about a quarter low once the ingress and egress buffers, the bus repeaters and
