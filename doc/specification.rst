@@ -590,7 +590,7 @@ response crossing         slice output register to the egress register, about   
                           800 um through the merge
 arbiter, first cycle      slice request register to the top's grant register,   667 ps top
                           about 340 um and the 9-way round robin
-arbiter, second cycle     top's grant register to the slice pin (about 340 um), 444 ps top, 667 ps slice
+arbiter, second cycle     top's grant register to the slice pin (about 340 um), 333 ps top, 778 ps slice
                           then inside the slice to its request and output
                           registers
 Vt mix                    SLVT share of cells                                   at most 25%
@@ -600,9 +600,10 @@ The arbiter loop takes two cycles. One cycle was not possible, because about
 700 um of wire (245 to 315 ps) and the round robin (150 to 200 ps) exceed the
 222 ps that 60% slice budgets leave the top. In the second cycle the slice
 updates its request register from the grant pin directly, which needs more
-than the 444 ps that other inputs get. The grant pins therefore reverse the
-split: the top's registered grant and 340 um of wire need about 200 ps of the
-444 ps left to the top, and the slice gets 667 ps less the setup uncertainty.
+than the 444 ps that other inputs get. The grant pins therefore get their
+own split: the top's registered grant and 340 um of wire need about 200 ps of
+the 333 ps (30%) left to the top, and the slice gets 778 ps less the setup
+uncertainty, as *Partition port budgets* derives.
 The wire delays here are estimates until the first placed top is timed.
 
 Estimates
