@@ -165,7 +165,7 @@ ci: ci-function ci-flow
 
 ci-function:
 	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice_function
-	$(SIGNOFF) run signoff/llc_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_cluster_function
+	$(SIGNOFF) run signoff/llc_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster_function
 
 ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 	$(PYTHON) flow/scripts/check_floorplan.py --def $(slice_DIR)/scan.def --settings flow/slice/settings.tcl \
