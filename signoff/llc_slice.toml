@@ -70,3 +70,8 @@ load_ff = 10.0
 [[macro]]
 name = "thermal_voltage_sensor"
 model = ["models/thermal_voltage_sensor.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["west_req_header[0]", "west_req_header[1]", "west_req_header[2]", "west_req_header[3]", "west_req_header[4]", "west_req_header[5]", "east_req_header[0]", "east_req_header[1]", "east_req_header[2]", "east_req_header[3]", "east_req_header[4]", "east_req_header[5]"]
+reason = "address [5:0] is the byte offset within a 64-byte line, which a cache that moves whole lines never reads"
