@@ -1,7 +1,7 @@
-.PHONY: slvt-slice slvt-top outline-top
+.PHONY: slvt-slice slvt-top outline-top flat-timing flat-estimate check-top sensor-drop
 
 # netlists written from a layout database
-LAYOUT_NETLISTS = $(slice_DIR)/scan.v $(slice_DIR)/place.v $(top_DIR)/scan.v $(top_DIR)/place.v
+LAYOUT_NETLISTS = $(slice_DIR)/scan.v $(slice_DIR)/place.v $(top_DIR)/scan.v $(top_DIR)/place.v $(top_DIR)/final.v
 $(LAYOUT_NETLISTS): %.v: %.odb flow/scripts/write_netlist.tcl
 	LAYOUT_DB=$< NETLIST=$@ $(call layout,$*_netlist.log,flow/scripts/write_netlist.tcl)
 
@@ -15,3 +15,73 @@ slvt-top: $(top_DIR)/place.odb
 # top outline, about 2:1
 outline-top: $(top_DIR)/floorplan.odb
 	$(PYTHON) checks/outline_ratio.py --def $(top_DIR)/floorplan.def --ratio 2.0 --tolerance 0.05
+
+# flat timing of the top with its slices as hierarchy, one mode and corner a session
+FLAT_DIR = $(BUILD)/flat_timing
+FLAT_SLICE_NETLIST ?= $(slice_DIR)/views/llc_slice.v
+FLAT_SLICE_SPEF ?= $(slice_DIR)/views/llc_slice.spef
+FLAT_PARASITICS ?= extracted
+ifeq ($(FLAT_PARASITICS),estimated)
+FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimate/llc_cluster.v
+FLAT_TOP_SPEF ?= $(FLAT_DIR)/estimate/llc_cluster.spef
+FLAT_NOTES = --note "top parasitics estimated from $(FLAT_ESTIMATE_DB)"
+else
+FLAT_TOP_NETLIST ?= $(top_DIR)/final.v
+FLAT_TOP_SPEF ?= $(top_DIR)/route_reports/route.spef
+endif
+# the routing stage extracts the top's parasitics beside its database
+$(top_DIR)/route_reports/route.spef: $(top_DIR)/route.odb ;
+
+FLAT_SESSIONS = $(foreach level,cluster slice,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
+FLAT_INPUTS = checks/flat_timing.tcl flow/common/platform.tcl $(wildcard constraints/llc_*_func.sdc constraints/llc_*_shift.sdc) \
+    $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+
+# session LEVEL_MODE_CORNER
+flat_words = $(subst _, ,$(1))
+$(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))): $(FLAT_DIR)/%.tsv: $(FLAT_INPUTS)
+	mkdir -p $(@D)
+	FLAT_LEVEL=$(word 1,$(call flat_words,$*)) FLAT_MODE=$(word 2,$(call flat_words,$*)) \
+	    FLAT_CORNER=$(word 3,$(call flat_words,$*)) FLAT_RESULTS=$@.new FLAT_PATHS=$(FLAT_DIR)/$*_paths.txt \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	    $(call layout,$(FLAT_DIR)/$*.log,checks/flat_timing.tcl)
+	$(call layout_log_check,$(FLAT_DIR)/$*.log)
+	mv $@.new $@
+
+# The slice budgets are the specification's (section Clocks): insertion at most 250 ps, skew at most 30 ps.
+flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))) checks/flat_timing.py
+	$(PYTHON) checks/flat_timing.py --sessions $(FLAT_DIR) --slice-insertion 250 --slice-skew 30 \
+	    --input "top netlist=$(FLAT_TOP_NETLIST)" --input "top parasitics=$(FLAT_TOP_SPEF)" \
+	    --input "slice netlist=$(FLAT_SLICE_NETLIST)" --input "slice parasitics=$(FLAT_SLICE_SPEF)" \
+	    $(FLAT_NOTES) --out $(FLAT_DIR)/flat_timing.txt
+
+# top netlist and parasitics estimated from its global routes, for flat timing ahead of the routed top
+FLAT_ESTIMATE_DB ?= $(top_DIR)/global_route.odb
+FLAT_SLICE_LIB ?= $(slice_DIR)/views/llc_slice_ss.lib
+$(FLAT_DIR)/estimate/llc_cluster.v $(FLAT_DIR)/estimate/llc_cluster.spef &: $(FLAT_ESTIMATE_DB) checks/top_estimate.tcl
+	mkdir -p $(@D)
+	LAYOUT_DB=$(FLAT_ESTIMATE_DB) NETLIST=$(@D)/llc_cluster.v SPEF=$(@D)/llc_cluster.spef \
+	    SLICE_LIB=$(FLAT_SLICE_LIB) SENSOR_LIB=$(top_SYNTH_INPUTS) \
+	    $(call layout,$(@D)/estimate.log,checks/top_estimate.tcl)
+	$(call layout_log_check,$(@D)/estimate.log)
+
+flat-estimate: $(FLAT_DIR)/estimate/llc_cluster.v
+
+# floorplan of the top against the specification (sections Floorplan and Sensor integration): channels of
+# at most 12 um, partitions starting at 53%, a 5 um sensor keep-out, the sensor centre at 65% of the width.
+# The 4-point utilization tolerance and the 1 um placement tolerance are the team's own.
+# Any stage of the top can be checked (CHECK_TOP_STAGE=place); wires are checked once it is routed.
+CHECK_TOP_STAGE ?= final
+CHECK_TOP_DB ?= $(top_DIR)/$(CHECK_TOP_STAGE).odb
+CHECK_SLICE_DB ?= $(slice_DIR)/final.odb
+CHECK_SLICE_LEF ?= $(slice_DIR)/views/llc_slice.lef
+CHECK_TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CHECK_SLICE_LEF) $(EXTRA_LEFS_top)
+check-top: $(CHECK_TOP_DB) $(CHECK_SLICE_DB) $(CHECK_TOP_LEFS) checks/top_floorplan.py
+	$(PYTHON) checks/top_floorplan.py --def $(CHECK_TOP_DB:.odb=.def) --slice-def $(CHECK_SLICE_DB:.odb=.def) --lef $(CHECK_TOP_LEFS) \
+	    --channel 12 --utilization 0.53 --utilization-tolerance 0.04 --halo 5 --sensor-fraction 0.65 --sensor-tolerance 1
+
+# summed static drop of the sensor supply and its return at the sensor pins, at most 2% of 0.7 V
+# (specification, section Sensor integration), from the voltage files of a sign-off run's ir check
+SIGNOFF_OUT ?= $(BUILD)/signoff/llc_cluster
+sensor-drop:
+	$(PYTHON) checks/sensor_drop.py --ir $(SIGNOFF_OUT)/ir --instance u_sensor --volts 0.7 --limit-pct 2

@@ -1,0 +1,316 @@
+source flow/common/platform.tcl
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set level $::env(FLAT_LEVEL)
+set results [open $::env(FLAT_RESULTS) w]
+
+proc result {args} {
+    puts $::results [join $args "\t"]
+}
+
+# libraries of one corner; the sram views are typical and serve every corner
+foreach lib [concat [cell_libs $corner] $macro_libs] {
+    read_liberty $lib
+}
+if {$level eq "cluster"} {
+    read_liberty views/thermal_voltage_sensor_[string tolower $corner].lib
+}
+
+# the slices are linked as hierarchy from their own netlist, never as abstracts
+read_verilog $::env(SLICE_NETLIST)
+if {$level eq "cluster"} {
+    read_verilog $::env(TOP_NETLIST)
+    link_design -hier llc_cluster
+    set slices [lsort [lmap cell [get_cells u_slice_*] { get_full_name $cell }]]
+} else {
+    link_design -hier llc_slice
+    set slices {}
+}
+
+# The port budgets in the constraints count from the mean register arrival of the built tree, so the
+# tree flag must be set before they are read.
+set clock_tree_built 1
+if {$level eq "cluster"} {
+    read_sdc constraints/llc_cluster_$mode.sdc
+} else {
+    read_sdc constraints/llc_slice_$mode.sdc
+}
+set_propagated_clock [all_clocks]
+
+# The slice constraints that name library cells (the sram derates) hold inside every slice. The top's
+# own constraints carry the same global derates and uncertainty, so nothing else is repeated.
+if {$level eq "cluster"} {
+    set file [open constraints/llc_slice_$mode.sdc]
+    set command ""
+    foreach line [split [read $file] "\n"] {
+        append command $line "\n"
+        if {![info complete $command]} continue
+        if {[regexp {^\s*set_timing_derate\s[^#]*get_lib_cells} $command]} {
+            puts "slice constraint: [string trim $command]"
+            eval $command
+        }
+        set command ""
+    }
+    close $file
+}
+
+# parasitics
+if {$level eq "cluster"} {
+    read_spef $::env(TOP_SPEF)
+    foreach slice $slices {
+        read_spef -path $slice $::env(SLICE_SPEF)
+    }
+} else {
+    read_spef $::env(SLICE_SPEF)
+}
+
+# drivers without parasitics; those that drive nothing (spare sram bits, adder carries) are harmless
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set partial 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) partially} $name -> count]} {
+        set partial $count
+    }
+    if {$name eq "" || [string match "Found *" $name]} continue
+    if {[catch {get_property [get_pins $name] net} net]} {
+        set net ""
+    }
+    if {$net ne "" && [llength [get_pins -of_objects $net -filter "direction == input"]]} {
+        lappend unannotated $name
+    }
+}
+
+result session $level $mode $corner
+result slices [llength $slices]
+result period [get_property [get_clocks clk] period]
+result unannotated [llength $unannotated] $partial {*}[lrange $unannotated 0 4]
+
+# whole design
+foreach side {max min} {
+    result wns $side [worst_slack -$side]
+    result tns $side [total_negative_slack -$side]
+}
+set paths $::env(FLAT_PATHS)
+report_checks -path_delay max -group_path_count 20 -format end > $paths
+report_checks -path_delay min -group_path_count 20 -format end >> $paths
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} >> $paths
+report_checks -path_delay min -format full_clock_expanded >> $paths
+report_clock_skew >> $paths
+report_clock_skew -hold >> $paths
+
+# clock arrival at each register, midway between early and late; srams and clock gates are no sinks
+proc midway {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+set home [expr {$level eq "cluster" ? "top" : "llc_slice"}]
+proc owner {name} {
+    if {[regexp {^(u_slice_\d+)/} $name -> slice]} {
+        return $slice
+    }
+    return $::home
+}
+
+set registers [dict create]
+set latency [dict create]
+# No LEF is read, so the srams are told by their library cells.
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set name [get_full_name $cell]
+    set group [owner $name]
+    dict lappend registers $group $cell
+    if {[get_property $cell ref_name] in $macro_names || [get_property $cell is_clock_gate]} continue
+    dict lappend latency $group [list [midway $pin] $name]
+}
+
+# count, earliest, mean and latest arrival, then the earliest and latest register
+proc summary {entries} {
+    set sorted [lsort -real -index 0 $entries]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / double([llength $entries])}]
+    list [llength $entries] [lindex $sorted 0 0] $mean [lindex $sorted end 0] [lindex $sorted 0 1] [lindex $sorted end 1]
+}
+
+set mean_latency [dict create]
+dict for {group values} $latency {
+    set figures [summary $values]
+    dict set mean_latency $group [lindex $figures 2]
+    result latency $group {*}$figures
+}
+if {$level eq "cluster"} {
+    set everything [concat {*}[dict values $latency]]
+    result latency flat {*}[summary $everything]
+    set inside [concat {*}[lmap slice $slices { dict get $latency $slice }]]
+    result latency slices {*}[summary $inside]
+}
+
+# slice trees from their own clock pin: insertion measured from the first cell behind the pin
+foreach slice $slices {
+    set roots [get_pins -of_objects [get_nets $slice/clk] -filter "direction == input"]
+    set root [lindex [lsort -real [lmap pin $roots { midway $pin }]] 0]
+    result root $slice [llength $roots] $root
+}
+
+# worst hold inside each slice, register to register
+set inner [expr {$level eq "cluster" ? $slices : $home}]
+foreach group $inner {
+    set cells [dict get $registers $group]
+    set ends [find_timing_paths -path_delay min -from $cells -to $cells -group_path_count 1]
+    if {[llength $ends]} {
+        set end [lindex $ends 0]
+        result inner_hold $group [get_property $end slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+    } else {
+        result inner_hold $group none
+    }
+}
+if {$level ne "cluster"} {
+    close $results
+    exit
+}
+
+# Crossings of the slice boundary, from the timing at the leaf pins on either side of each slice pin. The
+# top share of an input is the arrival at the first cells behind the pin, less the mean clock arrival at
+# that slice's registers. The top share of an output is the period less the setup uncertainty and the
+# slack at the top's loads, less the arrival at the slice's driver taken the same way. Both count the
+# slice's own wire to the pin in the top share.
+proc leaf_pins {net direction} {
+    get_pins -of_objects $net -filter "direction == $direction && is_hierarchical == 0"
+}
+
+proc timing {pin property} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+proc crossing {name patterns direction} {
+    set pins {}
+    foreach pattern $patterns {
+        lappend pins {*}[get_pins $pattern -filter "direction == $direction"]
+    }
+    if {![llength $pins]} {
+        result crossing $name none
+        return
+    }
+    set period [get_property [get_clocks clk] period]
+    set worst_share ""
+    set worst_slack ""
+    set worst_hold ""
+    foreach pin $pins {
+        set pin_name [get_full_name $pin]
+        set slice [owner $pin_name]
+        set mean [dict get $::mean_latency $slice]
+        set inner [get_nets $pin_name]
+        set outer [get_property $pin net]
+        if {$direction eq "input"} {
+            set loads [leaf_pins $inner input]
+            set drivers {}
+        } else {
+            set loads [leaf_pins $outer input]
+            set drivers [leaf_pins $inner output]
+        }
+        foreach edge {rise fall} {
+            set launch ""
+            foreach driver $drivers {
+                set launch [timing $driver arrival_max_$edge]
+            }
+            foreach load $loads {
+                set slack [timing $load slack_max_$edge]
+                set hold [timing $load slack_min_$edge]
+                if {$direction eq "input"} {
+                    set arrival [timing $load arrival_max_$edge]
+                    set share [expr {$arrival eq "" ? "" : $arrival - $mean}]
+                } else {
+                    set share [expr {$slack eq "" || $launch eq "" ? "" :
+                        $period - $::setup_uncertainty - $slack - ($launch - $mean)}]
+                }
+                if {$share ne "" && ($worst_share eq "" || $share > $worst_share)} {
+                    set worst_share $share
+                    set share_pin $load
+                }
+                if {$slack ne "" && ($worst_slack eq "" || $slack < $worst_slack)} {
+                    set worst_slack $slack
+                    set slack_pin $load
+                }
+                if {$hold ne "" && ($worst_hold eq "" || $hold < $worst_hold)} {
+                    set worst_hold $hold
+                }
+            }
+        }
+    }
+    if {$worst_share eq "" || $worst_slack eq ""} {
+        result crossing $name untimed [llength $pins]
+        return
+    }
+    result crossing $name [llength $pins] $worst_share $worst_slack $worst_hold
+    foreach {kind pin} [list share $share_pin slack $slack_pin] {
+        set end [lindex [find_timing_paths -path_delay max -through $pin -group_path_count 1] 0]
+        result crossing_path $name $kind [get_full_name [get_property $end startpoint]] \
+            [get_full_name $pin] [get_full_name [get_property $end endpoint]]
+    }
+}
+
+# the setup uncertainty as the constraints set it
+set file [open constraints/llc_cluster_$mode.sdc]
+regexp {set_clock_uncertainty\s+-setup\s+([\d.]+)} [read $file] -> setup_uncertainty
+close $file
+
+if {$mode eq "func"} {
+    crossing request u_slice_*/*_req_* input
+    crossing credit u_slice_*/*_req_credit output
+    crossing response {u_slice_*/rsp_valid u_slice_*/rsp_east u_slice_*/rsp_header* u_slice_*/rsp_data*} output
+    crossing arbiter_request {u_slice_*/rsp_*_request u_slice_*/rsp_beats*} output
+    crossing grant u_slice_*/rsp_*_grant input
+    crossing configuration {u_slice_*/rst_n u_slice_*/cfg_insert_distant u_slice_*/cfg_inject_*} input
+    crossing status {u_slice_*/cfg_init_done u_slice_*/cfg_error_*} output
+} else {
+    crossing scan_in u_slice_*/scan_in* input
+    crossing scan_out u_slice_*/scan_out* output
+}
+
+# arbiter round trip, one cycle each half: slice request to the top's grant register, and that
+# register through the grant pin into the slice
+proc half {name args} {
+    set ends [find_timing_paths -path_delay max {*}$args -group_path_count 1]
+    if {![llength $ends]} {
+        result half $name none
+        return
+    }
+    set end [lindex $ends 0]
+    result half $name [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]
+}
+if {$mode eq "func"} {
+    set grant_registers [get_cells -quiet u_*_arbiter.grant*]
+    if {[llength $grant_registers]} {
+        half request_to_grant -through [get_pins {u_slice_*/rsp_*_request u_slice_*/rsp_beats*}] -to $grant_registers
+        half grant_to_slice -from $grant_registers -through [get_pins u_slice_*/rsp_*_grant]
+    } else {
+        result half request_to_grant none
+        result half grant_to_slice none
+    }
+}
+
+# mesh ports, with the delays of the constraints
+proc port_paths {name args} {
+    set late [find_timing_paths -path_delay max {*}$args -group_path_count 1]
+    set early [find_timing_paths -path_delay min {*}$args -group_path_count 1]
+    if {![llength $late] || ![llength $early]} {
+        result port $name none
+        return
+    }
+    result port $name [get_property [lindex $late 0] slack] [get_property [lindex $early 0] slack]
+}
+set mesh_inputs [get_ports {west_req_valid west_req_header* west_req_data* west_rsp_ready
+    east_req_valid east_req_header* east_req_data* east_rsp_ready}]
+set mesh_outputs [get_ports {west_req_ready west_rsp_valid west_rsp_header* west_rsp_data*
+    east_req_ready east_rsp_valid east_rsp_header* east_rsp_data*}]
+port_paths mesh_in -from $mesh_inputs
+port_paths mesh_out -to $mesh_outputs
+
+close $results
