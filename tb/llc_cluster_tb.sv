@@ -3,6 +3,8 @@
 module llc_cluster_tb;
   import llc_bench_pkg::*;
 
+  localparam int POWER_UP_CYCLES = 5;
+
   real period_ns;
   string test_name;
   int seed;
@@ -558,9 +560,11 @@ module llc_cluster_tb;
     end
   endfunction
 
+  // outputs hold their power-up values until the first reset has acted, so they are not judged
+  // before the first reset window opens
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (rsp_valid[p] === 1'b1 && rsp_ready[p] === 1'b1) begin
+      if (cycle > POWER_UP_CYCLES && rsp_valid[p] === 1'b1 && rsp_ready[p] === 1'b1) begin
         take_beat(p, rsp_header[p], rsp_data[p]);
       end
       if (ready_percent[p] >= 100 || random_below(100) < ready_percent[p]) begin

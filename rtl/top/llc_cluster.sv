@@ -586,14 +586,15 @@ module llc_cluster (
     .done(sensor_done)
   );
 
-  // response grants, over both ports
+  // response grants, over both ports. The checks are off while the reset pin is low too, because
+  // the registers hold their power-up values until the synchronized reset has acted.
   for (genvar slice = 0; slice < 8; slice++) begin : g_grant_check
-    single_grant: assert property (@(posedge clk) disable iff (!core_rst_n)
+    single_grant: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       west_grant[slice] |-> !east_grant[slice]);
 
     // A grant is sampled one edge after the beats it was given for. The grants are written out in
     // full because the simulator takes the past of a local wire one edge late.
-    grant_after_beats: assert property (@(posedge clk) disable iff (!core_rst_n)
+    grant_after_beats: assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n)
       (west_grant[slice] | east_grant[slice])
       |-> !($past(west_grant[slice] | east_grant[slice]) & ($past(slice_rsp_beats[slice], 2) >= 2'd2))
           & !($past(west_grant[slice] | east_grant[slice], 2) & ($past(slice_rsp_beats[slice], 3) == 2'd3)));
@@ -601,7 +602,7 @@ module llc_cluster (
 
   // The slice reset term counts only the release cycle after a stretched reset, because before
   // the first reset the registers behind ready hold no known value.
-  ready_in_reset: assert property (@(posedge clk)
+  ready_in_reset: assert property (@(posedge clk) disable iff (!rst_n)
     (!synchronized_rst_n | !core_rst_n | ((slice_rst_n != 8'hFF) & !$past(core_rst_n)))
     |-> !west_req_ready & !east_req_ready);
 
