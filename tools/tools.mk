@@ -27,3 +27,9 @@ export TOP_PLACE_HOOK = tools/top_place_hook.tcl
 
 # slice clock tree hook: skew and slew limits, in the tree builder's own options
 export SLICE_CTS_HOOK = tools/slice_cts_hook.tcl
+
+# slice route hook: the routed clock tree evened out again, in the tree builder's own repair command
+export SLICE_ROUTE_HOOK = tools/slice_route_hook.tcl
+
+# top clock tree hook: skew and slew limits, in the tree builder's own options
+export TOP_CTS_HOOK = tools/top_cts_hook.tcl
