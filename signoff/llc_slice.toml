@@ -69,6 +69,8 @@ load_ff = 10.0
 # the bench runs the whole cluster, so the sensor's model is needed here too
 [[macro]]
 name = "thermal_voltage_sensor"
+lef = "views/thermal_voltage_sensor.lef"
+lib = { slow = "views/thermal_voltage_sensor_ss.lib", typical = "views/thermal_voltage_sensor_tt.lib", fast = "views/thermal_voltage_sensor_ff.lib" }
 model = ["models/thermal_voltage_sensor.sv"]
 
 [[allow]]

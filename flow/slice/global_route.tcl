@@ -6,6 +6,7 @@ read_flow_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $max_routing_layer $top_routing_adjustment
 
 set reports $stage_dir/global_route_reports
 file mkdir $reports

@@ -23,6 +23,7 @@ detailed_route \
     -top_routing_layer $max_routing_layer \
     -output_drc $reports/route_drc.rpt \
     -droute_end_iter 64
+source $::env(SLICE_ROUTE_HOOK)
 write_stage route
 
 # the extraction drops the router's patches, so it follows the write
