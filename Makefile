@@ -8,7 +8,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all ci synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
-        views-slice image-slice model bench ci-function ci-flow FORCE
+        views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top \
+        model bench ci-function ci-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -84,6 +85,7 @@ $(eval $(call layout_stage,slice,global_route,cts))
 $(eval $(call layout_stage,slice,route,global_route))
 $(eval $(call layout_stage,slice,final,route))
 $(slice_DIR)/cts.stamp: $(SLICE_CTS_HOOK)
+$(slice_DIR)/route.stamp: $(SLICE_ROUTE_HOOK)
 
 # stream of the routed slice; the platform has no layout of the srams, so their cells stay empty
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -113,13 +115,25 @@ $(slice_VIEWS) &: $(slice_DIR)/views.stamp
 
 # top, with the slice as a hardened block and the sensor by its views
 EXTRA_LEFS_top = views/thermal_voltage_sensor.lef
+top_FLOORPLAN_INPUTS = $(slice_VIEWS)
 top_SYNTH_INPUTS = views/thermal_voltage_sensor_ss.lib
 $(eval $(call level_flow,top,llc_cluster,$(TOP_RTL),-blackbox llc_slice $(addprefix -lib ,$(top_SYNTH_INPUTS))))
 $(eval $(call layout_stage,top,pdn,floorplan))
 $(eval $(call layout_stage,top,global_place,pdn))
 $(eval $(call layout_stage,top,scan,global_place))
 $(eval $(call layout_stage,top,place,scan))
-$(top_DIR)/global_place.stamp $(top_DIR)/place.stamp: $(TOP_PLACE_HOOK)
+$(eval $(call layout_stage,top,cts,place))
+$(eval $(call layout_stage,top,global_route,cts))
+$(eval $(call layout_stage,top,route,global_route))
+$(eval $(call layout_stage,top,final,route))
+$(top_DIR)/global_place.stamp $(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_PLACE_HOOK)
+$(top_DIR)/cts.stamp: $(TOP_CTS_HOOK)
+
+# stream of the routed top, with the routed slice as a cell; the sensor has no layout and stays an empty abstract
+$(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/merge_gds.py
+	$(PYTHON) flow/scripts/merge_gds.py --def $(top_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(slice_DIR)/views/llc_slice.lef $(EXTRA_LEFS_top) \
+	    --gds $(CELL_GDS) $(slice_DIR)/final.gds --top llc_cluster --allow-empty '^thermal_voltage_sensor$$' --out $@
 
 # picture of a placed level
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/scripts/layout_image.tcl
@@ -145,6 +159,21 @@ image-slice: $(slice_DIR)/final.odb flow/scripts/layout_image.tcl
 synth-top: $(top_DIR)/synth.v
 floorplan-top: $(top_DIR)/pdn.odb
 place-top: $(top_DIR)/place.odb
+cts-top: $(top_DIR)/cts.odb
+global-route-top: $(top_DIR)/global_route.odb
+route-top: $(top_DIR)/route.odb
+final-top: $(top_DIR)/final.odb $(top_DIR)/final.gds keepout-top
+
+# signal wires clear of the sensor keep-out but for the sensor's own nets in their corridor
+keepout-top: $(top_DIR)/final.odb flow/top/check_keepout.py
+	$(PYTHON) flow/top/check_keepout.py --def $(top_DIR)/final.def --lef $(EXTRA_LEFS_top)
+
+# picture of the routed top for the documents, about 800 pixels wide
+image-top: $(top_DIR)/final.odb flow/scripts/layout_image.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(top_DIR)/final.def LAYOUT_IMAGE=doc/images/llc_cluster.png LAYOUT_RESOLUTION=1.2 \
+	    LAYOUT_LEFS="$(slice_DIR)/views/llc_slice.lef $(EXTRA_LEFS_top)" \
+	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(top_DIR)/final_image.log 2>&1
 
 # floorplan and scan targets of the placed slice
 check-slice: $(slice_DIR)/place.odb

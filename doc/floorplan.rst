@@ -1,7 +1,7 @@
 Top floorplan
 =============
 
-The top ``llc_cluster`` is 963.2 x 480.16 um. The eight slices stand in two rows
+The top ``llc_cluster`` is 966.656 x 480.16 um. The eight slices stand in two rows
 of four with their pin edges facing a spine of about 90 um along the middle of
 the die, which holds all of the top's logic and the sensor. The mesh ports
 enter at the two ends of the spine, and the clock, reset and test pins enter
@@ -12,10 +12,10 @@ cluster specification*, section Floorplan.
 The floorplan script takes the slice's size from its LEF view and derives
 the outline and every position from it, so a slice of another size moves the
 slices, the spine edges, the sensor and the bumps but keeps the rules. The
-figures below were printed by the run of the top flow on the slice views
-written from the placed slice (226.8 x 190.08 um), which is recorded in
-*Top, first placement*. They are estimates until the views of the routed
-slice take their place.
+figures below were printed by the run of the top flow on the views of the
+routed slice (227.664 x 190.08 um), which is recorded in *Top, first route*.
+The first placement, recorded in *Top, first placement*, was made on the
+views of the placed slice, 226.8 um wide.
 
 Outline
 -------
@@ -27,8 +27,8 @@ meet. The core is inset 2.16 um from the die.
 ========= ============================================= =========
 Direction Derivation                                    Size (um)
 ========= ============================================= =========
-width     4 x 226.8 (slices) + 3 x 12 (channels)        943.2
-          + 2 x 10 (margins)                            963.2
+width     4 x 227.664 (slices) + 3 x 12 (channels)      946.656
+          + 2 x 10 (margins)                            966.656
 height    2 x 190.08 (slices) + 90 (spine)              470.16
           + 2 x 5 (margins)                             480.16
 ========= ============================================= =========
@@ -48,19 +48,20 @@ rows abut the spine.
 Instance      x (um)  y (um)  Orientation
 ============= ======= ======= ===========
 ``u_slice_0`` 9.936   285.12  R0
-``u_slice_1`` 248.832 285.12  R0
-``u_slice_2`` 487.728 285.12  R0
-``u_slice_3`` 726.192 285.12  R0
+``u_slice_1`` 249.696 285.12  R0
+``u_slice_2`` 489.456 285.12  R0
+``u_slice_3`` 728.784 285.12  R0
 ``u_slice_4`` 9.936   4.32    MX
-``u_slice_5`` 248.832 4.32    MX
-``u_slice_6`` 487.728 4.32    MX
-``u_slice_7`` 726.192 4.32    MX
+``u_slice_5`` 249.696 4.32    MX
+``u_slice_6`` 489.456 4.32    MX
+``u_slice_7`` 728.784 4.32    MX
 ============= ======= ======= ===========
 
-The channels between columns are 12.10 or 12.14 um wide, after the slices
-snap to the 0.432 um step. The central one runs from x = 475.6 to 487.6 um,
-centred on 481.6 um, and carries ``clk`` on M7 and the reset and test nets
-from the north edge to the spine.
+The channels between columns are 12.096 um wide, and 11.664 um between the
+third and fourth columns, after the slices snap to the 0.432 um step. The
+central one runs from x = 477.36 to 489.456 um, centred on 483.4 um, and
+carries ``clk`` on M7 and the reset and test nets from the north edge to the
+spine.
 
 Rows are kept 2 um back from the slices. Row pieces under 14 um wide are
 removed, because the taps at their ends would not cover them, so the
@@ -70,31 +71,22 @@ every 25 um along the rows.
 Spine
 -----
 
-The spine holds, from west to east, the west ingress and egress, the
-arbiters, merges and configuration decoder around x = 482 um, the sensor
-interface, the sensor, and the east ingress and egress. The timing-driven
-placer places the logic, with the port registers held to their edges as
-described below.
+The spine holds all of the top's logic and the sensor, which stands at 65%
+of the die width. The timing-driven placer places the logic freely: the
+ingress and egress of each port gather at its own end and towards the
+arbiters, merges and configuration decoder in the middle.
 
-Each port's ingress and egress registers (2,745 of them, 1,000.6 um2 at each
-port) are held during global placement to a region at that port's end of the
-spine. Its width is their area at a density of 0.25 over the spine height
-less the 2 um slice halo, which gives 46.2 um.
-
-=============== =========================================== ==================
-Region          Members                                     Box (um)
-=============== =========================================== ==================
-``west_port``   registers of ``u_west_ingress``,            2.16 196.4
-                ``u_west_egress``                           48.384 283.12
-``east_port``   registers of ``u_east_ingress``,            914.814 196.4
-                ``u_east_egress``                           961.038 283.12
-=============== =========================================== ==================
-
-The regions are removed after global placement. The legalizer would move every
-other cell out of them, including the repair buffers of the port paths, which
-join no region. Without the regions the placer pulled both egress FIFOs to the
-spine centre (x = 445 to 555 um), next to the arbiters, and the port paths
-then crossed 430 um of spine.
+The floorplan script can hold each port's ingress and egress registers
+(2,747 of them, 1,001.3 um2 at each port) to a region at that port's end of
+the spine during global placement, sized for their area at
+``port_register_density``. The regions are off (``port_regions`` is empty),
+because the router could not close them. The placer kept the logic of the
+member registers just outside each region, and about 7,000 nets crossed the
+region's inner edge, against about 2,600 horizontal tracks in the spine. The
+first global route ran short of tracks on 32,405 gcell edges with regions
+46.2 um wide, and on 40,722 edges with regions 115.8 um wide. Without them it
+closed with free tracks on every edge (see *Top, first route*). The regions
+had shortened the port paths, which are now longer (see the same record).
 
 The request and response buses pass the sensor on the horizontal layers
 (M2, M4 and M6) above and below its keep-out. The bus nets, and all the nets
@@ -122,16 +114,16 @@ Sensor
 ------
 
 The sensor ``u_sensor`` (20 x 16 um) is placed R0 with its pins on its west
-edge. Its centre is at x = 626.03 um, 65% of the die width, and y = 239.12
+edge. Its centre is at x = 628.19 um, 65% of the die width, and y = 239.12
 um, in the middle of the spine.
 
 ================================= ===================================
 Item                              Box (um)
 ================================= ===================================
-macro                             616.03 231.12 636.03 247.12
-keep-out (macro and 5 um halo)    611.03 226.12 641.03 252.12
-signal corridor (west halo)       611.03 233.48 616.03 245.10
-supply region                     611.03 213.84 641.03 265.68
+macro                             618.192 231.12 638.192 247.12
+keep-out (macro and 5 um halo)    613.192 226.12 643.192 252.12
+signal corridor (west halo)       613.192 233.48 618.192 245.10
+supply region                     613.192 213.84 643.192 265.68
 ================================= ===================================
 
 No cell is placed in the supply region, which also covers the halo. M1 to M7
@@ -139,7 +131,10 @@ are blocked over the macro and its halo, except in the corridor, which spans
 the sensor's pins with 1 um to spare. In the corridor the vertical layers
 stay blocked and the horizontal ones are open, so a wire can enter it only
 from the west and only to end on a sensor pin. Only the sensor's 19 signal
-nets have a reason to go there.
+nets have a reason to go there. ``flow/top/check_keepout.py`` reads the final
+DEF and fails on any signal wire inside the keep-out, but those of the
+sensor's own nets in the corridor (``make keepout-top``, part of
+``final-top``).
 
 Pins
 ----
@@ -149,8 +144,8 @@ Pins                                 Layer  Place
 ==================================== ====== ======================================
 ``west_*`` (620)                     M4     west edge, y = 194.4 to 285.12 um
 ``east_*`` (620)                     M4     east edge, y = 194.4 to 285.12 um
-``clk``                              M7     north edge, x = 481.6 um
-``rst_n``, ``scan_en``,              M5     north edge, x = 476.6 to 486.6 um
+``clk``                              M7     north edge, x = 483.344 um
+``rst_n``, ``scan_en``,              M5     north edge, x = 478.36 to 488.456 um
 ``test_mode``, ``scan_in``,
 ``scan_out``
 ``VDD``, ``VSS``                     M9     the straps of the grid
@@ -182,7 +177,9 @@ from every M9 strap that crosses them.
 The sensor has a pair of M8 straps across the macro that meet its M7 supply
 pins, and one M9 strap for each rail. The ``VDD_SENSOR`` strap runs from the
 sensor up under its bump and the ``VSS_SENSOR`` strap runs down under its
-bump, both on the lines of the core pair of that column.
+bump, both on the lines of the core pair of that column. The supply strap is
+always the west line and the return strap the east line, so the feed points
+of the two sensor bumps do not follow the checkerboard of the core bumps.
 
 Bumps
 -----
@@ -194,19 +191,20 @@ grid has as many columns and rows as the die holds at the bump pitch of
 ================ ======================================
 Item             Value
 ================ ======================================
-columns          x = 28.0 + 30.24 i um, i = 0 to 30
+columns          x = 29.728 + 30.24 i um, i = 0 to 30
 rows             y = 29.48 + 32.4 j um, j = 0 to 13
 ``VDD``          (i + j) even, 216 bumps
 ``VSS``          (i + j) odd, 216 bumps
-``VDD_SENSOR``   column 20, row 7: (632.8, 256.28)
-``VSS_SENSOR``   column 20, row 6: (632.8, 223.88)
+``VDD_SENSOR``   column 20, row 7: (634.528, 256.28)
+``VSS_SENSOR``   column 20, row 6: (634.528, 223.88)
 ================ ======================================
 
 Each rail's bumps are 60.5 um apart along a row and 64.8 um along a
 column, and the nearest bump of the same rail is 44.3 um away on the
-diagonal. The two sensor bumps are 18.4 um (supply) and 16.7 um (return)
-from the sensor's centre, well within 50 um. The static IR check takes three feed points for
-each bump on its own strap, at the pad centre and 5 um to either side.
+diagonal. The two sensor bumps are 18.3 um (supply) and 16.5 um (return)
+from the sensor's centre, well within 50 um. The static IR check takes three
+feed points for each bump on its own strap, at the pad centre and 5 um to
+either side.
 
 Scan at the top
 ---------------
@@ -225,6 +223,14 @@ scan ports keep the mesh budget of 450 ps, and a port can't reach a slice pin
 up to 480 um away, or be reached from a far top flop, within the 631 ps left.
 With the flops in place the ports meet it with no exception, and each chain
 is one inverting bit longer at each end.
+
+The last stage of the clock divider (``u_clock_divider.count[2]``) is left
+out of its chain, with its scan input on its own D. The tree builder clocks it
+about 300 ps ahead of the other registers, as the source of ``sample_clk``,
+and its output is a clock net, which hold repair does not buffer. Its
+successor on the chain missed hold in shift by 197 ps at SS. Shift is
+unchanged by it, since ``test_mode`` then clocks the ``sample_clk`` registers
+from ``clk``.
 
 ===================================== =================================
 Path (functional mode, SS)            Setup slack (ps)
@@ -245,15 +251,24 @@ File                            Contents
 ``flow/top/floorplan.tcl``      outline, slices, sensor, rows, taps, pins and
                                 port regions
 ``flow/top/pdn.tcl``            power grid, sensor rails and routing keep-out
-``flow/top/bumps.tcl``          bump grid, shared by floorplan and grid
+``flow/top/bumps.tcl``          bump grid, used by floorplan and grid
 ``flow/top/bumps.py``           writes ``flow/top/bumps.toml``, the feed points,
                                 from the outline of the floorplan DEF
-``flow/top/global_place.tcl``   timing-driven global placement, then the port
+``flow/top/global_place.tcl``   timing-driven global placement, then any port
                                 regions are removed
 ``flow/top/scan.tcl``           chain stitching, the partition hookup and the
                                 entry and exit flops
 ``flow/top/place.tcl``          repair, detailed placement and setup reports
+``flow/top/views.tcl``          slice and sensor views, of one corner or several
+``flow/top/cts.tcl``            clock trees, then setup and hold repair at SS
+                                and FF
+``flow/top/global_route.tcl``   global routing and repair on its wires
+``flow/top/route.tcl``          fill, detailed routing and extraction
+``flow/top/final.tcl``          supplies of the added cells and the final
+                                database
+``flow/top/check_keepout.py``   signal wires clear of the sensor keep-out
 =============================== =================================================
 
 The layer ranges of the spine bus nets are set by the tool layer's placement
-hook (see ``tools/README.rst``).
+hook, and the skew and slew limits of the clock tree by its clock-tree hook
+(see ``tools/README.rst``).

@@ -44,8 +44,11 @@ def bump_grid(settings, width, height):
             # checkerboard, VDD on the west strap of the column and VSS on the east one
             supply = (column + row) % 2 == 0
             net = "VDD" if supply else "VSS"
+            # The sensor's two bumps break the checkerboard. Its supply strap is the west one and its
+            # return strap the east one, whatever the parity of their rows.
             if column == sensor_column and row in sensor_rows:
                 net = sensor_rows[row]
+                supply = net == "VDD_SENSOR"
             yield net, x - offset if supply else x + offset, y
 
 

@@ -142,7 +142,7 @@ source flow/common/scan_swap.tcl
 set core_box [$block getCoreArea]
 set region_bottom [expr {$spine_bottom + $slice_halo}]
 set region_top [expr {$spine_top - $slice_halo}]
-foreach port {west east} {
+foreach port $port_regions {
     set members {}
     set area 0.0
     foreach inst [$block getInsts] {

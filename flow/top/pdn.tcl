@@ -92,6 +92,17 @@ lappend grid_blockages [odb::dbObstruction_create $block [$tech findLayer M9] \
 
 # The sensor's M8 straps each cross one supply pin of the macro until the M9 straps are added below,
 # and a trimmed strap with one connection would be dropped, so the grid is built untrimmed.
+# The M5 straps stop at the slice halo. Run up to a slice, a strap covers the pins on its tracks,
+# and the router then reaches them through vias into the slice's M6 blockage.
+set halo [dbu $slice_halo]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        set box [$inst getBBox]
+        lappend grid_blockages [odb::dbObstruction_create $block [$tech findLayer M5] \
+            [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [expr {[$box yMax] + $halo}]]
+    }
+}
+
 pdngen -skip_trim -failed_via_report $stage_dir/pdn_failed_vias.rpt
 
 foreach blockage $grid_blockages {

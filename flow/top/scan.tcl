@@ -6,6 +6,55 @@ read_db $stage_dir/global_place.odb
 read_flow_constraints
 source flow/common/scan_stitch.tcl
 
+# divider out of the chains
+# The tree builder clocks the divider's last stage early, as the source of sample_clk, and its output
+# can't be buffered for hold, since it is a clock net. In shift the next flop would take its bit about
+# 200 ps too soon. The divider is therefore left out of its chain, with SI on its own D, which changes
+# nothing in shift, where test_mode sends clk to the sample_clk registers.
+proc driving_flop {net} {
+    while 1 {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "scan: no driver on [$net getName]"
+        }
+        if {[string match SDF* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set inputs [lmap iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue
+        }]
+        if {[llength $inputs] != 1} {
+            error "scan: [$driver getName] between the divider and its clock buffer has [llength $inputs] inputs"
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+}
+
+set divider_buffer [$block findInst u_clock_divider.u_clock_buffer.u_buffer]
+if {$divider_buffer eq "NULL"} {
+    error "scan: no clock buffer of the divider"
+}
+set divider [driving_flop [[$divider_buffer findITerm A] getNet]]
+set chain_in [[$divider findITerm SI] getNet]
+set chain_out [[$divider findITerm QN] getNet]
+set moved 0
+foreach iterm [$chain_out getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_driver_* [$inst getName]]} {
+        $iterm disconnect
+        $iterm connect $chain_in
+        incr moved
+    }
+}
+[$divider findITerm SI] disconnect
+[$divider findITerm SI] connect [[$divider findITerm D] getNet]
+puts "scan: [$divider getName] left out of its chain, $moved scan input moved past it"
+
 # partition hookup
 # Chain k starts in slice k/2, on its chain k mod 2, and goes on through the top's own share. The
 # slice's scan output reaches the first top flop through a lockup latch on clk, open while clk is

@@ -18,6 +18,10 @@ set slice_halo 2.0
 set row_min_width 14.0
 set sensor_fraction 0.65
 set sensor_halo 5.0
+# Port regions are left out. They held the port registers at the edges, but the placer set the registers'
+# logic just outside them, and about 7,000 nets crossed each region's inner edge, where the spine has
+# about 2,600 horizontal tracks.
+set port_regions {}
 set port_register_density 0.25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -40,3 +44,17 @@ set max_routing_layer M7
 set place_density 0.45
 set bus_layers M4-M7
 set setup_target -55
+
+# clock tree and repair
+set layout_corners {SS FF}
+set clock_wire_layer M5
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_skew_limit 25
+set clock_slew_limit 55
+set setup_margin 10
+set hold_margin 15
+
+# routing
+set routing_adjustment 0.25
+set fill_stems {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
