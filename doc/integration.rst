@@ -1,7 +1,7 @@
 LLC cluster integration notes
 =============================
 
-The cluster ``llc_cluster`` is a hard block of 963.2 x 480.16 um in ASAP7. It
+The cluster ``llc_cluster`` is a hard block of 966.656 x 480.16 um in ASAP7. It
 holds eight ``llc_slice`` partitions, the request and response crossbars, the
 configuration decoder and the thermal and voltage sensor ``u_sensor``. The
 chip places eight clusters and connects each to the mesh by its west and east

@@ -449,19 +449,24 @@ The cell area was estimated at 26,000 cells of 0.11 um² on average, about
 synthesis gave 4,209 um² of cells and 555 um² more once every flop is a scan
 flop, so the slice needs (17,157 + 4,209 + 555) / 0.53 = 41,360 um² of core.
 The floorplan script sizes the slice from its netlist in this way, and gives a
-die of 226.8 x 190.08 um (core 222.48 x 185.76 um, margin 2.16 um). The
-outline therefore follows the first synthesis rather than the estimate.
+die of 226.8 x 190.08 um (core 222.48 x 185.76 um, margin 2.16 um), which the
+floorplan of the routed slice widened to 227.664 um by snapping its macro
+columns. The outline therefore follows the first synthesis rather than the
+estimate.
 
 Every fakeram has its pins on one long edge, so each macro is oriented with
 its pins towards logic. The slice's pins and the request queues sit along the
 spine edge. Behind that logic band, the tag macros, the counter banks and the
-check-bit macros form one row (133.4 um of macros, 46.8 um high). The eight
-data macros form the far row, in four back-to-back pairs (133.8 um, 84 um
-high) with their pin edges facing 12 to 15 um logic channels. Five such
-channels bring that row to about 200 um of the 226.8 um width.
+check-bit macros form one row (133.4 um of macros, 46.8 um high). Both tag
+macros face one 45.8 um channel over the tag logic, and the two check-bit
+macros face each other across another. The eight data macros form the far row
+(133.8 um of macros, 84 um high). The even-way and odd-way macros of one part
+share their write data and meet in the read mux, so each pair faces each
+other across a logic channel of 21.7 um, and the two end macros stand flush
+with the core edges. The rows stand 10.8 um apart.
 
 A slice has 1,047 signal pins, all on the spine edge. At the M5 pitch of
-0.048 um the 226.8 um edge has about 4,700 tracks, so the pins use under a
+0.048 um the 227.7 um edge has about 4,700 tracks, so the pins use under a
 quarter of them.
 
 Top
@@ -475,7 +480,7 @@ the north edge, so all pins face the 90 um spine between the rows. Columns are
 ========= ================================== ========
 Direction Contents                           Size
 ========= ================================== ========
-width     4 x 226.8 + 3 x 12 um channels,    963.2 um
+width     4 x 227.664 + 3 x 12 um channels,  966.656 um
           10 um at each edge
 height    2 x 190.08 + 90 um spine,          480.16 um
           5 um at each edge
@@ -615,6 +620,18 @@ the design is built.
 * The cell counts and the average cell area, and so the slice utilization.
 * The SRAM power, because the fakeram views are abstract models.
 * The slice logic power, until the slice's own power analysis.
-* The wire delays in the budgets, until the first placed top is timed.
+* The wire delays in the budgets. The routed top spends more than its share
+  on the request crossing, the arbiter request and the grant at SS
+  (*Flat timing*), so these budgets are not yet met.
 
-The design is not yet implemented, and no figure in this document is a result.
+No figure in this document is a measured result; the run records under
+``runs/`` hold those.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 4c69afd, with WAYS = 8. The frozen netlist at
+53% utilization gives a slice of 227.664 x 190.08 um (43,274 um²) and a top
+of 966.656 x 480.16 um (464,150 um²). An RTL change after
+the freeze needs a reason from a report, a review or a failing test, named in
+its commit.
