@@ -36,3 +36,30 @@ beside this table.
      - not routed
      - not routed
      - 6,274 cells
+   * - ``llc_slice_signoff``
+     - slice
+     - full sign-off (mutants unfinished)
+     - +35.0
+     - 0
+     - +3.5
+     - 1 track
+     - 0 (router), drc passed
+     - see record
+   * - ``llc_cluster_first_route``
+     - top
+     - GDS, sign-off by groups
+     - -110.6
+     - -51,420
+     - +8.7
+     - 650 tracks over reserve, no edge short
+     - 0 (router)
+     - 59,801 cells
+   * - ``flat_timing``
+     - both, flat
+     - flat timing on the routed levels
+     - -126.4
+     - -45,458
+     - +11.0
+     -
+     -
+     -
