@@ -911,12 +911,12 @@ def control_during_fills(case, group, signature, delay, distant):
     set_mode(case, False)
 
 
-def racing_control_writes(case, group, signature, west, east, lead):
+def racing_control_writes(case, group, signature, west, east, head_start):
     # the later write wins in every slice, and the register reads the same
     case.race(group, SAME, [(m.CONFIG_WRITE, m.CONTROL, east)])
-    for index in range(lead):
+    for index in range(head_start):
         register_read(case, WEST, m.IDENTIFICATION, serialise=index == 0)
-    register_write(case, WEST, m.CONTROL, west, serialise=lead == 0)
+    register_write(case, WEST, m.CONTROL, west, serialise=head_start == 0)
     register_write(case, EAST, m.CONTROL, east, alone=True)
     register_read(case, WEST, m.CONTROL, serialise=True)
     targets = [address(slice_number, 40 + group, 0x1200) for slice_number in range(8)]
@@ -947,7 +947,7 @@ def second_arming(case):
     counts(case)
 
 
-def racing_arms(case, group, lead):
+def racing_arms(case, group, head_start):
     # both arming writes in one cycle: the east one waits, and both slices are armed
     slices = (4, 6)
     targets = {}
@@ -959,9 +959,9 @@ def racing_arms(case, group, lead):
     west = 1 | 1 << 4 | slices[0] << 8
     east = 1 | 1 << 1 | 1 << 4 | slices[1] << 8
     case.race(group, SAME, [(m.CONFIG_WRITE, m.INJECT_CONTROL, east)])
-    for index in range(lead):
+    for index in range(head_start):
         register_read(case, WEST, m.IDENTIFICATION, serialise=index == 0)
-    register_write(case, WEST, m.INJECT_CONTROL, west, serialise=lead == 0)
+    register_write(case, WEST, m.INJECT_CONTROL, west, serialise=head_start == 0)
     register_write(case, EAST, m.INJECT_CONTROL, east, alone=True)
     register_read(case, WEST, m.INJECT_CONTROL, serialise=True)
     register_write(case, WEST, m.INJECT_CONTROL, 0, serialise=True)

@@ -74,13 +74,13 @@ def main():
     if stray:
         sys.exit(f"pin_plan: ports in no group: {' '.join(stray)}")
 
-    # small groups get a least width, the rest is shared by pin count
+    # small groups get a least width, the rest is split by pin count
     span = die_width - 2 * margin - GROUP_GAP * (len(groups) - 1)
-    shared = span - GROUP_LEAST * len(groups)
+    spare = span - GROUP_LEAST * len(groups)
     start = margin
     with open(args.out, "w") as out:
         for title, members in groups:
-            width = GROUP_LEAST + shared * len(members) / len(ports)
+            width = GROUP_LEAST + spare * len(members) / len(ports)
             out.write(f"# {title}\n")
             out.write(f"set_io_pin_constraint -region {edge}:{start:.3f}-{start + width:.3f} \\\n")
             out.write(f"    -pin_names {{{' '.join(members)}}}\n")
