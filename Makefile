@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all ci synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
+.PHONY: all ci signoff synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top \
         model bench ci-function ci-flow FORCE
@@ -129,6 +129,9 @@ $(eval $(call layout_stage,top,final,route))
 $(top_DIR)/global_place.stamp $(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_PLACE_HOOK)
 $(top_DIR)/cts.stamp: $(TOP_CTS_HOOK)
 
+# mesh port nets and their repeaters on the upper layers, set by the tool layer's hook
+$(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_PORT_HOOK)
+
 # stream of the routed top, with the routed slice as a cell; the sensor has no layout and stays an empty abstract
 $(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/merge_gds.py
 	$(PYTHON) flow/scripts/merge_gds.py --def $(top_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -201,6 +204,18 @@ ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 	    --lef $(CELL_LEFS) $(MACRO_LEFS)
 	$(SIGNOFF) run signoff/llc_slice.toml --early $(slice_DIR)/scan.def --out $(BUILD)/signoff/ci_slice_early
 	$(SIGNOFF) run signoff/llc_cluster.toml --early $(top_DIR)/synth.v --out $(BUILD)/signoff/ci_cluster_early
+
+# whole sign-off: every level from the sources to GDS, the command at each level (the slice first,
+# since the top takes its power and its verdict from that run), then the project's own checks.
+# Every step runs, and the target fails at the end if any step failed.
+OWN_CHECKS = flat-timing check-top sensor-drop keepout-top scan-shift-slice scan-shift-top four-state \
+    four-state-netlist slvt-slice slvt-top outline-top equiv-top check-slice
+signoff: final-slice views-slice final-top
+	failed=0; \
+	$(SIGNOFF) run signoff/llc_slice.toml --out $(BUILD)/signoff/llc_slice || failed=1; \
+	$(SIGNOFF) run signoff/llc_cluster.toml --out $(BUILD)/signoff/llc_cluster || failed=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check failed: $$check"; failed=1; }; done; \
+	exit $$failed
 
 include checks/checks.mk
 include tools/equiv.mk

@@ -258,3 +258,119 @@ slice's Liberty views as given. The sensor's views are typical only, so the
 paths through it are estimates. The top's cell count grew from 25,347 after
 synthesis to 59,801, of which 7,512 are hold buffers and most of the rest
 repeaters on the spine buses and port paths.
+
+Second pass
+-----------
+
+The routed top was taken through the flow a second time, from the floorplan
+to the GDS stream, with five changes made in the order below. The netlist of
+synthesis and the slice views were kept: the sensor's new views differ only in
+leakage, which synthesis does not use, so synthesis was not run again. The
+flow took 18 minutes 40 seconds (detailed routing about 8 minutes, again
+converging with no violation).
+
+======================================= ================ ================
+Item                                    First route      Second pass
+======================================= ================ ================
+placement, SS setup (TNS)               -67.4 (-9.3)     -58.8 (-4.6)
+clock tree, SS setup (TNS)              -235.5 (-281.5)  -109.1 (-66.5)
+global route before repair (TNS)        -260.1 (-320.8)  -189.2 (-95.3)
+global route after repair (TNS)         -144.4 (-163.1)  -139.5 (-166.8)
+detailed route, extracted (TNS)         -91.9 (-55.5)    -126.3 (-87.1)
+detailed route, SS hold                 40.8             21.3
+detailed route, FF setup / FF hold      220.3 / 11.0     179.8 / 13.4
+sign-off, SS setup (TNS)                -110.6 (-51.42)  -142.7 (-112.2)
+sign-off, SS setup failing ends         2,372, and 47    2,272, outputs
+                                        outputs          all met
+sign-off, total power                   24.65 mW         23.7 mW
+IR drop ``VDD`` / ``VSS``               2.92% / 2.40%    1.71% / 1.83%
+IR drop, sensor supply / return         5.43% / 2.91%    1.75% / 0.70%
+sensor supply and return together       8.34%            2.46%
+global route, last round                645 edges,       1,037 edges,
+                                        650 tracks over  1,104 tracks over
+standard cells (hold buffers)           59,801 (7,512)   57,428 (5,529)
+======================================= ================ ================
+
+Slack is in ps and TNS in ns, as in Results.
+
+GDS stream of mirrored blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream reader looks for a LEF given by a relative path in the DEF's own
+folder. It did not find the slice and sensor abstracts there and put in
+macros of no size, so a block placed ``FS`` was mirrored about its corner.
+The merge now gives every LEF by its absolute path and stops when one is
+missing. The outlines of the eight slices and the sensor in the new GDS
+equal their DEF boxes, the south slices included (``u_slice_4`` at
+(9.936, 4.32) to (237.6, 194.4) um, for example). The old GDS failed the same
+comparison at all four south slices.
+
+Sensor leakage
+~~~~~~~~~~~~~~
+
+The locked limits add the sensor's 1.4 mW as macro power, so the sensor's
+Liberty views now state no leakage and its rails carry the 2 mA once. The
+views were made again by their generator and read back in the layout tool
+at all three corners.
+
+Divider clock pin
+~~~~~~~~~~~~~~~~~
+
+After the tree is built, every register clock pin that shares a net with a
+tree buffer is moved behind a leaf buffer of its own, placed at the pins'
+centre. In this run that was only the divider's last stage
+(``clknet_leaf_0_clk``, beside two tree buffers).
+
+Power grid
+~~~~~~~~~~
+
+The core grid gets a second M8 pair halfway between two bump rows, in every
+other gap, which puts pairs at y = 205.3 and 270.1 um in the spine. The worst
+rows of the spine were 22 um from a VDD strap and are now 13 um from one. The
+gap of the sensor rows is skipped, because a strap there would cross the
+macro. The added straps lie above the routing layers and take no signal
+tracks.
+
+The sensor's rails now run on two M8 straps of each net across the macro and
+two M9 straps of each net from the bumps, all 2 um wide (the layer's greatest
+width) and 1 um apart, with the M8 straps drawn on over the region to the
+east edge of the M9 straps. Each crossing of straps of one net takes the core
+via, widened by whole cuts to 2 um. The sensor's supply points for the IR
+check still land on the inner M9 strap of each net.
+
+Mesh port nets
+~~~~~~~~~~~~~~
+
+The port regions were kept out, since they overflowed the routes, and the
+mesh port nets with their buffer chains (4,050 nets at placement) were held
+to M4 to M7, as the spine buses are. The estimates up to global routing
+improved, but they count these nets at the upper layers' resistance, and
+the gain did not hold after detailed routing. The extracted slack is 34 ps
+worse than in the first route, and the total over twice as large. The change
+should be taken back before the next pass.
+
+The worst path is now an east request input, ``east_req_header[19]`` to the
+east ingress FIFO. It passes 17 cells of hash and FIFO logic and four hold
+buffers (about 115 ps), and its register is clocked 57 ps before the register
+that the input delay counts from. Hold repair buffers the mesh inputs for
+their FF hold, which the port paths then pay for at SS.
+
+Sign-off and open items
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups slack, clocks and electrical, and power and ir, were run on the
+new DEF, each in its own folder. Electrical, power and ir pass. IR drop is now
+under 2% on every rail, with the worst core drop at the spine's centre
+(11.9 mV on ``VDD`` at (529.6, 240.6) um). The ir check counts the slices at
+what their Liberty states, which is nothing, because no whole run of the
+slice exists, so the core rails still carry the top's cells alone. The
+project's own sensor check fails: the supply and the return together drop
+17.2 mV (2.46%) against 14 mV. Slack fails at SS in the functional mode, as
+described under Mesh port nets.
+
+The clocks check had not finished when the pass was closed at its time
+limit, and it was stopped, so the divider's clock slew with its own leaf
+buffer is unchecked. The check took 31 minutes on the first route.
+
+Flat timing was not run again, and the drc and lvs group, the layout group
+and the equivalence of the final netlist were not run in this pass.

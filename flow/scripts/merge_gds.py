@@ -2,6 +2,7 @@
 """Streams a routed DEF to GDS with the layouts of its cells."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -13,8 +14,13 @@ def read_design(args):
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    # the technology file names its LEF relative to the DEF's folder, so every LEF is given by path here
-    config.lef_files = args.lef
+    # The reader looks for a relative LEF path in the DEF's folder. A block LEF it can't find is replaced
+    # by an empty macro of no size, which places a mirrored block about its corner, so every path is made
+    # absolute and must exist.
+    missing = [path for path in args.lef if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"merge_gds: no LEF at {' '.join(missing)}")
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     # cells come in empty, named as their LEF macro, and take their layout from the cell libraries below
     config.macro_resolution_mode = 2

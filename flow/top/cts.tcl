@@ -12,6 +12,7 @@ set_false_path -setup -from [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 source $::env(TOP_PLACE_HOOK)
+source $::env(TOP_PORT_HOOK)
 
 set reports $stage_dir/cts_reports
 file mkdir $reports
@@ -26,6 +27,54 @@ clock_tree_synthesis \
     -buf_list $clock_leaf_buffer \
     -sink_clustering_buffer $clock_leaf_buffer \
     {*}$clock_tree_options
+
+# leaf buffers for sinks on trunk nets
+# The tree builder may hang a sink on a trunk net beside the next trunk buffer (the divider's last stage
+# in the first route), where the slew is set by a far driver. Every such sink is moved behind a leaf
+# buffer of its own group, placed at the sinks' centre.
+set block [ord::get_db_block]
+set tree_masters [list $clock_leaf_buffer $clock_trunk_buffer]
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set moved_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set tree_loads 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {$master_name in $tree_masters} {
+            incr tree_loads
+        } elseif {$master_name ne $slice_master} {
+            lappend sinks $iterm
+        }
+    }
+    if {$tree_loads == 0 || [llength $sinks] == 0} continue
+
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        set location [[$iterm getInst] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+    }
+    set count [llength $sinks]
+    set name "clkbuf_sink_[$net getName]"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block "${name}_net"]
+    $leaf_net setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    incr moved_sinks $count
+    puts "cts: [$net getName] has $tree_loads tree buffers, $count sinks moved behind $name"
+}
+puts "cts: $moved_sinks sinks moved off trunk nets"
 
 # port budgets move to the mean register arrival of the built tree
 set clock_tree_built 1

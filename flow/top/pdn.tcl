@@ -45,6 +45,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -pitch $rail_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch_y \
     -offset $m8_offset -starts_with POWER
+# The spine's top and bottom rows lay up to 22 um from an M8 strap of their net and drew their current
+# through the thin M5 straps alone. A second M8 pair halfway between two bump rows, on every other
+# gap, halves that distance and skips the gap of the sensor, whose region the core grid leaves out.
+set half_row_offset [expr {$m8_offset + $bump_pitch_y * fmod($bump_rows / 2 + 0.5, 2.0)}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch [expr {2 * $bump_pitch_y}] \
+    -offset $half_row_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch_x \
     -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
@@ -57,8 +63,8 @@ define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE
 add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.114
 
 # sensor rails
-# The core grid leaves out the whole sensor region. A pair of M8 straps of the sensor's own
-# domain crosses the macro and its supply pins.
+# The core grid leaves out the whole sensor region. Two pairs of M8 straps of the sensor's own
+# domain, each of the layer's greatest width, cross the macro and its supply pins.
 set sensor [$block findInst [get_full_name [lindex [get_cells -filter "ref_name == $sensor_master"] 0]]]
 set sensor_pin_layer {}
 foreach mterm [[$sensor getMaster] getMTerms] {
@@ -68,8 +74,10 @@ foreach mterm [[$sensor getMaster] getMTerms] {
 }
 set sensor_height [microns [[$sensor getBBox] dy]]
 define_pdn_grid -name sensor -macro -cells "^$sensor_master\$" -voltage_domains sensor
-add_pdn_stripe -grid sensor -layer M8 -width $strap_width -spacing $strap_spacing -number_of_straps 1 \
-    -pitch $bump_pitch_y -offset [expr {$sensor_height / 2 - $strap_offset}] -starts_with POWER
+set sensor_strap_step [expr {$sensor_strap_width + $sensor_strap_spacing}]
+add_pdn_stripe -grid sensor -layer M8 -width $sensor_strap_width -spacing $sensor_strap_spacing -number_of_straps 2 \
+    -pitch [expr {2 * $sensor_strap_step}] -offset [expr {$sensor_height / 2 - 1.5 * $sensor_strap_step}] \
+    -starts_with POWER
 add_pdn_connect -grid sensor -layers [list $sensor_pin_layer M8] -cut_pitch 0.114
 
 # The core grid is kept out of the region by blockages on its strap layers, since pdngen cuts it only
@@ -110,9 +118,10 @@ foreach blockage $grid_blockages {
 }
 
 # sensor M9 straps
-# pdngen leaves a grid in a region without rows empty, so the two M9 straps of the sensor
-# bump column are drawn here. Each runs from its bump over the M8 strap of its net and takes
-# the same via as the core grid at an M8 and M9 crossing.
+# pdngen leaves a grid in a region without rows empty, so the M9 straps of the sensor bump column are
+# drawn here: two of each net side by side under the bumps, at the layer's greatest width. Each runs
+# from its bump over both M8 straps of its net, which are drawn on east of the macro where the M9
+# straps reach past it, and takes the core grid's M8 to M9 via, widened by whole cuts, at each crossing.
 proc crossing_via {size} {
     foreach wire [[$::block findNet VDD] getSWires] {
         foreach box [$wire getWires] {
@@ -126,37 +135,67 @@ proc crossing_via {size} {
     error "pdn: no M8 to M9 via of the full strap width in the core grid"
 }
 
-set crossing [crossing_via [dbu $strap_width]]
+set core_via [crossing_via [dbu $strap_width]]
+set params [$core_via getViaParams]
+set extra [expr {[dbu $sensor_strap_width] - [dbu $strap_width]}]
+$params setNumCutCols [expr {[$params getNumCutCols] + $extra / ([$params getXCutSize] + [$params getXCutSpacing])}]
+$params setNumCutRows [expr {[$params getNumCutRows] + $extra / ([$params getYCutSize] + [$params getYCutSpacing])}]
+set crossing [odb::dbVia_create $block sensor_via8_9]
+$crossing setViaGenerateRule [$core_via getViaGenerateRule]
+$crossing setViaParams $params
+
+set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
-set column_x [bump_column_x [sensor_bump_column]]
-set half_width [dbu [expr {$strap_width / 2}]]
+set column_x [dbu [bump_column_x [sensor_bump_column]]]
+set pad [dbu [expr {$bump_size / 2}]]
+set width [dbu $sensor_strap_width]
+set step [dbu $sensor_strap_step]
+set m9_left [expr {$column_x - (3 * $step + $width) / 2}]
+set m9_right [expr {$m9_left + 3 * $step + $width}]
+if {$m9_left < $column_x - $pad || $m9_right > [$region_box xMax]} {
+    error "pdn: the sensor M9 straps do not fit under the bump column and inside the region"
+}
 foreach net_name {VDD_SENSOR VSS_SENSOR} \
-        x [list [expr {$column_x - $strap_offset}] [expr {$column_x + $strap_offset}]] \
+        first [list 0 2] \
         bump [list [sensor_supply_bump] [sensor_return_bump]] {
-    set wire [lindex [[$block findNet $net_name] getSWires] 0]
-    set m8_y {}
+    set net [$block findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
+    set m8_boxes {}
     foreach box [$wire getWires] {
         if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
-            set m8_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend m8_boxes $box
         }
     }
-    if {$m8_y eq ""} {
-        error "pdn: no M8 strap on $net_name"
+    if {[llength $m8_boxes] != 2} {
+        error "pdn: $net_name has [llength $m8_boxes] M8 straps, not 2"
     }
     set bump_y [dbu [bump_row_y [lindex $bump 1]]]
-    set pad [dbu [expr {$bump_size / 2}]]
-    set centre [dbu $x]
-    odb::dbSBox_create $wire $m9 [expr {$centre - $half_width}] [expr {min($m8_y - $half_width, $bump_y - $pad)}] \
-        [expr {$centre + $half_width}] [expr {max($m8_y + $half_width, $bump_y + $pad)}] STRIPE
-    odb::dbSBox_create $wire $crossing $centre $m8_y STRIPE
+    set bottom [expr {$bump_y - $pad}]
+    set top [expr {$bump_y + $pad}]
+    foreach box $m8_boxes {
+        set bottom [expr {min($bottom, [$box yMin])}]
+        set top [expr {max($top, [$box yMax])}]
+        if {[$box xMax] < $m9_right} {
+            odb::dbSBox_create $wire $m8 [$box xMax] [$box yMin] $m9_right [$box yMax] STRIPE
+        }
+    }
+    set term [odb::dbBTerm_create $net $net_name]
+    $term setIoType INOUT
+    $term setSigType [$net getSigType]
+    foreach index [list $first [expr {$first + 1}]] {
+        set left [expr {$m9_left + $index * $step}]
+        set right [expr {$left + $width}]
+        odb::dbSBox_create $wire $m9 $left $bottom $right $top STRIPE
+        foreach box $m8_boxes {
+            odb::dbSBox_create $wire $crossing [expr {($left + $right) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+        }
 
-    # the strap under the bump is the rail's pin, as on the core straps
-    set pin [odb::dbBPin_create [odb::dbBTerm_create [$block findNet $net_name] $net_name]]
-    [$pin getBTerm] setIoType INOUT
-    [$pin getBTerm] setSigType [[$block findNet $net_name] getSigType]
-    odb::dbBox_create $pin $m9 [expr {$centre - $half_width}] [expr {$bump_y - $pad}] \
-        [expr {$centre + $half_width}] [expr {$bump_y + $pad}]
-    $pin setPlacementStatus FIRM
+        # the strap under the bump is a pin of the rail, as on the core straps
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin $m9 $left [expr {$bump_y - $pad}] $right [expr {$bump_y + $pad}]
+        $pin setPlacementStatus FIRM
+    }
 }
 
 # sensor routing keep-out

@@ -37,6 +37,8 @@ set strap_offset 2.4
 set bump_pitch_x 30.24
 set bump_pitch_y 32.4
 set bump_size 15.0
+set sensor_strap_width 2.0
+set sensor_strap_spacing 1.0
 
 # placement
 set min_routing_layer M2
