@@ -63,3 +63,12 @@ beside this table.
      -
      -
      -
+   * - ``llc_cluster_first_route`` (second pass)
+     - top
+     - GDS, sign-off timing, power and IR
+     - -142.7
+     - -112,200
+     - not rerun
+     - not recorded
+     - 0 (router)
+     - see record
