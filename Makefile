@@ -129,9 +129,6 @@ $(eval $(call layout_stage,top,final,route))
 $(top_DIR)/global_place.stamp $(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_PLACE_HOOK)
 $(top_DIR)/cts.stamp: $(TOP_CTS_HOOK)
 
-# mesh port nets and their repeaters on the upper layers, set by the tool layer's hook
-$(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_PORT_HOOK)
-
 # stream of the routed top, with the routed slice as a cell; the sensor has no layout and stays an empty abstract
 $(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/merge_gds.py
 	$(PYTHON) flow/scripts/merge_gds.py --def $(top_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -12,7 +12,6 @@ set_false_path -setup -from [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 source $::env(TOP_PLACE_HOOK)
-source $::env(TOP_PORT_HOOK)
 
 set reports $stage_dir/cts_reports
 file mkdir $reports

@@ -11,7 +11,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 source $::env(TOP_PLACE_HOOK)
-source $::env(TOP_PORT_HOOK)
 
 set reports $stage_dir/global_route_reports
 file mkdir $reports
