@@ -33,6 +33,3 @@ export SLICE_ROUTE_HOOK = tools/slice_route_hook.tcl
 
 # top clock tree hook: skew and slew limits, in the tree builder's own options
 export TOP_CTS_HOOK = tools/top_cts_hook.tcl
-
-# top port hook: mesh port nets and their repeater chains held to the upper layers, in the router's own command
-export TOP_PORT_HOOK = tools/top_port_hook.tcl
