@@ -53,12 +53,18 @@ $$($(1)_DIR)/pins.tcl: $$($(1)_DIR)/synth.v $$($(1)_DIR)/floorplan_size.tcl flow
 
 $$($(1)_DIR)/floorplan.stamp: flow/$(1)/floorplan.tcl $$($(1)_COMMON) $$($(1)_HELPERS) $$($(1)_SDC) \
         $$($(1)_DIR)/synth.v $$($(1)_FLOORPLAN_INPUTS) FORCE
-	$$(call stamp,$(PNR) $(THREADS))
+	$$(call stamp,$(PNR) $$(THREADS))
 
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.stamp
 	STAGE_DIR=$$(@D) SDC=$$($(1)_SDC) $$(call layout,$$(@D)/floorplan.log,flow/$(1)/floorplan.tcl)
 	$$(call layout_log_check,$$(@D)/floorplan.log)
 endef
+
+# The layout tools' results depend on their thread count, so each level has its own, fixed.
+SLICE_THREADS ?= 4
+TOP_THREADS ?= 8
+$(BUILD)/llc_slice/%: THREADS = $(SLICE_THREADS)
+$(BUILD)/llc_cluster/%: THREADS = $(TOP_THREADS)
 
 LAYOUT_STAGES = pdn global_place scan place cts global_route route final
 VIEW_SCRIPTS = abstract timing_model
@@ -66,7 +72,7 @@ VIEW_SCRIPTS = abstract timing_model
 # layout_stage LEVEL STAGE PREVIOUS
 define layout_stage
 $$($(1)_DIR)/$(2).stamp: flow/$(1)/$(2).tcl $$($(1)_COMMON) $$($(1)_HELPERS) $$($(1)_SDC) $$($(1)_DIR)/$(3).odb FORCE
-	$$(call stamp,$(PNR) $(THREADS))
+	$$(call stamp,$(PNR) $$(THREADS))
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	STAGE_DIR=$$(@D) SDC=$$($(1)_SDC) $$(call layout,$$(@D)/$(2).log,flow/$(1)/$(2).tcl)
