@@ -92,9 +92,12 @@ foreach row [$block getRows] {
 set spine_bottom [snap [expr {($die_height - $spine_height) / 2}] $y_step]
 set spine_top [snap [expr {($die_height + $spine_height) / 2}] $y_step]
 set west_margin [expr {($die_width - 4 * $slice_width - 3 * $channel_width) / 2}]
+# The column pitch snaps down, so that no channel is wider than its limit.
+set column_pitch [snap_down [expr {$slice_width + $channel_width}] $x_step]
+set west_column [snap $west_margin $x_step]
 foreach inst $slices index {0 1 2 3 4 5 6 7} {
     set column [expr {$index % 4}]
-    set x [snap [expr {$west_margin + $column * ($slice_width + $channel_width)}] $x_step]
+    set x [expr {round(1000 * ($west_column + $column * $column_pitch)) / 1000.0}]
     if {$index < 4} {
         place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0 -exact
     } else {
