@@ -75,6 +75,49 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved_sinks sinks moved off trunk nets"
 
+# early clock for the grant registers
+# A grant crosses up to 450 um of spine to its slice's pin and has a third of the period, while the
+# requests into the arbiters have time to spare. The grant registers therefore take their clock from a
+# leaf buffer of their own, hung on the tree a few levels above their leaf.
+set early_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $early_clock_registers [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < $early_clock_levels} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_masters} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict lappend early_groups [$net getName] $clock_pin
+}
+if {[dict size $early_groups] == 0} {
+    error "cts: no register matches $early_clock_registers"
+}
+dict for {net_name clock_pins} $early_groups {
+    set x 0
+    set y 0
+    foreach iterm $clock_pins {
+        set location [[$iterm getInst] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+    }
+    set count [llength $clock_pins]
+    set name "clkbuf_early_$net_name"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    set early_net [odb::dbNet_create $block "${name}_net"]
+    $early_net setSigType CLOCK
+    foreach iterm $clock_pins {
+        $iterm disconnect
+        $iterm connect $early_net
+    }
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $early_net
+    puts "cts: $count grant registers clocked from $net_name through $name"
+}
+
 # port budgets move to the mean register arrival of the built tree
 set clock_tree_built 1
 read_flow_constraints

@@ -54,6 +54,8 @@ set clock_leaf_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_skew_limit 25
 set clock_slew_limit 55
+set early_clock_registers {u_*_arbiter.grant*}
+set early_clock_levels 4
 set setup_margin 10
 set hold_margin 15
 
