@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all ci signoff synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
+.PHONY: all ci signoff signoff-slice signoff-top synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top \
         model bench ci-function ci-flow FORCE
@@ -208,17 +208,28 @@ ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 	$(SIGNOFF) run signoff/llc_slice.toml --early $(slice_DIR)/scan.def --out $(BUILD)/signoff/ci_slice_early
 	$(SIGNOFF) run signoff/llc_cluster.toml --early $(top_DIR)/synth.v --out $(BUILD)/signoff/ci_cluster_early
 
-# whole sign-off: every level from the sources to GDS, the command at each level (the slice first,
-# since the top takes its power and its verdict from that run), then the project's own checks.
-# Every step runs, and the target fails at the end if any step failed.
+# whole sign-off: every level from the sources to GDS, the command at each level, then the project's own
+# checks. With make -j2 the slice's run goes alongside the top's layout, and the top's run follows it,
+# since the top takes its power and its verdict from it. Every step runs, and the target fails at the
+# end if any step failed.
 OWN_CHECKS = flat-timing check-top sensor-drop keepout-top scan-shift-slice scan-shift-top four-state \
     four-state-netlist slvt-slice slvt-top outline-top equiv-top check-slice
-signoff: final-slice views-slice final-top
-	failed=0; \
-	$(SIGNOFF) run signoff/llc_slice.toml --out $(BUILD)/signoff/llc_slice || failed=1; \
-	$(SIGNOFF) run signoff/llc_cluster.toml --out $(BUILD)/signoff/llc_cluster || failed=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check failed: $$check"; failed=1; }; done; \
-	exit $$failed
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
+
+signoff-slice: final-slice views-slice
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/llc_slice || \
+	    echo "sign-off llc_slice" >> $(SIGNOFF_FAILED)
+
+signoff-top: final-top signoff-slice
+	$(SIGNOFF) run signoff/llc_cluster.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/llc_cluster || \
+	    echo "sign-off llc_cluster" >> $(SIGNOFF_FAILED)
+
+signoff: signoff-top
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || echo "own check $$check" >> $(SIGNOFF_FAILED); done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 include checks/checks.mk
 include tools/equiv.mk
