@@ -28,7 +28,7 @@ def die_size(path):
 
 
 def bump_grid(settings, width, height):
-    """Yield (net, strap x, bump y) for every bump, in the pattern that the grid script draws."""
+    """Yield (net, strap centres, bump y) for every bump, in the pattern that the grid script draws."""
     pitch_x = settings["bump_pitch_x"]
     pitch_y = settings["bump_pitch_y"]
     columns = int(width // pitch_x)
@@ -44,12 +44,21 @@ def bump_grid(settings, width, height):
             # checkerboard, VDD on the west strap of the column and VSS on the east one
             supply = (column + row) % 2 == 0
             net = "VDD" if supply else "VSS"
-            # The sensor's two bumps break the checkerboard. Its supply strap is the west one and its
-            # return strap the east one, whatever the parity of their rows.
+            # The sensor's two bumps break the checkerboard. Each lands on every M9 strap of the sensor
+            # grid under its pad, which M8 ties together at the sensor's own feed points.
             if column == sensor_column and row in sensor_rows:
-                net = sensor_rows[row]
-                supply = net == "VDD_SENSOR"
-            yield net, x - offset if supply else x + offset, y
+                yield sensor_rows[row], sensor_straps(settings, x), y
+                continue
+            yield net, [x - offset if supply else x + offset], y
+
+
+def sensor_straps(settings, x):
+    """Return the centres of the sensor's M9 straps under a bump pad centred on x."""
+    width = settings["sensor_strap_width"]
+    spacing = settings["sensor_strap_spacing"]
+    count = int((settings["bump_size"] + spacing) / (width + spacing))
+    left = x - (count * (width + spacing) - spacing) / 2
+    return [left + width / 2 + index * (width + spacing) for index in range(count)]
 
 
 def main():
@@ -61,9 +70,13 @@ def main():
     settings = read_settings(args.settings)
     width, height = die_size(args.deck)
 
+    sensor_offsets = [float(word) for word in str(settings["sensor_feed_offsets"]).split()]
     points = {}
-    for net, x, y in bump_grid(settings, width, height):
-        points.setdefault(net, []).extend((x, y + step) for step in POINT_OFFSETS)
+    bumps = {}
+    for net, straps, y in bump_grid(settings, width, height):
+        offsets = sensor_offsets if net.endswith("_SENSOR") else POINT_OFFSETS
+        points.setdefault(net, []).extend((x, y + step) for x in straps for step in offsets)
+        bumps[net] = bumps.get(net, 0) + 1
     missing = {"VDD", "VSS", "VDD_SENSOR", "VSS_SENSOR"} - set(points)
     if missing:
         sys.exit(f"bumps: no bump for {', '.join(sorted(missing))}")
@@ -77,7 +90,7 @@ def main():
             for x, y in points[net]:
                 out.write(f'    ["M9", {x:.3f}, {y:.3f}],\n')
             out.write("]\n")
-    counts = ", ".join(f"{net} {len(points[net]) // len(POINT_OFFSETS)}" for net in sorted(points))
+    counts = ", ".join(f"{net} {bumps[net]}" for net in sorted(points))
     print(f"bumps: die {width:.3f} x {height:.3f} um, {counts}")
 
 

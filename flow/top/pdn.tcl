@@ -63,21 +63,44 @@ define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE
 add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.114
 
 # sensor rails
-# The core grid leaves out the whole sensor region. Two pairs of M8 straps of the sensor's own
-# domain, each of the layer's greatest width, cross the macro and its supply pins.
+# The core grid leaves out the whole sensor region. M8 straps of the sensor's own domain, each of
+# the layer's greatest width, cross the macro and both of its supply pins. The supply's straps lie
+# in the half of the pins toward its bump above the macro, and the return's in the half toward its
+# bump below, so that each rail's M9 straps stay short and can use the whole bump column.
 set sensor [$block findInst [get_full_name [lindex [get_cells -filter "ref_name == $sensor_master"] 0]]]
+set sensor_height [microns [[$sensor getBBox] dy]]
+if {[$sensor getOrient] ne "R0"} {
+    error "pdn: the sensor grid expects the macro in R0, not [$sensor getOrient]"
+}
 set sensor_pin_layer {}
+set supply_pin_bottom {}
+set supply_pin_top {}
 foreach mterm [[$sensor getMaster] getMTerms] {
-    if {[$mterm getName] eq "VDD_SENSOR"} {
-        set sensor_pin_layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    if {[$mterm getName] ni {VDD_SENSOR VSS_SENSOR}} continue
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set sensor_pin_layer [[$shape getTechLayer] getName]
+    set supply_pin_bottom [expr {$supply_pin_bottom eq {} ? [$shape yMin] : max($supply_pin_bottom, [$shape yMin])}]
+    set supply_pin_top [expr {$supply_pin_top eq {} ? [$shape yMax] : min($supply_pin_top, [$shape yMax])}]
+}
+set supply_pin_bottom [microns $supply_pin_bottom]
+set supply_pin_top [microns $supply_pin_top]
+set sensor_strap_step [expr {$sensor_strap_width + $sensor_strap_spacing}]
+set supply_pin_centre [expr {($supply_pin_bottom + $supply_pin_top) / 2}]
+set sensor_m8_centres [dict create VDD_SENSOR {} VSS_SENSOR {}]
+foreach net_name {VDD_SENSOR VSS_SENSOR} direction {1 -1} {
+    set centre [expr {$supply_pin_centre + $direction * ($sensor_strap_spacing + $sensor_strap_width) / 2}]
+    while {$centre - $sensor_strap_width / 2 >= $supply_pin_bottom && $centre + $sensor_strap_width / 2 <= $supply_pin_top} {
+        dict lappend sensor_m8_centres $net_name $centre
+        set centre [expr {$centre + $direction * $sensor_strap_step}]
     }
 }
-set sensor_height [microns [[$sensor getBBox] dy]]
+
+# pdngen refuses a macro strap within a strap width of the macro edge, so it draws only the pair
+# next to the pin centre with their vias to the pins, and the other straps are copied from it
 define_pdn_grid -name sensor -macro -cells "^$sensor_master\$" -voltage_domains sensor
-set sensor_strap_step [expr {$sensor_strap_width + $sensor_strap_spacing}]
-add_pdn_stripe -grid sensor -layer M8 -width $sensor_strap_width -spacing $sensor_strap_spacing -number_of_straps 2 \
-    -pitch [expr {2 * $sensor_strap_step}] -offset [expr {$sensor_height / 2 - 1.5 * $sensor_strap_step}] \
-    -starts_with POWER
+add_pdn_stripe -grid sensor -layer M8 -width $sensor_strap_width -spacing $sensor_strap_spacing \
+    -number_of_straps 1 -pitch [expr {2 * $sensor_strap_step}] \
+    -offset [lindex [dict get $sensor_m8_centres VSS_SENSOR] 0] -starts_with GROUND
 add_pdn_connect -grid sensor -layers [list $sensor_pin_layer M8] -cut_pitch 0.114
 
 # The core grid is kept out of the region by blockages on its strap layers, since pdngen cuts it only
@@ -118,10 +141,12 @@ foreach blockage $grid_blockages {
 }
 
 # sensor M9 straps
-# pdngen leaves a grid in a region without rows empty, so the M9 straps of the sensor bump column are
-# drawn here: two of each net side by side under the bumps, at the layer's greatest width. Each runs
-# from its bump over both M8 straps of its net, which are drawn on east of the macro where the M9
-# straps reach past it, and takes the core grid's M8 to M9 via, widened by whole cuts, at each crossing.
+# pdngen leaves a grid in a region without rows empty, so the M9 straps are drawn here: as many as
+# fit under the bump pad, at the layer's greatest width. The two rails share them by height. A supply
+# strap runs from the top of its pad down over every supply M8 strap, and a return strap from the
+# bottom of its pad up over every return M8 strap. The M8 straps are drawn on east of the macro where
+# the M9 straps reach past it, and every crossing of one net takes the core grid's M8 to M9 via,
+# widened by whole cuts.
 proc crossing_via {size} {
     foreach wire [[$::block findNet VDD] getSWires] {
         foreach box [$wire getWires] {
@@ -135,6 +160,36 @@ proc crossing_via {size} {
     error "pdn: no M8 to M9 via of the full strap width in the core grid"
 }
 
+# remaining sensor M8 straps, each a copy of the drawn one with its vias to the pin
+set m8 [$tech findLayer M8]
+set sensor_bottom [[$sensor getBBox] yMin]
+dict for {net_name centres} $sensor_m8_centres {
+    set wire [lindex [[$block findNet $net_name] getSWires] 0]
+    set strap {}
+    set pin_vias {}
+    foreach box [$wire getWires] {
+        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getTopLayer] getName] eq "M8"} {
+            lappend pin_vias $box
+        } elseif {![$box isVia] && [$box getTechLayer] eq $m8} {
+            set strap $box
+        }
+    }
+    if {$strap eq {} || [llength $pin_vias] == 0} {
+        error "pdn: pdngen drew no M8 strap joined to the $net_name pin"
+    }
+    set drawn_y [expr {([$strap yMin] + [$strap yMax]) / 2}]
+    foreach centre $centres {
+        set y [expr {$sensor_bottom + [dbu $centre]}]
+        if {$y == $drawn_y} continue
+        set half [expr {[$strap getDY] / 2}]
+        odb::dbSBox_create $wire $m8 [$strap xMin] [expr {$y - $half}] [$strap xMax] [expr {$y + $half}] STRIPE
+        foreach via $pin_vias {
+            set x [expr {([$via xMin] + [$via xMax]) / 2}]
+            odb::dbSBox_create $wire [$via getBlockVia] $x $y STRIPE
+        }
+    }
+}
+
 set core_via [crossing_via [dbu $strap_width]]
 set params [$core_via getViaParams]
 set extra [expr {[dbu $sensor_strap_width] - [dbu $strap_width]}]
@@ -144,20 +199,21 @@ set crossing [odb::dbVia_create $block sensor_via8_9]
 $crossing setViaGenerateRule [$core_via getViaGenerateRule]
 $crossing setViaParams $params
 
-set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set column_x [dbu [bump_column_x [sensor_bump_column]]]
 set pad [dbu [expr {$bump_size / 2}]]
 set width [dbu $sensor_strap_width]
 set step [dbu $sensor_strap_step]
-set m9_left [expr {$column_x - (3 * $step + $width) / 2}]
-set m9_right [expr {$m9_left + 3 * $step + $width}]
-if {$m9_left < $column_x - $pad || $m9_right > [$region_box xMax]} {
-    error "pdn: the sensor M9 straps do not fit under the bump column and inside the region"
+set m9_count [expr {int(($bump_size + $sensor_strap_spacing) / $sensor_strap_step)}]
+set m9_left [expr {$column_x - ($m9_count * $step - [dbu $sensor_strap_spacing]) / 2}]
+set m9_right [expr {$m9_left + ($m9_count - 1) * $step + $width}]
+if {$m9_left < $column_x - $pad || $m9_right > $column_x + $pad || $m9_right > [$region_box xMax]} {
+    error "pdn: the sensor M9 straps do not fit under the bump pad and inside the region"
 }
-foreach net_name {VDD_SENSOR VSS_SENSOR} \
-        first [list 0 2] \
-        bump [list [sensor_supply_bump] [sensor_return_bump]] {
+if {[bump_row_y [lindex [sensor_supply_bump] 1]] < [bump_row_y [lindex [sensor_return_bump] 1]]} {
+    error "pdn: the sensor grid expects the supply bump above the return bump"
+}
+foreach net_name {VDD_SENSOR VSS_SENSOR} bump [list [sensor_supply_bump] [sensor_return_bump]] {
     set net [$block findNet $net_name]
     set wire [lindex [$net getSWires] 0]
     set m8_boxes {}
@@ -166,8 +222,8 @@ foreach net_name {VDD_SENSOR VSS_SENSOR} \
             lappend m8_boxes $box
         }
     }
-    if {[llength $m8_boxes] != 2} {
-        error "pdn: $net_name has [llength $m8_boxes] M8 straps, not 2"
+    if {[llength $m8_boxes] == 0} {
+        error "pdn: $net_name has no M8 strap over the sensor"
     }
     set bump_y [dbu [bump_row_y [lindex $bump 1]]]
     set bottom [expr {$bump_y - $pad}]
@@ -182,7 +238,7 @@ foreach net_name {VDD_SENSOR VSS_SENSOR} \
     set term [odb::dbBTerm_create $net $net_name]
     $term setIoType INOUT
     $term setSigType [$net getSigType]
-    foreach index [list $first [expr {$first + 1}]] {
+    for {set index 0} {$index < $m9_count} {incr index} {
         set left [expr {$m9_left + $index * $step}]
         set right [expr {$left + $width}]
         odb::dbSBox_create $wire $m9 $left $bottom $right $top STRIPE
@@ -195,6 +251,15 @@ foreach net_name {VDD_SENSOR VSS_SENSOR} \
         set pin [odb::dbBPin_create $term]
         odb::dbBox_create $pin $m9 $left [expr {$bump_y - $pad}] $right [expr {$bump_y + $pad}]
         $pin setPlacementStatus FIRM
+    }
+
+    # M8 under the pad ties its M9 straps together at the feed points
+    foreach offset $sensor_feed_offsets {
+        set y [expr {$bump_y + [dbu $offset]}]
+        odb::dbSBox_create $wire $m8 $m9_left [expr {$y - $width / 2}] $m9_right [expr {$y + $width / 2}] STRIPE
+        for {set index 0} {$index < $m9_count} {incr index} {
+            odb::dbSBox_create $wire $crossing [expr {$m9_left + $index * $step + $width / 2}] $y STRIPE
+        }
     }
 }
 

@@ -39,6 +39,7 @@ set bump_pitch_y 32.4
 set bump_size 15.0
 set sensor_strap_width 2.0
 set sensor_strap_spacing 1.0
+set sensor_feed_offsets {-5.0 0.0 5.0}
 
 # placement
 set min_routing_layer M2
