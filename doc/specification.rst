@@ -75,8 +75,9 @@ Top units
 ======================== =====================================================================
 Unit                     Function
 ======================== =====================================================================
-``mesh_ingress`` (2)     2-entry skid buffer with a registered ready at the port edge, slice
-                         hash, per-slice credit counters, requests for the decoder split off
+``mesh_ingress`` (2)     port register, 2-entry skid buffer with a registered ready at the port
+                         edge, slice hash, per-slice credit counters, requests for the decoder
+                         split off
 request broadcast        each ingress drives one 336-bit bus along the spine with a one-hot
                          slice valid, so a slice has one request input per port and the top's
                          request path has no arbitration
@@ -331,18 +332,21 @@ to leave the port without contention.
 ======== =====================================================================
 Edge     Stage
 ======== =====================================================================
-1        ingress skid buffer
-2        slice request input register
-3 or 4   tag read (next even edge)
-6 or 7   data read
-7 or 8   response request register to the arbiter
-8 or 9   grant registered in the top, corrected line registered in the slice
-9 or 10  grant pin seen by the slice, beat 0 in the slice output register, the
+1        ingress port register
+2        ingress skid buffer
+3        slice request input register
+4 or 5   tag read (next even edge)
+7 or 8   data read
+8 or 9   response request register to the arbiter
+9 or 10  grant registered in the top, corrected line registered in the slice
+10 or 11 grant pin seen by the slice, beat 0 in the slice output register, the
          request register updated from the grant pin on the same edge
-10 or 11 egress register, beat 0 leaves the port
+11 or 12 egress register, beat 0 leaves the port
 ======== =====================================================================
 
-One cycle is spare. The path from the grant pin to the slice's request and
+No cycle is spare. The ingress registers each accepted beat at the port
+before it hashes the address and checks the credit, because the 450 ps input
+delay leaves too little of the cycle for both. The path from the grant pin to the slice's request and
 output registers keeps the arbiter loop at two cycles, so it has its own
 budget (see `Budgets`_).
 

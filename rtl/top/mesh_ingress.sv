@@ -23,8 +23,32 @@ module mesh_ingress
   localparam int DECODER = 8;
   localparam int DECODER_CREDIT_WIDTH = $clog2(DECODER_CREDITS + 1);
 
-  // destination of an accepted beat
-  logic       accept;
+  // port register
+  // An accepted beat is registered at the port before its hash and credit check, because the mesh
+  // leaves only part of the cycle after the 450 ps input delay.
+  logic         accept;
+  logic         port_valid;
+  logic [79:0]  port_header;
+  logic [255:0] port_data;
+
+  assign accept = req_valid & req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_header <= req_header;
+      port_data <= req_data;
+    end
+  end
+
+  // destination of a registered beat
   logic [3:0] opcode;
   logic [2:0] hash;
   logic       second_pending;
@@ -32,13 +56,12 @@ module mesh_ingress
   logic [3:0] incoming_destination;
   logic       incoming_first;
 
-  assign accept = req_valid & req_ready;
-  assign opcode = req_header[OPCODE_LSB +: OPCODE_WIDTH];
+  assign opcode = port_header[OPCODE_LSB +: OPCODE_WIDTH];
 
   always_comb begin
     hash = 3'd0;
     for (int bit_index = 0; bit_index < LINE_ADDRESS_WIDTH; bit_index++) begin
-      hash[bit_index % 3] = hash[bit_index % 3] ^ req_header[SET_LSB + bit_index];
+      hash[bit_index % 3] = hash[bit_index % 3] ^ port_header[SET_LSB + bit_index];
     end
   end
 
@@ -57,7 +80,7 @@ module mesh_ingress
     if (!rst_n) begin
       second_pending <= 1'b0;
       second_destination <= '0;
-    end else if (accept) begin
+    end else if (port_valid) begin
       second_pending <= incoming_first & ((opcode == OPCODE_FILL) | (opcode == OPCODE_WRITE));
       second_destination <= incoming_destination;
     end
@@ -93,9 +116,9 @@ module mesh_ingress
       head_destination = entry_destination[read_pointer];
       head_first = entry_first[read_pointer];
     end else begin
-      head_valid = accept;
-      head_header = req_header;
-      head_data = req_data;
+      head_valid = port_valid;
+      head_header = port_header;
+      head_data = port_data;
       head_destination = incoming_destination;
       head_first = incoming_first;
     end
@@ -118,7 +141,7 @@ module mesh_ingress
 
   assign send = head_valid & (~head_first | head_credit);
   assign pop = send & (count != 2'd0);
-  assign push = accept & ~(send & (count == 2'd0));
+  assign push = port_valid & ~(send & (count == 2'd0));
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
@@ -129,7 +152,8 @@ module mesh_ingress
       ready_q <= 1'b1;
     end else begin
       count <= count_next;
-      ready_q <= count_next != 2'd2;
+      // room for the beat in the port register and one more
+      ready_q <= ({1'b0, count_next} + {2'b00, accept}) <= 3'd1;
       if (push) begin
         write_pointer <= ~write_pointer;
       end
@@ -139,12 +163,12 @@ module mesh_ingress
     end
   end
 
-  // an accepted beat is always written to the free slot, even when it goes straight on, so the
+  // a registered beat is always written to the free slot, even when it goes straight on, so the
   // 336-bit load enable does not wait for the hash and the credit check
   always_ff @(posedge clk) begin
-    if (accept) begin
-      entry_header[write_pointer] <= req_header;
-      entry_data[write_pointer] <= req_data;
+    if (port_valid) begin
+      entry_header[write_pointer] <= port_header;
+      entry_data[write_pointer] <= port_data;
       entry_destination[write_pointer] <= incoming_destination;
       entry_first[write_pointer] <= incoming_first;
     end
