@@ -138,7 +138,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 source flow/common/scan_swap.tcl
 
 # port regions
-# The registers of each port's ingress and egress are held to a strip of the spine at that port's
+# The port registers of each ingress and egress are held to a strip of the spine at that port's
 # edge, sized for their area at port_register_density, so that the port paths stay short and the
 # timing-driven placer can't pull them towards the slices. The strip comes after the scan swap,
 # which makes the flops anew. Other cells may enter it.
@@ -149,7 +149,13 @@ foreach port $port_regions {
     set members {}
     set area 0.0
     foreach inst [$block getInsts] {
-        if {[regexp "^u_${port}_(ingress|egress)\\." [$inst getName]]} {
+        set member 0
+        foreach prefix $port_region_registers {
+            if {[string match "u_${port}_${prefix}*" [$inst getName]]} {
+                set member 1
+            }
+        }
+        if {$member} {
             lappend members $inst
             set master [$inst getMaster]
             set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

@@ -18,10 +18,11 @@ set slice_halo 2.0
 set row_min_width 14.0
 set sensor_fraction 0.65
 set sensor_halo 5.0
-# Port regions are left out. They held the port registers at the edges, but the placer set the registers'
-# logic just outside them, and about 7,000 nets crossed each region's inner edge, where the spine has
+# Only the registers that face the mesh pins are held to the port edges. Holding every ingress and
+# egress register there made about 7,000 nets cross each region's inner edge, where the spine has
 # about 2,600 horizontal tracks.
-set port_regions {}
+set port_regions {west east}
+set port_region_registers {ingress.port_ ingress.ready_q egress.rsp_ egress.head_valid}
 set port_register_density 0.25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
