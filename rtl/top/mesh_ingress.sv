@@ -41,11 +41,10 @@ module mesh_ingress
     end
   end
 
+  // the beat is taken in every cycle, so that valid does not fan out to 336 load enables at the port
   always_ff @(posedge clk) begin
-    if (accept) begin
-      port_header <= req_header;
-      port_data <= req_data;
-    end
+    port_header <= req_header;
+    port_data <= req_data;
   end
 
   // destination of a registered beat
