@@ -33,3 +33,9 @@ export SLICE_ROUTE_HOOK = tools/slice_route_hook.tcl
 
 # top clock tree hook: skew and slew limits, in the tree builder's own options
 export TOP_CTS_HOOK = tools/top_cts_hook.tcl
+
+# top routed repair hook: timing repair on the extracted routes, in the router's own command
+export TOP_ECO_HOOK = tools/top_eco_hook.tcl
+
+# top repair hook: sizing and buffering settings and effort of the repairs, in the layout tool's own commands
+export TOP_REPAIR_HOOK = tools/top_repair_hook.tcl
