@@ -66,7 +66,7 @@ TOP_THREADS ?= 8
 $(BUILD)/llc_slice/%: THREADS = $(SLICE_THREADS)
 $(BUILD)/llc_cluster/%: THREADS = $(TOP_THREADS)
 
-LAYOUT_STAGES = pdn global_place scan place cts global_route route final
+LAYOUT_STAGES = pdn global_place scan place cts global_route route eco final
 VIEW_SCRIPTS = abstract timing_model
 
 # layout_stage LEVEL STAGE PREVIOUS
@@ -131,9 +131,12 @@ $(eval $(call layout_stage,top,place,scan))
 $(eval $(call layout_stage,top,cts,place))
 $(eval $(call layout_stage,top,global_route,cts))
 $(eval $(call layout_stage,top,route,global_route))
-$(eval $(call layout_stage,top,final,route))
+$(eval $(call layout_stage,top,eco,route))
+$(eval $(call layout_stage,top,final,eco))
 $(top_DIR)/global_place.stamp $(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_PLACE_HOOK)
 $(top_DIR)/cts.stamp: $(TOP_CTS_HOOK)
+$(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_REPAIR_HOOK)
+$(top_DIR)/eco.stamp: $(TOP_ECO_HOOK)
 
 # stream of the routed top, with the routed slice as a cell; the sensor has no layout and stays an empty abstract
 $(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/merge_gds.py

@@ -12,6 +12,7 @@ set_false_path -setup -from [get_ports scan_en]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 source $::env(TOP_PLACE_HOOK)
+source $::env(TOP_REPAIR_HOOK)
 
 set reports $stage_dir/cts_reports
 file mkdir $reports
@@ -75,26 +76,33 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved_sinks sinks moved off trunk nets"
 
-# early clock for the grant registers
-# A grant crosses up to 450 um of spine to its slice's pin and has a third of the period, while the
-# requests into the arbiters have time to spare. The grant registers therefore take their clock from a
-# leaf buffer of their own, hung on the tree a few levels above their leaf.
-set early_groups [dict create]
+# early clock for the grant and request bus registers
+# A grant crosses up to 450 um of spine to its slice's pin with a third of the period, and the request
+# bus up to 800 um to the far slices, while the paths into these registers have time to spare. Their
+# clock pins therefore move, leaf by leaf, behind leaf buffers of their own that hang on the tree a few
+# levels above their leaf. A leaf buffer left without sinks is taken out.
+set early_pins [dict create]
 foreach inst [$block getInsts] {
-    if {![string match $early_clock_registers [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
+    foreach pattern $early_clock_registers {
+        if {[string match $pattern [$inst getName]]} {
+            set clock_pin [$inst findITerm CLK]
+            dict lappend early_pins [[$clock_pin getNet] getName] $clock_pin
+            break
+        }
+    }
+}
+if {[dict size $early_pins] == 0} {
+    error "cts: no register matches $early_clock_registers"
+}
+set early_count 0
+dict for {leaf_name clock_pins} $early_pins {
+    set leaf_net [$block findNet $leaf_name]
+    set net $leaf_net
     for {set level 0} {$level < $early_clock_levels} {incr level} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_masters} break
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    dict lappend early_groups [$net getName] $clock_pin
-}
-if {[dict size $early_groups] == 0} {
-    error "cts: no register matches $early_clock_registers"
-}
-dict for {net_name clock_pins} $early_groups {
     set x 0
     set y 0
     foreach iterm $clock_pins {
@@ -103,7 +111,7 @@ dict for {net_name clock_pins} $early_groups {
         incr y [lindex $location 1]
     }
     set count [llength $clock_pins]
-    set name "clkbuf_early_$net_name"
+    set name "clkbuf_early_$leaf_name"
     set buffer [odb::dbInst_create $block $leaf_master $name]
     $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
     $buffer setPlacementStatus PLACED
@@ -113,10 +121,24 @@ dict for {net_name clock_pins} $early_groups {
         $iterm disconnect
         $iterm connect $early_net
     }
-    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $early_net
-    puts "cts: $count grant registers clocked from $net_name through $name"
+    incr early_count $count
+
+    set loads 0
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            incr loads
+        }
+    }
+    set old_driver [$leaf_net getFirstOutput]
+    if {$loads == 0 && $old_driver ne "NULL"} {
+        set old_buffer [$old_driver getInst]
+        odb::dbInst_destroy $old_buffer
+        odb::dbNet_destroy $leaf_net
+    }
 }
+puts "cts: $early_count registers on [dict size $early_pins] leaves clocked $early_clock_levels levels early"
 
 # port budgets move to the mean register arrival of the built tree
 set clock_tree_built 1

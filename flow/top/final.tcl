@@ -3,7 +3,7 @@ source flow/common/open_corners.tcl
 set view_corners $layout_corners
 source flow/top/views.tcl
 
-read_db $stage_dir/route.odb
+read_db $stage_dir/eco.odb
 
 # supplies of the fill and every repair cell, and the sensor's own rails
 global_connect

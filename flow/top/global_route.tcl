@@ -11,6 +11,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 source $::env(TOP_PLACE_HOOK)
+source $::env(TOP_REPAIR_HOOK)
 
 set reports $stage_dir/global_route_reports
 file mkdir $reports

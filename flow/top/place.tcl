@@ -18,6 +18,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # bus layers, set by the tool layer's hook
 source $::env(TOP_PLACE_HOOK)
+source $::env(TOP_REPAIR_HOOK)
 
 # port buffers, then slew, capacitance and fanout, which builds the scan_en tree
 estimate_parasitics -placement

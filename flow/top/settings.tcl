@@ -56,11 +56,15 @@ set clock_leaf_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_skew_limit 25
 set clock_slew_limit 55
-set early_clock_registers {u_*_arbiter.grant*}
+set early_clock_registers {u_*_arbiter.grant* u_*_ingress.bus_*}
 set early_clock_levels 4
 set setup_margin 10
 set hold_margin 15
 
 # routing
 set routing_adjustment 0.25
+
+# repair on extracted routes
+set eco_setup_margin 5
+set eco_hold_margin 5
 set fill_stems {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
