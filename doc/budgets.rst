@@ -84,7 +84,10 @@ fanout tree to the output register and its select.
 
 Every minimum delay is 0 ps. The top changes no slice input before its own register's
 clock-to-output, so a zero minimum asks the slice for at least the hold margin on every
-input path.
+input path. The grant and request bus registers are clocked about 85 ps early (LLC cluster
+specification, section Clocks), so a change from them can reach the slice's request and
+grant inputs up to that much sooner. The top's hold repair, which times the slice through
+its views, covers these paths.
 
 Environment
 -----------

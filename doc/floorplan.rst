@@ -12,10 +12,12 @@ cluster specification*, section Floorplan.
 The floorplan script takes the slice's size from its LEF view and derives
 the outline and every position from it, so a slice of another size moves the
 slices, the spine edges, the sensor and the bumps but keeps the rules. The
-figures below were printed by the run of the top flow on the views of the
-routed slice (227.664 x 190.08 um), which is recorded in *Top, first route*.
-The first placement, recorded in *Top, first placement*, was made on the
-views of the placed slice, 226.8 um wide.
+figures below are those of the top flow on the views of the routed slice
+(227.664 x 190.08 um). Most were printed by the run recorded in *Top, first
+route*. The slice columns, the port regions and the sensor rails changed after
+that run and are given as the current scripts place them. The first placement,
+recorded in *Top, first placement*, was made on the views of the placed slice,
+226.8 um wide.
 
 Outline
 -------
@@ -48,50 +50,69 @@ rows abut the spine.
 Instance      x (um)  y (um)  Orientation
 ============= ======= ======= ===========
 ``u_slice_0`` 9.936   285.12  R0
-``u_slice_1`` 249.696 285.12  R0
-``u_slice_2`` 489.456 285.12  R0
-``u_slice_3`` 728.784 285.12  R0
+``u_slice_1`` 249.264 285.12  R0
+``u_slice_2`` 488.592 285.12  R0
+``u_slice_3`` 727.92  285.12  R0
 ``u_slice_4`` 9.936   4.32    MX
-``u_slice_5`` 249.696 4.32    MX
-``u_slice_6`` 489.456 4.32    MX
-``u_slice_7`` 728.784 4.32    MX
+``u_slice_5`` 249.264 4.32    MX
+``u_slice_6`` 488.592 4.32    MX
+``u_slice_7`` 727.92  4.32    MX
 ============= ======= ======= ===========
 
-The channels between columns are 12.096 um wide, and 11.664 um between the
-third and fourth columns, after the slices snap to the 0.432 um step. The
-central one runs from x = 477.36 to 489.456 um, centred on 483.4 um, and
-carries ``clk`` on M7 and the reset and test nets from the north edge to the
-spine.
+The column pitch is the slice width plus the 12 um channel, snapped down once
+to the 0.432 um step (239.328 um), so that no channel is wider than 12 um. The
+west column stands at the 10 um margin snapped to the same step (9.936 um).
+All three channels are therefore 11.664 um wide, and the east margin is
+11.072 um. The central channel runs from x = 476.928 to 488.592 um, centred on
+482.76 um, and carries ``clk`` on M7 and the reset and test nets from the
+north edge to the spine.
 
 Rows are kept 2 um back from the slices. Row pieces under 14 um wide are
 removed, because the taps at their ends would not cover them, so the
-channels and the 10 um margins beside the slices hold no cells. Taps stand
-every 25 um along the rows.
+channels and the side margins hold no cells. Taps stand every 25 um along the
+rows.
 
 Spine
 -----
 
 The spine holds all of the top's logic and the sensor, which stands at 65%
-of the die width. The timing-driven placer places the logic freely: the
-ingress and egress of each port gather at its own end and towards the
+of the die width. The timing-driven placer places most of the logic freely:
+the ingress and egress of each port gather at its own end and towards the
 arbiters, merges and configuration decoder in the middle.
 
-The floorplan script can hold each port's ingress and egress registers
-(2,747 of them, 1,001.3 um2 at each port) to a region at that port's end of
-the spine during global placement, sized for their area at
-``port_register_density``. The regions are off (``port_regions`` is empty),
-because the router could not close them. The placer kept the logic of the
-member registers just outside each region, and about 7,000 nets crossed the
-region's inner edge, against about 2,600 horizontal tracks in the spine. The
-first global route ran short of tracks on 32,405 gcell edges with regions
-46.2 um wide, and on 40,722 edges with regions 115.8 um wide. Without them it
-closed with free tracks on every edge (see *Top, first route*). The regions
-had shortened the port paths, which are now longer (see the same record).
+The registers that face the mesh pins are held to a region at their port's
+end of the spine during global placement. They are the ingress port register
+(``port_header``, ``port_data``, ``port_valid``) and ``ready_q``, and the
+egress output register (``rsp_header``, ``rsp_data``) and ``head_valid``.
+Each region spans the spine less the 2 um slice halo and is sized for the
+area of its registers at ``port_register_density``. Other cells may enter it.
+The regions are removed after global placement, because the legalizer would
+push every other cell out of them and repair buffers join no group.
+
+====== ================== ================== ========= ==========
+Region x (um)             y (um)             Registers Area (um²)
+====== ================== ================== ========= ==========
+west   2.160 to 12.960    196.400 to 283.120 619       225.6
+east   953.694 to 964.494 196.400 to 283.120 619       225.6
+====== ================== ================== ========= ==========
+
+The ingress registers every accepted request beat at the port before it
+hashes the address and checks the credits, because the input arrives 450 ps
+into the 1,111 ps cycle. The port register takes the beat in every cycle, and
+``port_valid`` tells whether it holds one, so the request valid does not fan
+out to the 336 data and header bits.
+
+Earlier regions held all of each port's ingress and egress registers (2,747
+of them), and about 7,000 nets then crossed each region's inner edge against
+about 2,600 horizontal tracks in the spine. The first global route ran short
+of tracks on 32,405 gcell edges with them, so they were left out of the run
+recorded in *Top, first route*.
 
 The request and response buses pass the sensor on the horizontal layers
 (M2, M4 and M6) above and below its keep-out. The bus nets, and all the nets
 that leave the slices, are held to M4 to M7, whose resistance is a quarter to a
-half of that of M2 and M3, because they cross up to 800 um in one cycle.
+half of that of M2 and M3, because they cross up to 800 um in one cycle. The
+mesh port nets are not held to a layer range.
 
 =================================== ====================
 Item                                Value
@@ -145,12 +166,17 @@ Pins                                 Layer  Place
 ``west_*`` (620)                     M4     west edge, y = 194.4 to 285.12 um
 ``east_*`` (620)                     M4     east edge, y = 194.4 to 285.12 um
 ``clk``                              M7     north edge, x = 483.344 um
-``rst_n``, ``scan_en``,              M5     north edge, x = 478.36 to 488.456 um
+``rst_n``, ``scan_en``,              M5     north edge, x = 478.38 to 488.268 um
 ``test_mode``, ``scan_in``,
 ``scan_out``
 ``VDD``, ``VSS``                     M9     the straps of the grid
-``VDD_SENSOR``, ``VSS_SENSOR``       M9     the sensor straps under their bumps
+``VDD_SENSOR``, ``VSS_SENSOR``       M9     the five sensor straps under each bump
 ==================================== ====== ======================================
+
+The pin constraints take the central channel from the outline's 12 um
+channels (x = 477.328 to 489.328 um) rather than from the snapped columns, so
+``clk`` stands 0.584 um east of the channel's centre. Every north pin still
+lies inside the channel.
 
 Power grid
 ----------
@@ -166,6 +192,11 @@ M1, M2   rails along every row edge             0.018    0.27
 M5       straps in the spine, rails to M8       0.12     10.8 a pair
 M8       a pair under every bump row            1.6      32.4 a pair
 M9       a pair under every bump column         1.6      30.24 a pair
+M8       sensor straps over the macro           2        3
+M8       three sensor straps under each sensor  2        5
+         pad, at its feed points
+M9       five sensor straps under the sensor    2        3
+         bump column
 ======== ====================================== ======== ======================
 
 In each pair VDD lies 2.4 um west of (or south of) the bump line and VSS 2.4
@@ -174,12 +205,37 @@ stacks from M9 down to the slices' M6 supply pins, have a cut pitch of
 0.114 um, as the ASAP7 deck requires above M6. The slices take their supply
 from every M9 strap that crosses them.
 
-The sensor has a pair of M8 straps across the macro that meet its M7 supply
-pins, and one M9 strap for each rail. The ``VDD_SENSOR`` strap runs from the
-sensor up under its bump and the ``VSS_SENSOR`` strap runs down under its
-bump, both on the lines of the core pair of that column. The supply strap is
-always the west line and the return strap the east line, so the feed points
-of the two sensor bumps do not follow the checkerboard of the core bumps.
+The sensor's M8 straps cross the macro and both of its M7 supply pins. The
+``VDD_SENSOR`` straps lie in the half of the pins toward the supply bump above
+the macro, and the ``VSS_SENSOR`` straps in the half toward the return bump
+below it. The grid generator refuses a macro strap within a strap width of
+the macro edge, so it draws only the pair next to the middle of the pins, and
+the script copies the other straps from that pair with their vias to the
+pins. The straps run on east of the macro to reach the M9 straps.
+
+The five M9 straps fill the 15 um pad of the bump column, and the two rails
+share them by height. The supply straps run from the top of the supply pad
+down over the supply M8 straps, and the return straps from the bottom of the
+return pad up over the return M8 straps. Under each pad three M8 straps, at
+the pad centre and 5 um to either side, tie the five M9 straps together at
+the feed points. Every crossing takes the core grid's M8 to M9 via, widened by
+whole cuts.
+
+============== ========================= ================= ========================
+Rail           M8 over the macro, y (um) M9 straps, y (um) M8 under the pad, y (um)
+============== ========================= ================= ========================
+``VDD_SENSOR`` 240.62, 243.62            239.62 to 263.78  251.28, 256.28, 261.28
+``VSS_SENSOR`` 234.62, 237.62            216.38 to 238.62  218.88, 223.88, 228.88
+============== ========================= ================= ========================
+
+The M9 straps are centred on x = 628.528 + 3 i um, i = 0 to 4, and the M8
+straps over the macro run from x = 619.192 to 641.528 um.
+
+An estimate with the resistances and feed model of the sign-off's static IR
+check gives a drop of 4.32 mV for the two rails together (0.62%) on the power
+grid stage's database. The earlier rails, one M9 strap for each, dropped
+17.2 mV on the routed top. The routed figure of the present rails is left to
+the sign-off run.
 
 Bumps
 -----
@@ -203,8 +259,9 @@ Each rail's bumps are 60.5 um apart along a row and 64.8 um along a
 column, and the nearest bump of the same rail is 44.3 um away on the
 diagonal. The two sensor bumps are 18.3 um (supply) and 16.5 um (return)
 from the sensor's centre, well within 50 um. The static IR check takes three
-feed points for each bump on its own strap, at the pad centre and 5 um to
-either side.
+feed points for each core bump on its own strap, at the pad centre and 5 um to
+either side, and fifteen for each sensor bump, at the same three heights on
+each of its five straps.
 
 Scan at the top
 ---------------
@@ -247,28 +304,36 @@ Files
 =============================== =================================================
 File                            Contents
 =============================== =================================================
-``flow/top/settings.tcl``       sizes, margins, grid and bump settings
+``flow/top/settings.tcl``       sizes, margins, grid, bump, clock tree and
+                                repair settings
 ``flow/top/floorplan.tcl``      outline, slices, sensor, rows, taps, pins and
-                                port regions
+                                the regions of the mesh-facing registers
 ``flow/top/pdn.tcl``            power grid, sensor rails and routing keep-out
 ``flow/top/bumps.tcl``          bump grid, used by floorplan and grid
 ``flow/top/bumps.py``           writes ``flow/top/bumps.toml``, the feed points,
                                 from the outline of the floorplan DEF
-``flow/top/global_place.tcl``   timing-driven global placement, then any port
+``flow/top/global_place.tcl``   timing-driven global placement, then the port
                                 regions are removed
 ``flow/top/scan.tcl``           chain stitching, the partition hookup and the
                                 entry and exit flops
 ``flow/top/place.tcl``          repair, detailed placement and setup reports
 ``flow/top/views.tcl``          slice and sensor views, of one corner or several
-``flow/top/cts.tcl``            clock trees, then setup and hold repair at SS
-                                and FF
+``flow/top/cts.tcl``            clock trees, the early leaves of the grant and
+                                request bus registers (``early_clock_registers``,
+                                ``early_clock_levels``), then setup and hold
+                                repair at SS and FF
 ``flow/top/global_route.tcl``   global routing and repair on its wires
 ``flow/top/route.tcl``          fill, detailed routing and extraction
+``flow/top/eco.tcl``            repair on the extracted routes
+                                (``eco_setup_margin``, ``eco_hold_margin``)
 ``flow/top/final.tcl``          supplies of the added cells and the final
-                                database
+                                database, from the ECO stage's database
 ``flow/top/check_keepout.py``   signal wires clear of the sensor keep-out
 =============================== =================================================
 
 The layer ranges of the spine bus nets are set by the tool layer's placement
-hook, and the skew and slew limits of the clock tree by its clock-tree hook
-(see ``tools/README.rst``).
+hook, and the skew and slew limits of the clock tree by its clock-tree hook.
+The placement, clock tree and global route stages also source its repair
+hook, which sets how hard and with which cells the repairs work, and the ECO
+stage between routing and the final database runs its routed repair, which
+routes and extracts each change again (see ``tools/README.rst``).

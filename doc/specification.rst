@@ -478,8 +478,9 @@ Top
 
 The slices stand in two rows of four. The north row is placed R0 with its
 pins on the south edge, and the south row is mirrored (MX) with its pins on
-the north edge, so all pins face the 90 um spine between the rows. Columns are
-12 um apart.
+the north edge, so all pins face the 90 um spine between the rows. The outline
+allows 12 um channels between the columns. The column pitch snaps down to the
+0.432 um grid, so every channel is 11.664 um wide.
 
 ========= ================================== ========
 Direction Contents                           Size
@@ -491,7 +492,7 @@ height    2 x 190.08 + 90 um spine,          480.16 um
 ========= ================================== ========
 
 The outline is derived by the floorplan script from the slice abstract, and
-its ratio is 2.01:1. ``doc/floorplan.rst`` gives the placed coordinates.
+its ratio is 2.01:1. *Top floorplan* gives the placed coordinates.
 
 The west mesh port pins are on the west edge and the east pins on the east
 edge, at spine height, 620 pins a side. ``clk``, ``rst_n``, scan and test pins
@@ -500,7 +501,10 @@ are on the north edge at the central channel.
 The spine holds, from west to east: the west ingress and egress, the request
 and response buses on M2, M4 and M6, the response arbiters and the
 configuration decoder near the centre (x = 482 um), the sensor interface, the
-sensor with its centre at x = 626 um (65% of the width), and the east ingress and egress.
+sensor with its centre at x = 628 um (65% of the width), and the east ingress
+and egress. The ingress port registers and the egress output registers,
+which face the mesh pins, are held at their port's end of the spine during
+global placement.
 
 The sensor is 20 x 16 um and its keep-out with the 5 um halo is 30 um wide
 and 26 um high. No cell is placed within the halo, and M1 to M7 are blocked
@@ -572,6 +576,17 @@ centre. The top's tree reaches its own registers and the eight slice clock
 pins. Each slice builds its own tree with an insertion delay of at most 250 ps
 and a skew of at most 30 ps, and the top balances its registers to the slices'
 register arrival.
+
+The grant registers of the arbiters and the request bus registers of the
+ingress (``u_*_arbiter.grant*`` and ``u_*_ingress.bus_*``, 708 registers)
+are clocked early. After the tree is built, they are moved, leaf by leaf,
+behind leaf buffers of their own that hang on the tree four levels above their
+leaf, which clocked them about 85 ps ahead of the other top registers on a
+trial placement. These registers drive the grant pins, which have a third of
+the period, and the request bus across up to 800 um of spine to the far
+slices, while the paths into them have time to spare. The early leaves are a
+structure of the clock tree (useful skew), not a timing exception. The mesh
+port registers keep the common arrival.
 
 ``sample_clk`` reaches about 25 registers and the sensor's pin. It is
 synchronous with ``clk``, and paths between the two clocks are timed as
