@@ -654,3 +654,16 @@ The RTL was frozen at commit 4c69afd, with WAYS = 8. The frozen netlist at
 of 966.656 x 480.16 um (464,150 um²). An RTL change after
 the freeze needs a reason from a report, a review or a failing test, named in
 its commit.
+
+================ ==================================================================
+Commit           Change after the freeze, and its reason
+================ ==================================================================
+ff6f64a          the ingress registers each request beat at the port before the
+                 hash and credit check (timing report of the top: -100.1 ps at SS
+                 from the request header ports); the hit latency becomes 12 cycles
+5ad048d          the port register takes the beat in every cycle, without the
+                 request valid as its load enable (timing report: -85.4 ps at SS
+                 from ``east_req_valid``)
+================ ==================================================================
+
+Both change only the top. The slice RTL is as frozen.
