@@ -140,6 +140,53 @@ dict for {leaf_name clock_pins} $early_pins {
 }
 puts "cts: $early_count registers on [dict size $early_pins] leaves clocked $early_clock_levels levels early"
 
+# late clock for the egress data registers
+# A response crosses up to 900 um of spine from a far slice into the egress, while the egress
+# output register drives its port pin beside it with most of the period to spare. The egress
+# storage and output registers therefore move, leaf by leaf, behind a chain of leaf buffers of
+# their own on their leaf net.
+set late_pins [dict create]
+foreach inst [$block getInsts] {
+    foreach pattern $late_clock_registers {
+        if {[string match $pattern [$inst getName]]} {
+            set clock_pin [$inst findITerm CLK]
+            dict lappend late_pins [[$clock_pin getNet] getName] $clock_pin
+            break
+        }
+    }
+}
+if {[dict size $late_pins] == 0} {
+    error "cts: no register matches $late_clock_registers"
+}
+set late_count 0
+dict for {leaf_name clock_pins} $late_pins {
+    set x 0
+    set y 0
+    foreach iterm $clock_pins {
+        set location [[$iterm getInst] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+    }
+    set count [llength $clock_pins]
+    set net [$block findNet $leaf_name]
+    for {set stage 0} {$stage < $late_clock_stages} {incr stage} {
+        set name "clkbuf_late_${stage}_$leaf_name"
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    foreach iterm $clock_pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr late_count $count
+}
+puts "cts: $late_count registers on [dict size $late_pins] leaves clocked $late_clock_stages buffers late"
+
 # port budgets move to the mean register arrival of the built tree
 set clock_tree_built 1
 read_flow_constraints
