@@ -18,6 +18,7 @@ outline-top: $(top_DIR)/floorplan.odb
 
 # flat timing of the top with its slices as hierarchy, one mode and corner a session
 FLAT_DIR = $(BUILD)/flat_timing
+SIGNOFF_OUT ?= $(BUILD)/signoff/llc_cluster
 FLAT_SLICE_NETLIST ?= $(slice_DIR)/views/llc_slice.v
 FLAT_SLICE_SPEF ?= $(slice_DIR)/views/llc_slice.spef
 FLAT_PARASITICS ?= extracted
@@ -26,11 +27,11 @@ FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimate/llc_cluster.v
 FLAT_TOP_SPEF ?= $(FLAT_DIR)/estimate/llc_cluster.spef
 FLAT_NOTES = --note "top parasitics estimated from $(FLAT_ESTIMATE_DB)"
 else
-FLAT_TOP_NETLIST ?= $(top_DIR)/final.v
-FLAT_TOP_SPEF ?= $(top_DIR)/route_reports/route.spef
+# The routed top is read as sign-off wrote it out and extracted it, after the ECO stage. One set of
+# RC rules serves both corners.
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 endif
-# the routing stage extracts the top's parasitics beside its database
-$(top_DIR)/route_reports/route.spef: $(top_DIR)/route.odb ;
 
 FLAT_SESSIONS = $(foreach level,cluster slice,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
 FLAT_INPUTS = checks/flat_timing.tcl flow/common/platform.tcl $(wildcard constraints/llc_*_func.sdc constraints/llc_*_shift.sdc) \
@@ -82,6 +83,5 @@ check-top: $(CHECK_TOP_DB) $(CHECK_SLICE_DB) $(CHECK_TOP_LEFS) checks/top_floorp
 
 # summed static drop of the sensor supply and its return at the sensor pins, at most 2% of 0.7 V
 # (specification, section Sensor integration), from the voltage files of a sign-off run's ir check
-SIGNOFF_OUT ?= $(BUILD)/signoff/llc_cluster
 sensor-drop:
 	$(PYTHON) checks/sensor_drop.py --ir $(SIGNOFF_OUT)/ir --instance u_sensor --volts 0.7 --limit-pct 2
