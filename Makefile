@@ -212,7 +212,8 @@ ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 	$(SIGNOFF) run signoff/llc_cluster.toml --early $(top_DIR)/synth.v --out $(BUILD)/signoff/ci_cluster_early
 
 # whole sign-off: every level from the sources to GDS, the command at each level, then the project's own
-# checks. With make -j2 the slice's run goes alongside the top's layout, and the top's run follows it,
+# checks. Each run writes its figures to runs/signoff.csv, which is committed, and the next whole run
+# is held to them. With make -j2 the slice's run goes alongside the top's layout, and the top's run follows it,
 # since the top takes its power and its verdict from it. Every step runs, and the target fails at the
 # end if any step failed.
 OWN_CHECKS = flat-timing check-top sensor-drop keepout-top scan-shift-slice scan-shift-top four-state \
@@ -223,11 +224,11 @@ SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 signoff-slice: final-slice views-slice
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/llc_slice || \
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_slice || \
 	    echo "sign-off llc_slice" >> $(SIGNOFF_FAILED)
 
 signoff-top: final-top signoff-slice
-	$(SIGNOFF) run signoff/llc_cluster.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/llc_cluster || \
+	$(SIGNOFF) run signoff/llc_cluster.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_cluster || \
 	    echo "sign-off llc_cluster" >> $(SIGNOFF_FAILED)
 
 signoff: signoff-top
