@@ -82,12 +82,14 @@ top it leaves a register (about 50 ps) and crosses about 340 um of buffered wire
 140 ps), so 333 ps leaves the top about 140 ps of margin. The slice then has 748 ps for the
 fanout tree to the output register and its select.
 
-Every minimum delay is 0 ps. The top changes no slice input before its own register's
-clock-to-output, so a zero minimum asks the slice for at least the hold margin on every
-input path. The grant and request bus registers are clocked about 85 ps early (LLC cluster
-specification, section Clocks), so a change from them can reach the slice's request and
-grant inputs up to that much sooner. The top's hold repair, which times the slice through
-its views, covers these paths.
+Every minimum delay is 0 ps, but for the request and grant pins. The top changes no other
+slice input before its own register's clock-to-output, so a zero minimum asks the slice for
+at least the hold margin on every input path. The grant and request bus registers are
+clocked early (LLC cluster specification, section Clocks), by up to 125 ps at SS and 83 ps at
+FF against the top's common arrival, so a change from them can reach the slice's request and
+grant pins that much sooner than a zero minimum allows. These paths are covered by the top's
+hold repair and sign-off, which time the slice through its views (29.7 ps of hold at FF on
+the request pins and 80.5 ps on the grants, top of commit 323efa3), and by flat timing.
 
 Environment
 -----------

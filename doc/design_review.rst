@@ -5,8 +5,10 @@ The plan of the cluster was reviewed before any design work by reviewers who
 had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it and reported only faults that they could
 show, each with its failing case. The first review found DR1 to DR10. A second
-review of the amended plan found R1 to R6. Each fix is written into *LLC
-cluster specification* and *LLC cluster interface*.
+review of the amended plan found R1 to R6. The changes made after the RTL
+freeze (the ingress port register, and the early and late clock leaves of the
+top) had a review of their own, which found R7 and R8. Each fix is written
+into *LLC cluster specification* and *LLC cluster interface*.
 
 A finding is rated high where it gives a wrong result or misses a stated
 requirement in ordinary operation, and medium where it does so only in a
@@ -117,7 +119,8 @@ record that covers it.
      - high
      - The grant is registered in the top at the arbiter and taken by the
        slice at the next edge, so the loop takes two cycles of about 340 um
-       each. Beat 0 still leaves the port at cycle 10 or 11.
+       each. Beat 0 still leaves the port at cycle 10 or 11, and at cycle 11
+       or 12 since the ingress port register.
      - placed top timing on the slice views (*Top, first placement*); the
        slice timing of the grant pins (*Slice, first route*); flat timing
        across the hierarchy (*Flat timing*)
@@ -213,6 +216,27 @@ record that covers it.
        then a fill of that bank 2 to 12 cycles later, and a watch on every
        bank port), ``+test=throughput``, the pipeline model (``make model``)
      - fixed; tests pass
+   * - R7
+     - The egress data registers are clocked 52 to 62 ps after ``head_valid``
+       at SS, and this moves the reference of the 450 ps mesh port delays by
+       about 31 ps, while the plan said that the mesh port registers keep the
+       common arrival and named no late clock.
+     - medium
+     - The plan states the late group, its offsets at SS and FF, and the
+       reference of the port delays. Every path meets with it.
+     - sign-off timing of the top (*Top, timing closure*)
+     - fixed in the plan; sign-off meets
+   * - R8
+     - The early bus registers lead their ingress's port registers by 117 to
+       125 ps at SS, not the 85 ps stated, so the zero minimum delay claimed
+       for every slice input does not hold on the request and grant pins.
+     - low
+     - The budgets give the measured offsets and name the checks that cover
+       hold on those pins: the top's sign-off through the slice views and
+       flat timing.
+     - sign-off hold of the top at FF (29.7 ps on the request pins), flat
+       timing (*Whole sign-off*)
+     - fixed in the plan
 
 The first review also noted that the top's estimate of 14,000 cells is likely
 about a quarter low once the ingress and egress buffers, the bus repeaters and

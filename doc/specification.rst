@@ -577,16 +577,28 @@ pins. Each slice builds its own tree with an insertion delay of at most 250 ps
 and a skew of at most 30 ps, and the top balances its registers to the slices'
 register arrival.
 
-The grant registers of the arbiters and the request bus registers of the
-ingress (``u_*_arbiter.grant*`` and ``u_*_ingress.bus_*``, 708 registers)
-are clocked early. After the tree is built, they are moved, leaf by leaf,
-behind leaf buffers of their own that hang on the tree four levels above their
-leaf, which clocked them about 85 ps ahead of the other top registers on a
-trial placement. These registers drive the grant pins, which have a third of
-the period, and the request bus across up to 800 um of spine to the far
-slices, while the paths into them have time to spare. The early leaves are a
-structure of the clock tree (useful skew), not a timing exception. The mesh
-port registers keep the common arrival.
+The top's tree has three groups of sinks. Most registers share the common
+arrival. The grant registers of the arbiters and the request bus registers of
+the ingress (``u_*_arbiter.grant*`` and ``u_*_ingress.bus_*``, 708 registers)
+are clocked early: after the tree is built they are moved, leaf by leaf,
+behind leaf buffers of their own that hang four levels above their leaf.
+These registers drive the grant pins, which have a third of the period, and
+the request bus across up to 800 um of spine to the far slices, while the
+paths into them have time to spare. The egress storage and output registers
+(``u_*_egress.buffer_*``, ``u_*_egress.rsp_data*`` and
+``u_*_egress.rsp_header*``, 3,360 registers) are clocked late, behind two
+further leaf buffers on their leaf nets, because a response crosses up to
+900 um from a far slice into them, while the output registers drive their
+port pins beside them. The early and late leaves are a structure of the clock
+tree (useful skew), not timing exceptions.
+
+On the top of commit 323efa3 the bus registers are clocked 117 to 125 ps
+ahead of their ingress's port registers at SS (76 to 83 ps at FF), and the
+egress data registers 52 to 62 ps after the egress's ``head_valid`` at SS (31
+to 36 ps at FF), so at each mesh response port the data leave that much after
+the valid. The mesh port delays count from the register nearest the mean
+clock arrival of all top registers, and the late group moves that reference
+by about 31 ps at SS and 20 ps at FF against a tree without it.
 
 ``sample_clk`` reaches about 25 registers and the sensor's pin. It is
 synchronous with ``clk``, and paths between the two clocks are timed as
@@ -604,8 +616,8 @@ the floorplan.
 ========================= ===================================================== ========================
 Path                      Derivation                                            Budget
 ========================= ===================================================== ========================
-mesh port inputs, outputs set by the specification, against the mean clock      450 ps external
-                          arrival at the port registers
+mesh port inputs, outputs set by the specification, against the register       450 ps external
+                          nearest the mean clock arrival of the top's registers
 slice inputs              registered at the pins, top uses 60% of the period    667 ps top, 444 ps slice
 slice outputs             from registers, top uses 60% of the period            444 ps slice, 667 ps top
 request crossing          ingress register to the farthest slice pin, about     one cycle, 520 to 560 ps
