@@ -616,8 +616,8 @@ the floorplan.
 ========================= ===================================================== ========================
 Path                      Derivation                                            Budget
 ========================= ===================================================== ========================
-mesh port inputs, outputs set by the specification, against the register       450 ps external
-                          nearest the mean clock arrival of the top's registers
+mesh port inputs, outputs set by the specification, against the register        450 ps external
+                          nearest the mean clock arrival of the top registers
 slice inputs              registered at the pins, top uses 60% of the period    667 ps top, 444 ps slice
 slice outputs             from registers, top uses 60% of the period            444 ps slice, 667 ps top
 request crossing          ingress register to the farthest slice pin, about     one cycle, 520 to 560 ps
