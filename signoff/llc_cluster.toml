@@ -44,10 +44,10 @@ name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, with entry and exit flops on scan_in and scan_out"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, with entry and exit flops on scan_in and scan_out; the slices' scan inputs, which the RTL takes from the scan_in ports, are then driven through the entry flops, and a slice reads them only in shift"
 
 [[crossing]]
 scheme = "reset"
