@@ -59,7 +59,7 @@ set clock_slew_limit 55
 set early_clock_registers {u_*_arbiter.grant* u_*_ingress.bus_*}
 set early_clock_levels 4
 set late_clock_registers {u_*_egress.buffer_* u_*_egress.rsp_data* u_*_egress.rsp_header*}
-set late_clock_stages 2
+set late_clock_stages 1
 set setup_margin 10
 set hold_margin 15
 
