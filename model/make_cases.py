@@ -77,9 +77,10 @@ class CaseFile:
         self.group = 0
         self.rule = ORDERED
 
-    def new_line(self):
-        tag = self.next_tag
-        self.next_tag += 1
+    def new_line(self, tag=None):
+        if tag is None:
+            tag = self.next_tag
+            self.next_tag += 1
         self.lines[line_of(tag)] = tag
         return tag
 
@@ -437,9 +438,130 @@ def credit_returns(case):
         case.report(BURST, 1 + port)
 
 
+def line_patterns(case):
+    # each data bit stored as 0 and as 1 in both way groups, each line address bit returned as 0 and
+    # as 1 in a victim address, and the error counts still zero at the end
+    rng = random.Random(6)
+    highs = [0x7FFFFFFF, 0x00000000, 0x55555555, 0x2AAAAAAA, 0x33333333, 0x4CCCCCCC, 0x0F0F0F0F, 0x70F0F0F0]
+    victims = 0
+    for slice_number in range(8):
+        port = slice_number & 1
+        for set_index, order in ((63, 1), (0, 3)):
+            signature = 0x1C0 + 2 * slice_number + (set_index & 1)
+            targets = [address(slice_number, set_index, highs[(way * order) % 8] ^ way << 27)
+                       for way in range(8)]
+            tags = [rng.getrandbits(32) for _ in targets]
+            for target, tag in zip(targets, tags):
+                case.request(port, m.FILL, target, signature, tag=case.new_line(tag),
+                             serialise=target == targets[0])
+            for target in targets:
+                case.request(port, m.READ, target)
+            for target, tag in zip(targets, tags):
+                case.request(port, m.WRITE, target, tag=case.new_line(tag ^ 0xFFFFFFFF))
+            for target in targets:
+                case.request(port, m.READ, target)
+            for way in range(4):
+                target = address(slice_number, set_index, 0x0ACE0 + way)
+                response = case.request(port, m.FILL, target, signature, tag=case.new_line(rng.getrandbits(32)))
+                victims += response.beats[0].status == m.VICTIM_ADDRESS
+            for target in targets[4:]:
+                victims += case.request(port, m.INVALIDATE, target).beats[0].status == m.VICTIM_ADDRESS
+    assert victims == 8 * 2 * 8, "every dirty line must come back as a victim"
+    register_read(case, WEST, m.ERROR_COUNTS, serialise=True)
+
+
+def every_bank(case):
+    # counters taken to 0 in every bank of every slice, then pushed out of the word buffer by newer
+    # trainings, make the next fill bypass, and counters raised to 2 still insert
+    for slice_number in range(8):
+        port = slice_number & 1
+        trained = [(slice_number + 5 * bank) % 16 << 10 | (0x31 + 0x15 * slice_number + 0x40 * bank) % 256 << 2
+                   | bank for bank in range(4)]
+        flushers = [(slice_number + 3 * index) % 16 << 10 | (0xC7 + 0x0B * index + slice_number) % 256 << 2
+                    | index % 4 for index in range(8)]
+        assert len({signature & 0x3FF for signature in trained + flushers}) == 12
+        filler = 0x3FF0 | slice_number
+        for bank, signature in enumerate(trained):
+            fill_set(case, port, slice_number, 16 + bank, signature, [0x1700 + way for way in range(8)],
+                     serialise=bank == 0 and slice_number == 0)
+        for index, signature in enumerate(flushers):
+            case.request(port, m.FILL, address(slice_number, 21, 0x1710 + index), signature)
+        for bank in range(4):
+            case.request(port, m.FILL, address(slice_number, 16 + bank, 0x1720), filler)
+        for index in range(8):
+            case.request(port, m.READ, address(slice_number, 21, 0x1710 + index))
+        assert all(case.model.counter(slice_number, signature) == 0 for signature in trained)
+        assert all(case.model.counter(slice_number, signature) == 2 for signature in flushers)
+
+        probes = []
+        for index, signature in enumerate(trained + flushers[:4]):
+            target = address(slice_number, 22, 0x1730 + index)
+            case.request(port, m.FILL, target, signature, serialise=index == 0)
+            probes.append(target)
+        for target in probes:
+            case.request(port, m.READ, target)
+
+
+def saturated_behind_queue(case):
+    # A fill must see a saturated counter stay at 3 through the queued increments of that counter.
+    # Evictions of unreused lines whose counters share the bank and miss the word buffer keep the
+    # update queue full while the increments and the fill arrive.
+    evicted_sets = (32, 37, 38, 39, 40, 59, 60, 61)
+    for slice_number in range(8):
+        port = slice_number & 1
+        bank = slice_number % 4
+        saturated = 0x2C00 | (0x91 + 3 * slice_number) << 2 | bank
+        others = [(0xB0 + 3 * index + slice_number) % 256 << 2 | bank for index in range(64)]
+        filler = 0x1000 | (0x40 + slice_number) << 2 | (bank + 1) % 4
+        assert (saturated & 0x3FF) not in [signature & 0x3FF for signature in others]
+        for set_index in (23, 24, 25):
+            tags = [0x1A00 + 8 * set_index + way for way in range(8)]
+            fill_set(case, port, slice_number, set_index, saturated, tags,
+                     serialise=slice_number == 0 and set_index == 23)
+        for index, signature in enumerate(others):
+            case.request(port, m.FILL, address(slice_number, evicted_sets[index // 8], 0x1B00 + index), signature)
+        unused = [address(slice_number, set_index, 0x1A00 + 8 * set_index + way)
+                  for set_index in (23, 24, 25) for way in range(8)]
+        for _ in range(2):
+            case.request(port, m.READ, unused.pop(0))
+        assert case.model.counter(slice_number, saturated) == 3
+
+        evictions = {side: [address(slice_number, set_index, 0x1C00 + way)
+                            for set_index in evicted_sets[4 * index:4 * index + 4] for way in range(8)]
+                     for index, side in enumerate((1 - port, port))}
+        for variant, ahead in enumerate(range(3, 8)):
+            case.wait(1)
+            for _ in range(4):
+                case.request(1 - port, m.FILL, evictions[1 - port].pop(0), filler)
+                case.request(1 - port, m.READ, unused.pop(0))
+            for _ in range(ahead):
+                case.request(port, m.FILL, evictions[port].pop(0), filler)
+            target = address(slice_number, 26, 0x1A30 + variant)
+            case.request(port, m.FILL, target, saturated)
+            case.request(port, m.READ, target)
+        assert case.model.counter(slice_number, saturated) == 3
+
+
+def last_counter(case):
+    # the last counter of the last word starts at 1 too, so one unreused eviction makes the next fill bypass
+    signature = 0x3FFF
+    for slice_number in range(8):
+        port = slice_number & 1
+        fill_set(case, port, slice_number, 27, signature, [0x1D00 + way for way in range(9)],
+                 serialise=slice_number == 0)
+        target = address(slice_number, 28, 0x1D10)
+        case.request(port, m.FILL, target, signature)
+        case.request(port, m.READ, target)
+        assert case.model.counter(slice_number, signature) == 0
+
+
 def directed():
     case = CaseFile("directed")
     registers(case)
+    last_counter(case)
+    line_patterns(case)
+    every_bank(case)
+    saturated_behind_queue(case)
     basic_lookups(case)
     aging(case)
     training(case, WEST, 2, 0x3A5, 0x0A6)
@@ -569,7 +691,51 @@ def errors():
     for index in range(264):
         case.request(index % 2, m.READ, targets[index % 8], serialise=index == 0)
     counts(case, clear=False)
+    register_write(case, EAST, m.ERROR_COUNTS, 0)
+    tag_sweep(case)
+    data_sweep(case)
     return case
+
+
+def arm_every_slice(case, data, positions):
+    for slice_number, (index, bit) in enumerate(positions):
+        register_write(case, EAST, m.INJECT_MASK_LOW, (1 << bit) & 0xFFFFFFFF, serialise=slice_number == 0)
+        register_write(case, EAST, m.INJECT_MASK_HIGH, (1 << bit) >> 32)
+        register_write(case, EAST, m.INJECT_CONTROL, 1 | int(data) << 1 | index << 4 | slice_number << 8)
+    case.wait(16)
+
+
+def tag_sweep(case):
+    # one flipped bit in any of the 60 coded bits of any way is corrected and counted once
+    set_index = 24
+    for slice_number in range(8):
+        fill_set(case, slice_number & 1, slice_number, set_index, 0x2C0 + slice_number,
+                 [0x1800 + way for way in range(8)], serialise=slice_number == 0)
+    for bit in range(60):
+        ways = [(slice_number + bit) % 8 for slice_number in range(8)]
+        arm_every_slice(case, False, [(way, bit) for way in ways])
+        for slice_number, way in enumerate(ways):
+            target = address(slice_number, set_index, 0x1800 + way)
+            case.request(slice_number & 1, m.READ, target)
+            case.request(slice_number & 1, m.READ, target)
+        counts(case)
+
+
+def data_sweep(case):
+    # one flipped bit anywhere in any data word is corrected and counted on the next read
+    rng = random.Random(8)
+    set_index = 25
+    for slice_number in range(8):
+        fill_set(case, slice_number & 1, slice_number, set_index, 0x2D0 + slice_number,
+                 [0x1900 + way for way in range(8)], serialise=slice_number == 0)
+    for bit in range(64):
+        words = [(slice_number + bit) % 8 for slice_number in range(8)]
+        arm_every_slice(case, True, [(word, bit) for word in words])
+        for slice_number in range(8):
+            target = address(slice_number, set_index, 0x1900 + (bit + 3 * slice_number) % 8)
+            case.request(slice_number & 1, m.WRITE, target, tag=case.new_line(rng.getrandbits(32)))
+            case.request(slice_number & 1, m.READ, target)
+        counts(case)
 
 
 # random traffic, kept order-free between the ports
@@ -702,23 +868,27 @@ def sensor_case():
 
 # throughput
 
-def counter_pair_phase(case, phase, signatures):
+def counter_pair_phase(case, phase, signatures, slices=(4,), count=420, kind=None):
     # every lookup trains: unreused lines are evicted and half of the new lines are hit once
-    slice_number = 4
     set_mode(case, True)
-    for port in (WEST, EAST):
-        second = signatures[port][1]
-        for set_index in range(4):
-            fill_set(case, port, slice_number, set_index + 32 * port, second, [0x500 + way for way in range(8)])
-    case.wait(1)
-    for index in range(420):
+    for slice_number in slices:
         for port in (WEST, EAST):
-            first, second = signatures[port]
-            target = address(slice_number, index % 4 + 32 * port, 0x600 + index)
-            case.request(port, m.FILL, target, first if index % 4 < 2 else second, phase=phase)
-            if index % 2:
-                case.request(port, m.READ, target, phase=phase)
-    case.report(SAME_BANK if phase == 3 else DIFFERENT_BANKS, phase, slice_number)
+            second = signatures[port][1]
+            for set_index in range(4):
+                fill_set(case, port, slice_number, set_index + 32 * port, second,
+                         [0x500 + way for way in range(8)])
+    case.wait(1)
+    for slice_number in slices:
+        for index in range(count):
+            for port in (WEST, EAST):
+                first, second = signatures[port]
+                target = address(slice_number, index % 4 + 32 * port, 0x600 + index)
+                case.request(port, m.FILL, target, first if index % 4 < 2 else second, phase=phase)
+                if index % 2:
+                    case.request(port, m.READ, target, phase=phase)
+    if kind is None:
+        kind = SAME_BANK if phase == 3 else DIFFERENT_BANKS
+    case.report(kind, phase, slices[0])
     set_mode(case, False)
 
 
@@ -875,6 +1045,9 @@ def throughput():
         for slice_number in slices:
             case.wait(1)
             predictor_sweep(case, phase, slice_number)
+    case.wait(1)
+    counter_pair_phase(case, 13, {WEST: (0x0100, 0x0200), EAST: (0x0300 | 1 << 10, 0x0104 | 1 << 10)},
+                       (0, 1, 2, 3, 5, 6, 7), 160, SAME_BANK)
     register_read(case, WEST, m.ERROR_COUNTS, serialise=True)
     return case
 
