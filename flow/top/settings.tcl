@@ -57,7 +57,7 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_skew_limit 25
 set clock_slew_limit 55
 set early_clock_registers {u_*_arbiter.grant* u_*_ingress.bus_*}
-set early_clock_levels 4
+set early_clock_levels 3
 set late_clock_registers {u_*_egress.buffer_* u_*_egress.rsp_data* u_*_egress.rsp_header*}
 set late_clock_stages 1
 set setup_margin 10
