@@ -85,11 +85,10 @@ fanout tree to the output register and its select.
 Every minimum delay is 0 ps, but for the request and grant pins. The top changes no other
 slice input before its own register's clock-to-output, so a zero minimum asks the slice for
 at least the hold margin on every input path. The grant and request bus registers are
-clocked early (LLC cluster specification, section Clocks), by up to 125 ps at SS and 83 ps at
+clocked early (LLC cluster specification, section Clocks), by about 70 ps at SS and 42 ps at
 FF against the top's common arrival, so a change from them can reach the slice's request and
 grant pins that much sooner than a zero minimum allows. These paths are covered by the top's
-hold repair and sign-off, which time the slice through its views (29.7 ps of hold at FF on
-the request pins and 80.5 ps on the grants, top of commit 323efa3), and by flat timing.
+hold repair and sign-off, which time the slice through its views, and by flat timing.
 
 Environment
 -----------

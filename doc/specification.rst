@@ -581,24 +581,27 @@ The top's tree has three groups of sinks. Most registers share the common
 arrival. The grant registers of the arbiters and the request bus registers of
 the ingress (``u_*_arbiter.grant*`` and ``u_*_ingress.bus_*``, 708 registers)
 are clocked early: after the tree is built they are moved, leaf by leaf,
-behind leaf buffers of their own that hang four levels above their leaf.
+behind leaf buffers of their own that hang three levels above their leaf.
 These registers drive the grant pins, which have a third of the period, and
 the request bus across up to 800 um of spine to the far slices, while the
 paths into them have time to spare. The egress storage and output registers
 (``u_*_egress.buffer_*``, ``u_*_egress.rsp_data*`` and
-``u_*_egress.rsp_header*``, 3,360 registers) are clocked late, behind two
-further leaf buffers on their leaf nets, because a response crosses up to
+``u_*_egress.rsp_header*``, 3,360 registers) are clocked late, behind one
+further leaf buffer on their leaf nets, because a response crosses up to
 900 um from a far slice into them, while the output registers drive their
 port pins beside them. The early and late leaves are a structure of the clock
 tree (useful skew), not timing exceptions.
 
-On the top of commit 323efa3 the bus registers are clocked 117 to 125 ps
-ahead of their ingress's port registers at SS (76 to 83 ps at FF), and the
-egress data registers 52 to 62 ps after the egress's ``head_valid`` at SS (31
-to 36 ps at FF), so at each mesh response port the data leave that much after
-the valid. The mesh port delays count from the register nearest the mean
-clock arrival of all top registers, and the late group moves that reference
-by about 31 ps at SS and 20 ps at FF against a tree without it.
+On the top of commit b62e94a, timed with the layout's own extraction, the bus
+registers are clocked about 70 ps ahead of their ingress's port registers at
+SS (42 ps at FF), the grant registers about 44 ps ahead of the configuration
+decoder's, and the egress output registers 26 to 31 ps after the egress's
+``head_valid`` at SS (15 to 18 ps at FF), so at each mesh response port the
+data leave that much after the valid. The mesh port delays count from the
+register nearest the mean clock arrival of all top registers, which the late
+group moves a little later than a tree without it. Two late leaf buffers put
+the egress output registers 67 ps after the mean of the port registers at
+SS, over the port skew limit of 55.6 ps, so one is used.
 
 ``sample_clk`` reaches about 25 registers and the sensor's pin. It is
 synchronous with ``clk``, and paths between the two clocks are timed as
