@@ -72,3 +72,30 @@ beside this table.
      - not recorded
      - 0 (router)
      - see record
+   * - ``whole_signoff`` (slice, efb7fd9, clean clone)
+     - slice
+     - whole sign-off, FAIL on mutants and the missing record
+     - +35.0
+     - 0
+     - +3.5
+     - 1 track
+     - 0 (router), drc passed
+     - 43,274 die
+   * - ``llc_cluster_closure`` (efb7fd9, clean clone)
+     - top
+     - GDS, sign-off slack
+     - -0.5
+     - -0.001
+     - +3.6
+     - 426 tracks over reserve, no edge short
+     - 0 (router)
+     - 355,762 cells and blocks
+   * - ``llc_cluster_closure`` (323efa3)
+     - top
+     - whole sign-off, stopped in drc
+     - met
+     - 0
+     - +12.9
+     - 249 tracks over reserve, no edge short
+     - 0 (router)
+     - 356,609 cells and blocks

@@ -1,13 +1,14 @@
 Top, timing closure
 ===================
 
-The top ``llc_cluster`` was taken through the flow twice more, each time from
-synthesis or the floorplan to the GDS, with the routed slice of
-*Slice, sign-off run* as its hardened block. The first of these runs was the
-layout part of ``make -j2 signoff`` in a clean clone at commit efb7fd9. The
-second (``make final-top`` at commit 323efa3, 8 threads) added one clock-tree
-change and is the top that was signed off. Slack is in ps, with 5% OCV and the
-specification's uncertainty, and TNS in ns.
+The top ``llc_cluster`` was taken through the flow four more times, each from
+synthesis or the floorplan to the GDS, with the routed slice of *Slice,
+sign-off run* as its hardened block. The first was the layout part of
+``make -j2 signoff`` in a clean clone at commit efb7fd9. The others
+(``make final-top``, 8 threads) each answered what the previous whole or
+partial sign-off run had found. The top of commit b62e94a is the one that went
+to the last whole sign-off run (*Whole sign-off*). Slack is in ps, with 5% OCV
+and the specification's uncertainty, and TNS in ns.
 
 Stale top
 ---------
@@ -43,56 +44,73 @@ routing. The failing paths, in order of what they cost:
   buffer chains at 900 to 1,150 ps/mm against about 370 ps/mm that the
   wires allow, and the bus registers clocked about 280 ps after the slice
   pins that they feed. The grant and request bus registers are now clocked
-  four tree levels early (708 registers), the repairs run with the tool
+  early from a leaf buffer hung higher in the tree (708 registers), the repairs run with the tool
   layer's repair hook (every buffer size, wider late nets, period priced
   higher against area, high effort), and a routed repair stage (``eco``)
   follows detailed routing.
 * The clean checkout's top then missed sign-off by 0.5 ps at two ends,
   ``u_slice_0/rsp_valid`` to ``u_west_egress.buffer_data[3][205]``. The
-  egress storage and output registers (3,360) now hang behind two leaf
-  buffers of their own on their leaf nets, since their outputs drive the
-  port pins beside them with most of the period to spare.
+  egress storage and output registers (3,360) were hung behind two leaf
+  buffers of their own on their leaf nets (323efa3), since their outputs
+  drive the port pins beside them with most of the period to spare. That top
+  met every setup end at sign-off.
+* Its whole sign-off run then failed four checks. The egress output
+  registers, which are port registers, stood 67 ps after the mean of the port
+  registers against the 55.6 ps port skew limit, so the late leaves now have
+  one buffer (b640eaa). ``west_rsp_ready`` met logic with no port buffer,
+  which the repairs at high effort had removed at placement, so the repair
+  hook now keeps every port buffer (94a564c). The equivalence checks compared
+  the slices' scan inputs, which the stitched netlist drives through the entry
+  flops, so they are held low there as ``scan_en`` is. The static drop failed
+  at the spine ends, and stays open (see *Whole sign-off*).
+* The next top (94a564c and b640eaa) left 18 early leaf buffers with 323 to
+  339 ps of input slew at SS against 320 ps, since their trunk nets four
+  levels up fanned out to many of them over long wires. The early leaves now
+  hang three levels up (b62e94a), which left no slew or capacitance miss.
 
 Results
 -------
 
-=============================== ================ ================ ================
-Point                           Second pass      efb7fd9          323efa3
-                                (stale)          (clean clone)    (signed off)
-=============================== ================ ================ ================
-placement, SS setup (TNS)       -58.8 (-4.6)     -2.6 (-0.003)    -2.6 (-0.003)
-clock tree, SS setup (TNS)      -109.1 (-66.5)   -37.5 (-0.09)    -22.8 (-0.08)
-clock tree, FF hold             2.6              14.9             14.7
-global route, before repair     -189.2 (-95.3)   -99.8 (-23.4)    -43.4 (-0.12)
-global route, after repair      -139.5 (-166.8)  -61.4 (-2.85)    0.0 (0)
-detailed route, extracted       -126.3 (-87.1)   -57.4 (-3.32)    0.0 (0)
-detailed route, FF hold         13.4             11.5             -13.7
-routed repair, SS setup         not run          0.0 (0)          0.0 (0)
-routed repair, FF hold          not run          11.5             7.5
-sign-off, SS setup              -142.7 (-112.2)  -0.5 (-0.001)    met
-sign-off, FF hold               not run          3.6              12.9
-=============================== ================ ================ ================
+=============================== =============== =============== =============== ===============
+Point                           Second pass     efb7fd9         323efa3         b62e94a
+                                (stale)         (clean clone)
+=============================== =============== =============== =============== ===============
+placement, SS setup (TNS)       -58.8 (-4.6)    -2.6 (-0.003)   -2.6 (-0.003)   -0.6 (-0.001)
+clock tree, SS setup (TNS)      -109.1 (-66.5)  -37.5 (-0.09)   -22.8 (-0.08)   -39.5 (-0.50)
+clock tree, FF hold             2.6             14.9            14.7            14.6
+global route, before repair     -189.2 (-95.3)  -99.8 (-23.4)   -43.4 (-0.12)   -81.3 (-6.99)
+global route, after repair      -139.5 (-166.8) -61.4 (-2.85)   0.0 (0)         -10.3 (-0.06)
+detailed route, extracted       -126.3 (-87.1)  -57.4 (-3.32)   0.0 (0)         -17.4 (-0.13)
+detailed route, FF hold         13.4            11.5            -13.7           2.1
+routed repair, SS setup         not run         0.0 (0)         0.0 (0)         0.0 (0)
+routed repair, FF hold          not run         11.5            7.5             5.8
+sign-off, SS setup              -142.7 (-112.2) -0.5 (-0.001)   met             see *Whole
+                                                                                sign-off*
+sign-off, FF hold               not run         3.6             12.9            see *Whole
+                                                                                sign-off*
+=============================== =============== =============== =============== ===============
 
 The routed repair took the clean clone's top from -57.4 ps to 0.0 ps at SS in
-two rounds, and the signed-off top's FF hold from -13.7 to 7.5 ps in one.
-Sign-off slack of the signed-off top (``signoff run --only slack``, then the
-whole run) met every end in both modes at SS, TT and FF. Its worst setup
-paths end on the scan lockup latches, which borrow up to 10.7 ps by design.
+two rounds, and b62e94a's from -17.4 ps in one, with its FF hold from 2.1 to
+5.8 ps. Sign-off slack of 323efa3 met every end in both modes at SS, TT and
+FF, with the worst setup paths ending on the scan lockup latches, which
+borrow up to 10.7 ps by design.
 
 ======================================== =====================================
-Item                                     Signed-off top
+Item                                     b62e94a
 ======================================== =====================================
 synthesis                                25,229 cells, 7,231 registers
-area after the routed repair             356,609 um² (78% of the die, slices
+area after the routed repair             356,293 um² (78% of the die, slices
                                          included)
-global route                             243 gcell edges over the reserved
-                                         capacity by 249 tracks, every edge
-                                         with free tracks; tightest gcell 108%
+global route                             262 gcell edges over the reserved
+                                         capacity by 269 tracks, every edge
+                                         with free tracks; tightest gcell 103%
 router violations                        0 after routing and after the
                                          routed repair
-early clock leaves                       708 registers on 64 leaves
-late clock leaves                        3,360 registers on 90 leaves
-run time, floorplan to GDS               22 min (8 threads)
+slew and capacitance at the flow         no pin over its limit
+early clock leaves                       708 registers on 62 leaves
+late clock leaves                        3,360 registers on 91 leaves
+run time, floorplan to GDS               20 min (8 threads)
 ======================================== =====================================
 
 Sensor rails
