@@ -124,7 +124,8 @@ record that covers it.
      - placed top timing on the slice views (*Top, first placement*); the
        slice timing of the grant pins (*Slice, first route*); flat timing
        across the hierarchy (*Flat timing*)
-     - fixed; placed and slice timing meet, flat timing open
+     - fixed; the grant meets at sign-off and flat (+31.4 ps at SS), over its
+       333 ps budget (403 ps, *Whole sign-off*)
    * - DR9
      - On one port, a mix of READ hits and misses and FILLs returns one
        response beat per request beat. The egress credit loop is longer than

@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row a run that decided something. Slack is in ps at SS for setup and at
+One row a run that decided something. ``runs/signoff.csv`` holds the main
+figures of the last whole sign-off run of each level, written by that run
+(``signoff run --record``), and the next whole run is held to them. Slack is in ps at SS for setup and at
 FF for hold, with 5% OCV and the specification's uncertainty; overflow is the
 global router's, and DRC counts the router's markers. Each run has its record
 beside this table.
@@ -99,3 +101,12 @@ beside this table.
      - 249 tracks over reserve, no edge short
      - 0 (router)
      - 356,609 cells and blocks
+   * - ``whole_signoff`` (slice, aa87de8)
+     - slice
+     - whole sign-off, PASS
+     - +35.0
+     - 0
+     - +3.5
+     - 1 track
+     - 0 (router), drc passed
+     - 43,274 die
