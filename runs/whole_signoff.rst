@@ -1,0 +1,204 @@
+Whole sign-off
+==============
+
+Both levels were run through the whole sign-off command, the slice first,
+since the top takes the slice's run for its levels check and the slices'
+power, and then through the project's own checks. This record gives the
+verdicts of each whole run, the failing items and what followed from them.
+The SRAM views are typical only, so every slack on a path through an SRAM,
+and every power and IR figure, is an estimate.
+
+Clean checkout, commit efb7fd9
+------------------------------
+
+``make -j2 signoff`` ran in a fresh clone with an empty ``build/``. It rebuilt
+the slice from the sources to the GDS and its views, and the top from
+synthesis to the GDS, and ran the slice's whole sign-off alongside the top's
+layout. The slice's run ended::
+
+    FAIL  mutants      1 of 2 items passed, 4324 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for llc_slice: run once with --record, and commit it
+    SIGNOFF FAIL llc_slice (not signed off): 26 passed; failed: mutants, record
+
+Every other check of the slice passed, among them slack, electrical, clocks,
+ir, drc, lvs, equiv, rtl, crossings, gatesim (22 of 22), bench and coverage.
+The seven surviving mutants sat in the SEC-DED decoders, a predictor bank's row
+address, an SRAM data bit that the code corrects unseen, a high bit of a
+queued victim address, and a clock gate's test pin. The generated cases were
+extended for them (commit e91a9db), and the mutants check alone then caught 28
+of 30 over all modules and 17 of 20 in control logic. The sign-off targets now
+pass ``--record``.
+
+The run was stopped before the top's sign-off, because the top it had built
+missed setup by 0.5 ps at two ends (see *Top, timing closure*). ``make
+signoff`` has therefore not ended from a clean checkout, and its own checks
+were run by hand on the later tops, as listed below.
+
+Top of commit 323efa3
+---------------------
+
+The whole run of this top was stopped in its DRC, after every other check
+but mutants and levels had ended. It failed:
+
+========================= ==============================================================
+Check                     Failing item
+========================= ==============================================================
+equiv, rtl                the 16 slice scan inputs, driven by the entry flops in the
+                          stitched netlist and by the ``scan_in`` ports in the RTL
+electrical                ``west_rsp_ready`` met logic with no port buffer
+clocks                    port skew at SS and TT: egress output registers 67 ps after the
+                          mean of the port registers, against 55.6 ps
+ir                        VDD 3.16% and VSS 3.01% at the west end of the spine, against
+                          2%, with the slices' power not counted
+========================= ==============================================================
+
+Slack, hold, gatesim (22 of 22), bench, coverage, lvs, routing, power, grid,
+crossings and the constraint checks passed. The fixes are in *Top, timing
+closure*, except for the static drop.
+
+Slice at commit aa87de8
+-----------------------
+
+The same slice database, with the extended cases and the configuration and
+pending list of aa87de8, went through the whole run again
+(``signoff run signoff/llc_slice.toml -j 4 --record``, 62 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3648 s
+    PASS  mutants      2 of 2 items passed, 3744 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS llc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+============================== ======================================
+Figure                         Value
+============================== ======================================
+setup slack, SS                +35.0 ps
+hold slack, FF                 +3.5 ps
+timed endpoints                35,304, none excepted
+cells after synthesis          24,634
+die, core and cell area        43,274, 41,488 and 5,700 um²
+power (workload, TT)           56.6 mW, an estimate on typical SRAM views
+static drop                    VDD 0.457%, VSS 0.431% (limit 1%)
+mutants                        28 of 30 over all modules, 17 of 20 in
+                               control logic
+============================== ======================================
+
+An earlier repeat of this run failed only because the pending list still
+held the slice's mutant row, under which nothing failed. Its figures are in
+``runs/signoff.csv``, written by the run.
+
+Top of commit b62e94a
+---------------------
+
+The top of b62e94a (*Top, timing closure*) went through the whole run with
+the configuration of that commit, in which the slices' scan inputs are held
+low in the equivalence checks (f861dde), and the pending list of ba4f5bd. Slack, IR and the
+verdict:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 924 s
+            fail setup/func/SS: -0.013614 ns (at least 0), u_slice_0/rsp_valid to u_east_egress.buffer_data[1][83]$_DFFE_PP_/D; 28 of 20443 endpoints miss, by 0.1617 ns in all
+    OPEN  ir           2 of 4 items passed, 2268 s
+            fail drop/VDD: 3.0939 % (at most 2), 21.7 mV at hold138141 (2.403, 243.81)
+            fail drop/VSS: 2.55 % (at most 2), 17.9 mV at rebuffer299 (6.939, 243.54)
+    PASS  mutants      2 of 2 items passed, 4878 s
+
+Every other check that ended passed: lock, size, structure, design,
+crossings, placement, equiv, rtl, bench (14 of 14), gatesim (22 of 22),
+coverage, mutants, grid, parasitics, electrical, corners, power, macros, lvs,
+routing, clocks and the constraint checks (exceptions, constrained, sdc).
+Slack shows as FAIL, not OPEN, because its pending row was written after
+the check had run. The run was stopped in its DRC at the session's time
+limit, after the deck had run on 268 windows of the die, so drc and levels
+were not judged and the run has no verdict. The DRC of the top of 323efa3 was
+stopped unfinished too, so no DRC result exists yet for the widened sensor
+rails. The levels check would now find the slice's passing run.
+
+The egress output registers now keep within the port skew limit, every port
+has its buffer, and equiv and rtl pass with the slices' scan inputs held low.
+Setup misses at SS by 13.6 ps on 28 ends, all on responses from the west
+slices into the east egress storage. The layout's own timing read 0.0 ps
+there after the routed repair, and the routed repair could not be made to
+keep a margin: with a target of 25 ps it stopped at the same 0.0 ps. These
+registers lost half of their late clock when the late leaves went from two
+buffers to one for the port skew, so the next step is to give the egress
+storage its own two-buffer late leaves and keep the output registers at one.
+
+The static drop of the core rails misses its 2% share at both ends of the
+spine (VDD 3.09%, VSS 2.55%). The slices count with what their Liberty views
+state, which is nothing, because the slice's whole run of the same day had not
+passed when the top's power check ran, so the drop with the slices' current
+(finding R5 of the design review) is still not measured. The sensor's rails
+pass, and so does the project's own check of their sum.
+
+Own checks
+----------
+
+Each ran with ``make`` in the tree of the top of b62e94a, on its final
+database and on the sign-off run's netlist and parasitics.
+
+======================== ==================================================================
+Check                    Result
+======================== ==================================================================
+``check-top``            pass: channels 11.664 um, slice utilization 55.6% (53 +/- 4),
+                         sensor centre at 64.99% of the width, keep-out clear
+``keepout-top``          pass: 72,301 routed nets, none in the keep-out but the sensor's own
+``sensor-drop``          pass: 2.629 mV supply and 1.694 mV return, 4.323 mV together
+                         (0.618%) against 14 mV
+``scan-shift-slice``     pass: 2 chains of 3,849, 7,714 shift cycles, no error
+``scan-shift-top``       pass: 16 chains, 8,622 shift cycles, every sensor pin controlled
+                         and observed
+``four-state``           pass: no control output unknown in the 982 cycles after reset
+``four-state-netlist``   pass, on the synthesized netlists
+``slvt-slice``,          pass: 0 SLVT cells
+``slvt-top``
+``outline-top``          pass: 966.66 x 480.16 um, 2.013
+``equiv-top``            pass: EQUIVALENT, synthesized top against the RTL
+``check-slice``          pass: slice utilization 54.3%, 2 chains
+``flat-timing``          fail, see below
+======================== ==================================================================
+
+Flat timing
+-----------
+
+The flat design was timed with the top's netlist and SPEF from the sign-off
+run and the slice's hand-off netlist and SPEF in every copy.
+
+============ ====== ============ ============ ========== ==========
+Level        Corner Setup WNS    Setup TNS    Hold WNS   Hold TNS
+============ ====== ============ ============ ========== ==========
+cluster func SS     -13.3        -0.157 ns    17.2       0
+cluster func FF     92.3         0            -10.8      -0.054 ns
+slice func   SS     33.6         0            6.8        0
+slice func   FF     222.9        0            4.7        0
+============ ====== ============ ============ ========== ==========
+
+The setup miss is the top's own. The hold misses at FF are on ``scan_in``
+into the scan entry flops (-10.8 ps) and on mesh inputs into the ingress port
+registers (-1.7 ps). Flat timing counts input delays from the mean arrival of
+all registers, slice registers included, which lies later than the top's own
+mean that sign-off uses, so these paths hold at the top's sign-off.
+
+Every functional slice budget is exceeded at SS, while every flat path but the
+top's miss meets, because the slices register their inputs at the pins:
+
+================ ========= ======== ========= =========
+Crossing         Top share Budget   Setup     Hold (SS)
+================ ========= ======== ========= =========
+request          851.3     667      14.1      98.9
+response         885.3     667      -13.3     395.5
+arbiter request  866.1     667      6.9       215.7
+grant            402.8     333      31.4      231.3
+configuration    724.1     667      92.4      219.2
+================ ========= ======== ========= =========
+
+The budgets of 60% and 30% of the period were set before the floorplan
+and assume 520 to 560 ps across the spine. The repeated wires take 850 to
+890 ps at SS across 800 to 900 um, so the budgets should be derived again,
+with the slices' shares cut to what their pin registers need.
+
+The slice's clock tree reaches its registers 256.1 to 259.7 ps after the first
+cell behind its clock pin at SS (161 ps at FF), with 22.3 ps of spread,
+against the plan's 250 ps and 30 ps.
