@@ -72,3 +72,8 @@ min = 1000
 [[goal]]
 figure = "bench_slice_lookups_per_1000_cycles"
 min = 500
+
+# outline from the slices, spine and channels, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 464150

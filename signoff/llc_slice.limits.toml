@@ -33,3 +33,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 53% utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 43275
