@@ -9,7 +9,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .PHONY: all ci signoff signoff-slice signoff-top synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top \
-        model bench ci-function ci-flow FORCE
+        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -233,7 +233,73 @@ signoff-top: final-top signoff-slice
 
 signoff: signoff-top
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || echo "own check $$check" >> $(SIGNOFF_FAILED); done
+	$(MAKE) handoff || echo "handoff" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+# hand-off to chip integration
+# Both levels go as hard blocks: database, stream, abstract, netlist, parasitics and timing views of each
+# corner, the constraints of each mode and the flat timing reports. The top's views have a folder of their
+# own beside its stage folder, since they are written with the default thread count, not the top's.
+HANDOFF_DIR = $(BUILD)/handoff
+VIEW_CORNERS = ss tt ff
+upper_corner = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+$(slice_DIR)/views/llc_slice_%.spef: $(slice_DIR)/final.odb flow/scripts/extract_corner.tcl flow/common/platform.tcl
+	mkdir -p $(@D)
+	LAYOUT_DB=$< SPEF_CORNER=$(call upper_corner,$*) SPEF=$@ \
+	    $(call layout,$(@D)/extract_$*.log,flow/scripts/extract_corner.tcl)
+	$(call layout_log_check,$(@D)/extract_$*.log)
+
+slice_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(slice_DIR)/views/llc_slice_$(corner).spef)
+spef-slice: $(slice_SPEFS)
+
+# top views: abstract and netlist, then the parasitics and the timing view of each corner, one session each
+top_VIEWS_DIR = $(BUILD)/llc_cluster_views
+top_VIEWS_SDC = constraints/llc_cluster_views.sdc
+top_VIEWS = $(addprefix $(top_VIEWS_DIR)/llc_cluster,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+SENSOR_VIEWS = views/thermal_voltage_sensor.lef $(foreach corner,$(VIEW_CORNERS),views/thermal_voltage_sensor_$(corner).lib)
+top_view_corner = LAYOUT_DB=$(top_DIR)/final.odb SPEF_CORNER=$(1) SPEF=$(top_VIEWS_DIR)/llc_cluster_$(2).spef \
+    $(call layout,$(top_VIEWS_DIR)/extract_$(2).log,flow/scripts/extract_corner.tcl) && \
+    $(call layout_log_check,$(top_VIEWS_DIR)/extract_$(2).log) && \
+    STAGE_DIR=$(top_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$(1) SDC=$(top_VIEWS_SDC) \
+    $(call layout,$(top_VIEWS_DIR)/timing_model_$(1).log,flow/top/timing_model.tcl) && \
+    $(call layout_log_check,$(top_VIEWS_DIR)/timing_model_$(1).log)
+
+$(top_VIEWS_DIR)/views.stamp: flow/top/abstract.tcl flow/top/timing_model.tcl flow/top/views.tcl flow/scripts/extract_corner.tcl \
+        $(top_COMMON) $(top_SDC) $(top_VIEWS_SDC) $(top_DIR)/final.odb $(slice_VIEWS) $(SENSOR_VIEWS) FORCE
+	$(call stamp,$(PNR) $(THREADS))
+
+$(top_VIEWS) &: $(top_VIEWS_DIR)/views.stamp
+	STAGE_DIR=$(top_DIR) VIEWS_DIR=$(top_VIEWS_DIR) $(call layout,$(top_VIEWS_DIR)/abstract.log,flow/top/abstract.tcl)
+	$(call layout_log_check,$(top_VIEWS_DIR)/abstract.log)
+	$(call top_view_corner,SS,ss)
+	$(call top_view_corner,TT,tt)
+	$(call top_view_corner,FF,ff)
+
+views-top: $(top_VIEWS)
+
+# TARGET:SOURCE:NAME of each hand-off file; the manifest names the target that wrote the source
+level_handoff = final-$(1):$($(1)_DIR)/final.odb:$(2)/$(2).odb final-$(1):$($(1)_DIR)/final.gds:$(2)/$(2).gds \
+    $(foreach mode,func shift,handoff:constraints/$(2)_$(mode).sdc:$(2)/$(2)_$(mode).sdc)
+HANDOFF_FILES = $(call level_handoff,slice,llc_slice) $(call level_handoff,top,llc_cluster) \
+    $(foreach view,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib),views-slice:$(slice_DIR)/views/llc_slice$(view):llc_slice/llc_slice$(view)) \
+    $(foreach corner,$(VIEW_CORNERS),spef-slice:$(slice_DIR)/views/llc_slice_$(corner).spef:llc_slice/llc_slice_$(corner).spef) \
+    $(foreach mode,func shift,handoff:constraints/llc_slice_$(mode).sdc:llc_slice/llc_slice_budgets_$(mode).sdc) \
+    $(foreach view,$(top_VIEWS),views-top:$(view):llc_cluster/$(notdir $(view))) \
+    $(foreach file,$(SENSOR_VIEWS) models/thermal_voltage_sensor.sv,handoff:$(file):thermal_voltage_sensor/$(notdir $(file))) \
+    $(foreach session,$(FLAT_SESSIONS),flat-timing:$(FLAT_DIR)/$(session).tsv:flat_timing/$(session).tsv \
+        flat-timing:$(FLAT_DIR)/$(session)_paths.txt:flat_timing/$(session)_paths.txt) \
+    flat-timing:$(FLAT_DIR)/flat_timing.txt:flat_timing/flat_timing.txt
+
+# The flat timing report goes with the views whatever its verdict, which the manifest repeats; its own
+# target fails the sign-off where it misses.
+handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(top_DIR)/final.odb $(top_DIR)/final.gds $(slice_VIEWS) \
+        $(slice_SPEFS) $(top_VIEWS) flat-sessions flow/scripts/handoff.py
+	rm -f $(FLAT_DIR)/flat_timing.txt
+	-$(MAKE) flat-timing
+	rm -rf $(HANDOFF_DIR)
+	$(PYTHON) flow/scripts/handoff.py --out $(HANDOFF_DIR) --verdict $(FLAT_DIR)/flat_timing.txt \
+	    $(addprefix --entry ,$(HANDOFF_FILES))
 
 include checks/checks.mk
 include tools/equiv.mk

@@ -1,4 +1,4 @@
-.PHONY: slvt-slice slvt-top outline-top flat-timing flat-estimate check-top sensor-drop
+.PHONY: slvt-slice slvt-top outline-top flat-timing flat-estimate check-top sensor-drop view-arcs view-arcs-slice view-arcs-top
 
 # netlists written from a layout database
 LAYOUT_NETLISTS = $(slice_DIR)/scan.v $(slice_DIR)/place.v $(top_DIR)/scan.v $(top_DIR)/place.v $(top_DIR)/final.v
@@ -49,6 +49,8 @@ $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))): $(FLAT_DIR)/%.tsv:
 	$(call layout_log_check,$(FLAT_DIR)/$*.log)
 	mv $@.new $@
 
+flat-sessions: $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS)))
+
 # The slice budgets are the specification's (section Clocks): insertion at most 250 ps, skew at most 30 ps.
 flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))) checks/flat_timing.py
 	$(PYTHON) checks/flat_timing.py --sessions $(FLAT_DIR) --slice-insertion 250 --slice-skew 30 \
@@ -85,3 +87,29 @@ check-top: $(CHECK_TOP_DB) $(CHECK_SLICE_DB) $(CHECK_TOP_LEFS) checks/top_floorp
 # (specification, section Sensor integration), from the voltage files of a sign-off run's ir check
 sensor-drop:
 	$(PYTHON) checks/sensor_drop.py --ir $(SIGNOFF_OUT)/ir --instance u_sensor --volts 0.7 --limit-pct 2
+
+# port arcs of the timing views of both levels against the flat timing of the routed top, latest at SS
+# and earliest at FF; the flat sessions read the hand-off netlists and the parasitics of their own corner
+VIEW_ARCS_DIR = $(BUILD)/view_arcs
+$(VIEW_ARCS_DIR)/%.tsv: checks/view_timing.tcl flow/common/platform.tcl constraints/llc_cluster_func.sdc \
+        constraints/llc_slice_func.sdc $(top_VIEWS_DIR)/llc_cluster.v $(top_VIEWS_DIR)/llc_cluster_%.spef \
+        $(slice_DIR)/views/llc_slice.v $(slice_DIR)/views/llc_slice_%.spef
+	mkdir -p $(@D)
+	VIEW_CORNER=$(call upper_corner,$*) VIEW_RESULTS=$@.new \
+	    TOP_NETLIST=$(top_VIEWS_DIR)/llc_cluster.v TOP_SPEF=$(top_VIEWS_DIR)/llc_cluster_$*.spef \
+	    SLICE_NETLIST=$(slice_DIR)/views/llc_slice.v SLICE_SPEF=$(slice_DIR)/views/llc_slice_$*.spef \
+	    $(call layout,$(VIEW_ARCS_DIR)/$*.log,checks/view_timing.tcl)
+	$(call layout_log_check,$(VIEW_ARCS_DIR)/$*.log)
+	mv $@.new $@
+
+# view_arcs LEVEL VIEW_STEM
+view_arcs = $(PYTHON) checks/view_arcs.py --level $(1) --view SS=$(2)_ss.lib --view FF=$(2)_ff.lib \
+    --timing SS=$(VIEW_ARCS_DIR)/ss.tsv --timing FF=$(VIEW_ARCS_DIR)/ff.tsv --out $(VIEW_ARCS_DIR)/$(1).txt
+
+view-arcs-slice: $(VIEW_ARCS_DIR)/ss.tsv $(VIEW_ARCS_DIR)/ff.tsv checks/view_arcs.py $(slice_VIEWS)
+	$(call view_arcs,slice,$(slice_DIR)/views/llc_slice)
+
+view-arcs-top: $(VIEW_ARCS_DIR)/ss.tsv $(VIEW_ARCS_DIR)/ff.tsv checks/view_arcs.py $(top_VIEWS)
+	$(call view_arcs,top,$(top_VIEWS_DIR)/llc_cluster)
+
+view-arcs: view-arcs-slice view-arcs-top

@@ -15,8 +15,11 @@ estimate, not a result.
 Views
 -----
 
-Both levels are handed over with the views below. The Makefile builds them
-from the repository into ``build/llc_slice/`` and ``build/llc_cluster/``.
+Both levels are handed over with the views below. ``make handoff`` collects
+them, with the sensor's views, the constraints of both modes and the flat
+timing reports, into ``build/handoff/``. Its ``manifest.txt`` lists every file
+with its checksum, the commit it was built from and the make target that
+wrote it.
 
 ======= ==================================== =============================================
 View    ``llc_slice``                        ``llc_cluster``
@@ -27,7 +30,8 @@ LEF     abstract with pins and blockages on  abstract with the mesh, clock, rese
 Liberty SS, TT and FF, from the routed slice SS, TT and FF, from the routed top
         with extracted parasitics            with extracted parasitics
 netlist routed Verilog, scan stitched        routed Verilog, slices as instances
-SPEF    extracted parasitics                 extracted parasitics of the top level
+SPEF    SS, TT and FF, one set of RC rules   SS, TT and FF of the top level, as for the
+                                             slice
 SDC     ``func`` and ``shift`` modes         ``func`` and ``shift`` modes
 ======= ==================================== =============================================
 
@@ -38,6 +42,16 @@ top's GDS carries the sensor, and the SRAM macros that the kit provides only
 as abstracts, as cell references to be filled at chip level. The flat timing
 reports across the slices and the top, and the slice port budgets, are handed
 over with the views.
+
+The Liberty views hold their delay arcs without on-chip variation and their
+setup and hold arcs with it, so the chip derates the delay arcs of a view
+and not its checks. A clock-to-output table counts the block's own wire to
+the output pin as load. The chip's timing, which sees only the load beyond
+the pin, therefore has the cluster's scan outputs up to 80 ps early at SS and
+its mesh outputs up to 8 ps early. ``rst_n`` is bounded by a one-period
+maximum delay in the cluster's constraints, which a view cannot hold, so the
+chip's constraints must repeat it. The run record *Timing views against the
+flat timing* gives these figures.
 
 Clocks and resets
 -----------------
