@@ -9,7 +9,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .PHONY: all ci signoff signoff-slice signoff-top synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top \
-        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions FORCE
+        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -33,10 +33,11 @@ endef
 define level_flow
 $(1)_DIR = $(BUILD)/$(2)
 $(1)_SDC = constraints/$(2)_func.sdc
+$(1)_SDC_SOURCES = $$(wildcard constraints/$(2)_budgets.tcl)
 $(1)_COMMON = $$(sort $$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl
 $(1)_HELPERS = $$(filter-out $$(addprefix flow/$(1)/,$$(addsuffix .tcl,floorplan $(LAYOUT_STAGES) $(VIEW_SCRIPTS) settings)),$$(wildcard flow/$(1)/*.tcl))
 
-$$($(1)_DIR)/synth.stamp: $(3) $$($(1)_SDC) $$($(1)_SYNTH_INPUTS) tools/synth.tcl flow/common/platform.tcl FORCE
+$$($(1)_DIR)/synth.stamp: $(3) $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_SYNTH_INPUTS) tools/synth.tcl flow/common/platform.tcl FORCE
 	$$(call stamp,$(4))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.stamp
@@ -51,7 +52,7 @@ $$($(1)_DIR)/floorplan_size.tcl: $$($(1)_DIR)/synth.v flow/$(1)/settings.tcl flo
 $$($(1)_DIR)/pins.tcl: $$($(1)_DIR)/synth.v $$($(1)_DIR)/floorplan_size.tcl flow/$(1)/settings.tcl flow/scripts/pin_plan.py
 	$(PYTHON) flow/scripts/pin_plan.py --netlist $$< --settings flow/$(1)/settings.tcl --size $$($(1)_DIR)/floorplan_size.tcl --out $$@
 
-$$($(1)_DIR)/floorplan.stamp: flow/$(1)/floorplan.tcl $$($(1)_COMMON) $$($(1)_HELPERS) $$($(1)_SDC) \
+$$($(1)_DIR)/floorplan.stamp: flow/$(1)/floorplan.tcl $$($(1)_COMMON) $$($(1)_HELPERS) $$($(1)_SDC) $$($(1)_SDC_SOURCES) \
         $$($(1)_DIR)/synth.v $$($(1)_FLOORPLAN_INPUTS) FORCE
 	$$(call stamp,$(PNR) $$(THREADS))
 
@@ -71,7 +72,7 @@ VIEW_SCRIPTS = abstract timing_model
 
 # layout_stage LEVEL STAGE PREVIOUS
 define layout_stage
-$$($(1)_DIR)/$(2).stamp: flow/$(1)/$(2).tcl $$($(1)_COMMON) $$($(1)_HELPERS) $$($(1)_SDC) $$($(1)_DIR)/$(3).odb FORCE
+$$($(1)_DIR)/$(2).stamp: flow/$(1)/$(2).tcl $$($(1)_COMMON) $$($(1)_HELPERS) $$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_DIR)/$(3).odb FORCE
 	$$(call stamp,$(PNR) $$(THREADS))
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
@@ -107,7 +108,7 @@ slice_timing_view = STAGE_DIR=$(slice_DIR) VIEW_CORNER=$(1) SDC=$(slice_VIEWS_SD
     $(call layout,$(slice_DIR)/views/timing_model_$(1).log,flow/slice/timing_model.tcl) && \
     $(call layout_log_check,$(slice_DIR)/views/timing_model_$(1).log)
 
-$(slice_DIR)/views.stamp: $(addprefix flow/slice/,$(addsuffix .tcl,$(VIEW_SCRIPTS))) $(slice_COMMON) $(slice_SDC) \
+$(slice_DIR)/views.stamp: $(addprefix flow/slice/,$(addsuffix .tcl,$(VIEW_SCRIPTS))) $(slice_COMMON) $(slice_SDC) $(slice_SDC_SOURCES) \
         $(slice_VIEWS_SDC) $(slice_DIR)/final.odb FORCE
 	$(call stamp,$(PNR) $(THREADS))
 
@@ -198,6 +199,10 @@ model:
 bench:
 	$(SIGNOFF) run signoff/llc_cluster.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# slice port budgets, written into the budget document and the slice's sign-off limits
+budgets: constraints/llc_slice_budgets.tcl flow/scripts/port_budgets.py
+	$(PYTHON) flow/scripts/port_budgets.py
+
 # continuous integration; each sign-off run gets its own folder, since a run empties it
 ci: ci-function ci-flow
 
@@ -206,6 +211,7 @@ ci-function:
 	$(SIGNOFF) run signoff/llc_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster_function
 
 ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
+	$(PYTHON) flow/scripts/port_budgets.py --check
 	$(PYTHON) flow/scripts/check_floorplan.py --def $(slice_DIR)/scan.def --settings flow/slice/settings.tcl \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS)
 	$(SIGNOFF) run signoff/llc_slice.toml --early $(slice_DIR)/scan.def --out $(BUILD)/signoff/ci_slice_early
@@ -285,6 +291,7 @@ HANDOFF_FILES = $(call level_handoff,slice,llc_slice) $(call level_handoff,top,l
     $(foreach view,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib),views-slice:$(slice_DIR)/views/llc_slice$(view):llc_slice/llc_slice$(view)) \
     $(foreach corner,$(VIEW_CORNERS),spef-slice:$(slice_DIR)/views/llc_slice_$(corner).spef:llc_slice/llc_slice_$(corner).spef) \
     $(foreach mode,func shift,handoff:constraints/llc_slice_$(mode).sdc:llc_slice/llc_slice_budgets_$(mode).sdc) \
+    handoff:constraints/llc_slice_budgets.tcl:llc_slice/llc_slice_budgets.tcl \
     $(foreach view,$(top_VIEWS),views-top:$(view):llc_cluster/$(notdir $(view))) \
     $(foreach file,$(SENSOR_VIEWS) models/thermal_voltage_sensor.sv,handoff:$(file):thermal_voltage_sensor/$(notdir $(file))) \
     $(foreach session,$(FLAT_SESSIONS),flat-timing:$(FLAT_DIR)/$(session).tsv:flat_timing/$(session).tsv \

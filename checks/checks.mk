@@ -34,7 +34,7 @@ FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 endif
 
 FLAT_SESSIONS = $(foreach level,cluster slice,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
-FLAT_INPUTS = checks/flat_timing.tcl flow/common/platform.tcl $(wildcard constraints/llc_*_func.sdc constraints/llc_*_shift.sdc) \
+FLAT_INPUTS = checks/flat_timing.tcl flow/common/platform.tcl $(wildcard constraints/llc_*_func.sdc constraints/llc_*_shift.sdc constraints/llc_*_budgets.tcl) \
     $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
 
 # session LEVEL_MODE_CORNER
@@ -52,8 +52,9 @@ $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))): $(FLAT_DIR)/%.tsv:
 flat-sessions: $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS)))
 
 # The slice budgets are the specification's (section Clocks): insertion at most 250 ps, skew at most 30 ps.
-flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))) checks/flat_timing.py
-	$(PYTHON) checks/flat_timing.py --sessions $(FLAT_DIR) --slice-insertion 250 --slice-skew 30 \
+flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))) checks/flat_timing.py constraints/llc_slice_budgets.tcl
+	$(PYTHON) checks/flat_timing.py --sessions $(FLAT_DIR) --budgets constraints/llc_slice_budgets.tcl \
+	    --slice-insertion 250 --slice-skew 30 \
 	    --input "top netlist=$(FLAT_TOP_NETLIST)" --input "top parasitics=$(FLAT_TOP_SPEF)" \
 	    --input "slice netlist=$(FLAT_SLICE_NETLIST)" --input "slice parasitics=$(FLAT_SLICE_SPEF)" \
 	    $(FLAT_NOTES) --out $(FLAT_DIR)/flat_timing.txt

@@ -10,17 +10,17 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 LEVELS = ("cluster", "slice")
 
-# crossing, slice port budget that bounds its top share, modes in which it is timed
+# crossing, and the modes in which it is timed; each has a row of the same name in the slice port budgets
 CROSSINGS = [
-    ("request", "crossing_share", "func"),
-    ("credit", "crossing_share", "func"),
-    ("response", "crossing_share", "func"),
-    ("arbiter_request", "crossing_share", "func"),
-    ("grant", "grant_share", "func"),
-    ("configuration", "crossing_share", "func"),
-    ("status", "crossing_share", "func"),
-    ("scan_in", "crossing_share", "shift"),
-    ("scan_out", "crossing_share", "shift"),
+    ("request", "func"),
+    ("credit", "func"),
+    ("response", "func"),
+    ("arbiter_request", "func"),
+    ("grant", "func"),
+    ("configuration", "func"),
+    ("status", "func"),
+    ("scan_in", "shift"),
+    ("scan_out", "shift"),
 ]
 
 
@@ -33,12 +33,21 @@ def read_session(path):
     return rows
 
 
-def shares(sdc):
-    text = Path(sdc).read_text()
-    found = dict(re.findall(r"^set\s+(\w+_share)\s+([\d.]+)", text, re.M))
-    if {"crossing_share", "grant_share"} - found.keys():
-        sys.exit(f"flat_timing: {sdc} sets no crossing_share or grant_share")
-    return {name: float(value) for name, value in found.items()}
+def shares(path):
+    """Top share of each interface from the rows of port_budgets in the slice budget file."""
+    text = Path(path).read_text()
+    block = re.search(r"^set\s+port_budgets\s+\{\n(.*?)^\}", text, re.M | re.S)
+    if not block:
+        sys.exit(f"flat_timing: {path} sets no port_budgets")
+    found = {}
+    for line in block.group(1).splitlines():
+        if not line.strip():
+            continue
+        row = re.fullmatch(r"\s*(\w+)\s+(input|output)\s+(0\.\d+)\s+(\d+|-)\s+\{[^{}]+\}\s*", line)
+        if not row:
+            sys.exit(f"flat_timing: {path}: cannot read the budget row '{line.strip()}'")
+        found[row.group(1)] = float(row.group(3))
+    return found
 
 
 def number(text):
@@ -48,7 +57,7 @@ def number(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sessions", required=True, help="folder of the session results")
-    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--budgets", default="constraints/llc_slice_budgets.tcl")
     parser.add_argument("--slice-insertion", type=float, required=True)
     parser.add_argument("--slice-skew", type=float, required=True)
     parser.add_argument("--input", action="append", default=[], help="NAME=PATH, listed in the report")
@@ -107,8 +116,12 @@ def main():
     lines.append("Slice port budgets (ps): top share of the period against its budget, and the flat slack")
     lines.append(f"{'crossing':<17}{'mode':<7}{'corner':<8}{'pins':>6}{'top share':>11}{'budget':>9}{'setup':>9}{'hold':>9}")
     paths = []
-    for name, share_name, mode in CROSSINGS:
-        budget_share = shares(Path(args.constraints) / f"llc_slice_{mode}.sdc")[share_name]
+    budget_shares = shares(args.budgets)
+    for name, mode in CROSSINGS:
+        if name not in budget_shares:
+            fail(f"crossing {name} has no row in {args.budgets}")
+            continue
+        budget_share = budget_shares[name]
         for corner in CORNERS:
             rows = sessions.get(("cluster", mode, corner))
             if rows is None:
@@ -187,11 +200,25 @@ def main():
             lines.append(f"{group:<12}{mode:<7}{corner:<8}{count:>10}{low:>9.1f}{mean:>9.1f}{high:>9.1f}{skew:>8.1f}"
                          f"{root_text:>9}{insertion_text:>11}  {' '.join(sorted(set(state)))}".rstrip())
         latency = {row[0]: row for row in rows.get("latency", [])}
+        count = int(rows["slices"][0][0]) if rows.get("slices") else 0
+        if not count:
+            lines.append(f"{'':<27}{fail(f'no slices found in the {corner} session')}")
+        for index in range(count):
+            group = f"u_slice_{index}"
+            if group not in latency or group not in roots:
+                lines.append(f"{group:<12}{mode:<7}{corner:<8}  {fail(f'{group} {corner}: no register arrival or clock root')}")
         if "top" in latency and "slices" in latency:
             offset = float(latency["top"][3]) - float(latency["slices"][3])
             lines.append(f"{'':<27}top registers against the slice registers: {offset:+.1f} ps")
             if len(latency["top"]) >= 7:
                 lines.append(f"{'':<27}earliest top register {latency['top'][5]}, latest {latency['top'][6]}")
+        reference = rows.get("reference")
+        if not reference or len(reference[0]) < 5 or not int(reference[0][4]):
+            lines.append(f"{'':<27}{fail(f'the top port delays of the {corner} session were not set from the top registers')}")
+        else:
+            sinks, mean, arrival, name, replayed = reference[0][:5]
+            lines.append(f"{'':<27}top port delays from {name} ({float(arrival):.1f} ps), nearest the mean "
+                         f"{float(mean):.1f} ps of {sinks} top registers ({replayed} port delays)")
     for (level, mode, corner), rows in sessions.items():
         if level == "slice" and mode == "func":
             for group, count, low, mean, high, *ends in rows.get("latency", []):

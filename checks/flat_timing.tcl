@@ -65,6 +65,54 @@ if {$level eq "cluster"} {
     read_spef $::env(SLICE_SPEF)
 }
 
+# The top's port delays count from the register nearest the mean clock arrival of the top's own registers,
+# as in its layout and sign-off, where the slices are abstracts. With the slices linked, the constraints'
+# helper averages their registers too, so the top's port delays are set again from its own registers.
+proc midway {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+if {$level eq "cluster"} {
+    set sinks {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        set name [get_full_name $cell]
+        if {[string match u_slice_* $name]} continue
+        if {[get_property $cell ref_name] in [concat $macro_names thermal_voltage_sensor]} continue
+        if {[get_property $cell is_clock_gate]} continue
+        set clock_outputs [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]
+        if {1 in $clock_outputs} continue
+        lappend sinks [list [midway $pin] [get_full_name $pin] $pin]
+    }
+    if {![llength $sinks]} {
+        error "flat timing: no registers of the top on clk"
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double([llength $sinks])}]
+    set ranked [lmap sink $sinks { list [expr {abs([lindex $sink 0] - $top_mean)}] {*}[lrange $sink 1 2] }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap reference_name reference_pin
+    set outside [list -clock clk -reference_pin $reference_pin]
+
+    set file [open constraints/llc_cluster_$mode.sdc]
+    set command ""
+    set replayed 0
+    foreach line [split [read $file] "\n"] {
+        append command $line "\n"
+        if {![info complete $command]} continue
+        if {[regexp {^\s*set\s+outside\s} $command]} {
+        } elseif {[regexp {^\s*set\s} $command]} {
+            eval $command
+        } elseif {[regexp {^\s*set_(input|output)_delay\s} $command]} {
+            eval $command
+            incr replayed
+        }
+        set command ""
+    }
+    close $file
+    if {!$replayed} {
+        error "flat timing: constraints/llc_cluster_$mode.sdc sets no port delays"
+    }
+}
+
 # drivers without parasitics; those that drive nothing (spare sram bits, adder carries) are harmless
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
@@ -87,6 +135,9 @@ result session $level $mode $corner
 result slices [llength $slices]
 result period [get_property [get_clocks clk] period]
 result unannotated [llength $unannotated] $partial {*}[lrange $unannotated 0 4]
+if {$level eq "cluster"} {
+    result reference [llength $sinks] $top_mean [midway $reference_pin] $reference_name $replayed
+}
 
 # whole design
 foreach side {max min} {
@@ -102,9 +153,6 @@ report_clock_skew >> $paths
 report_clock_skew -hold >> $paths
 
 # clock arrival at each register, midway between early and late; srams and clock gates are no sinks
-proc midway {pin} {
-    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
-}
 
 set home [expr {$level eq "cluster" ? "top" : "llc_slice"}]
 proc owner {name} {

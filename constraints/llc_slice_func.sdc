@@ -27,49 +27,48 @@ set_load 10 [all_outputs]
 
 # port budgets, shares of the period spent outside the slice
 source /opt/signoff/sdc.tcl
+source constraints/llc_slice_budgets.tcl
 set outside [at_mean_arrival clk]
-set crossing_share 0.60
-set grant_share 0.30
 
 # request inputs from the ingress registers
-set request_inputs [get_ports {west_req_valid west_req_header* west_req_data* east_req_valid east_req_header* east_req_data*}]
-set_input_delay {*}$outside -max [expr {$crossing_share * $period}] $request_inputs
+set request_inputs [get_ports [dict get $budget_ports request]]
+set_input_delay {*}$outside -max [expr {[dict get $top_share request] * $period}] $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 
 # request credits to the ingress counters
-set credit_outputs [get_ports {west_req_credit east_req_credit}]
-set_output_delay {*}$outside -max [expr {$crossing_share * $period}] $credit_outputs
+set credit_outputs [get_ports [dict get $budget_ports credit]]
+set_output_delay {*}$outside -max [expr {[dict get $top_share credit] * $period}] $credit_outputs
 set_output_delay {*}$outside -min 0 $credit_outputs
 
 # response bus to the egress registers
-set response_outputs [get_ports {rsp_valid rsp_east rsp_header* rsp_data*}]
-set_output_delay {*}$outside -max [expr {$crossing_share * $period}] $response_outputs
+set response_outputs [get_ports [dict get $budget_ports response]]
+set_output_delay {*}$outside -max [expr {[dict get $top_share response] * $period}] $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
 # arbiter requests to the grant registers at the spine centre
-set arbiter_outputs [get_ports {rsp_west_request rsp_east_request rsp_beats*}]
-set_output_delay {*}$outside -max [expr {$crossing_share * $period}] $arbiter_outputs
+set arbiter_outputs [get_ports [dict get $budget_ports arbiter_request]]
+set_output_delay {*}$outside -max [expr {[dict get $top_share arbiter_request] * $period}] $arbiter_outputs
 set_output_delay {*}$outside -min 0 $arbiter_outputs
 
 # the grant pins drive the request register and the wide output register directly, so the slice keeps the larger share
-set grant_inputs [get_ports {rsp_west_grant rsp_east_grant}]
-set_input_delay {*}$outside -max [expr {$grant_share * $period}] $grant_inputs
+set grant_inputs [get_ports [dict get $budget_ports grant]]
+set_input_delay {*}$outside -max [expr {[dict get $top_share grant] * $period}] $grant_inputs
 set_input_delay {*}$outside -min 0 $grant_inputs
 
 # configuration and reset from the top
-set control_inputs [get_ports {rst_n cfg_insert_distant cfg_inject_*}]
-set_input_delay {*}$outside -max [expr {$crossing_share * $period}] $control_inputs
+set control_inputs [get_ports [dict get $budget_ports configuration]]
+set_input_delay {*}$outside -max [expr {[dict get $top_share configuration] * $period}] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
 # status to the configuration decoder
-set status_outputs [get_ports {cfg_init_done cfg_error_*}]
-set_output_delay {*}$outside -max [expr {$crossing_share * $period}] $status_outputs
+set status_outputs [get_ports [dict get $budget_ports status]]
+set_output_delay {*}$outside -max [expr {[dict get $top_share status] * $period}] $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 
 # scan and test pins
-set test_inputs [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -max [expr {$crossing_share * $period}] $test_inputs
+set test_inputs [get_ports [dict get $budget_ports scan_in]]
+set_input_delay {*}$outside -max [expr {[dict get $top_share scan_in] * $period}] $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set test_outputs [get_ports {scan_out*}]
-set_output_delay {*}$outside -max [expr {$crossing_share * $period}] $test_outputs
+set test_outputs [get_ports [dict get $budget_ports scan_out]]
+set_output_delay {*}$outside -max [expr {[dict get $top_share scan_out] * $period}] $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs

@@ -623,8 +623,8 @@ mesh port inputs, outputs set by the specification, against the register        
                           nearest the mean clock arrival of the top registers
 slice inputs              registered at the pins, top uses 60% of the period    667 ps top, 444 ps slice
 slice outputs             from registers, top uses 60% of the period            444 ps slice, 667 ps top
-request crossing          ingress register to the farthest slice pin, about     one cycle, 520 to 560 ps
-                          800 um                                                estimated
+request crossing          ingress register to the farthest slice pin, about     one cycle, about 390 ps
+                          800 um                                                planned
 response crossing         slice output register to the egress register, about   one cycle
                           800 um through the merge
 arbiter, first cycle      slice request register to the top's grant register,   667 ps top
@@ -643,7 +643,7 @@ than the 444 ps that other inputs get. The grant pins therefore get their
 own split: the top's registered grant and 340 um of wire need about 200 ps of
 the 333 ps (30%) left to the top, and the slice gets 778 ps less the setup
 uncertainty, as *Partition port budgets* derives.
-The wire delays here are estimates until the first placed top is timed.
+The wire delays here follow the repeater plan in *Top floorplan*, section Spine repeaters.
 
 Estimates
 ---------
