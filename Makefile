@@ -203,19 +203,21 @@ bench:
 budgets: constraints/llc_slice_budgets.tcl flow/scripts/port_budgets.py
 	$(PYTHON) flow/scripts/port_budgets.py
 
-# continuous integration; each sign-off run gets its own folder, since a run empties it
-ci: ci-function ci-flow
+# continuous integration; the function checks and the flow run side by side, each at its own thread
+# count, and each sign-off run gets its own folder, since a run empties it
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 
 ci-function:
-	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench --out $(BUILD)/signoff/ci_slice_function
-	$(SIGNOFF) run signoff/llc_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster_function
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/llc_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster_function
 
 ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 	$(PYTHON) flow/scripts/port_budgets.py --check
 	$(PYTHON) flow/scripts/check_floorplan.py --def $(slice_DIR)/scan.def --settings flow/slice/settings.tcl \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS)
-	$(SIGNOFF) run signoff/llc_slice.toml --early $(slice_DIR)/scan.def --out $(BUILD)/signoff/ci_slice_early
-	$(SIGNOFF) run signoff/llc_cluster.toml --early $(top_DIR)/synth.v --out $(BUILD)/signoff/ci_cluster_early
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --early $(slice_DIR)/scan.def --out $(BUILD)/signoff/ci_slice_early
+	$(SIGNOFF) run signoff/llc_cluster.toml -j $(SIGNOFF_JOBS) --early $(top_DIR)/synth.v --out $(BUILD)/signoff/ci_cluster_early
 
 # whole sign-off: every level from the sources to GDS, the command at each level, then the project's own
 # checks. Each run writes its figures to runs/signoff.csv, which is committed, and the next whole run

@@ -67,7 +67,8 @@
       "+test=sensor",
       "+test=throughput",
       "+test=workload",
-      "+test=races"
+      "+test=races",
+      "+test=testmode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -292,6 +292,10 @@ on both data beats. The stored line is not changed by a data error, so a
 single-bit data error is corrected and counted on every read until the line
 is overwritten.
 
+A data word whose syndrome has a single bit set is taken as a check-bit error.
+It is counted as corrected and returned as read. Three flipped data bits can
+give such a syndrome, and the word is then returned with those bits wrong.
+
 Errors are injected through the configuration registers. An armed slice flips
 the chosen bits of one tag word in its next tag row write, or of one data
 word in its next line write, with the check bits left as computed.
@@ -428,6 +432,13 @@ enable driven by ``test_mode`` or ``scan_en``. Shift runs at 10 ns.
 In test mode ``sample_clk`` is ``clk``, so the sensor's inputs are driven by
 scan registers and its outputs are captured by scan registers, and every
 sensor pin is controlled and observed in shift.
+
+With ``test_mode`` high and ``scan_en`` low the design still runs, with every
+clock gate open. A gated register then loads in every cycle, so a request
+queue entry follows its port's request bus. A slice answers requests that
+reach it one at a time, but the line of a FILL or WRITE is the last beat on
+the bus before the data pipeline reads it, in both halves. The sensor side
+runs on ``clk``, so a conversion ends at most 12 cycles after busy is read.
 
 Floorplan
 ---------

@@ -39,6 +39,34 @@ STATUS = 0x20
 IDENTIFICATION_VALUE = 0x4C4C4338
 LINE_MASK = (1 << 512) - 1
 BEAT_MASK = (1 << 256) - 1
+DATA_CHECK_BITS = 8
+
+
+def secded_columns(check_bits, count):
+    # check-bit columns of the data bits: odd weights from three up, in increasing value
+    columns = []
+    for weight in range(3, check_bits + 1, 2):
+        columns += [value for value in range(1 << check_bits) if bin(value).count("1") == weight]
+    return columns[:count]
+
+
+DATA_COLUMNS = secded_columns(DATA_CHECK_BITS, 64)
+
+
+def data_word_outcome(mask):
+    # The decoder sees only the syndrome of the flipped bits. A data column flips that bit back, one
+    # check bit alone reads as a check-bit error, and any other nonzero syndrome is uncorrectable.
+    syndrome = 0
+    for bit in range(64):
+        if mask >> bit & 1:
+            syndrome ^= DATA_COLUMNS[bit]
+    if syndrome == 0:
+        return "clean", mask
+    if syndrome in DATA_COLUMNS:
+        return "corrected", mask ^ 1 << DATA_COLUMNS.index(syndrome)
+    if bin(syndrome).count("1") == 1:
+        return "corrected", mask
+    return "uncorrectable", mask
 
 
 def request_beats(opcode):
@@ -109,7 +137,7 @@ class Way:
     rrpv: int = 0
     line: int = 0
     tag_error_bits: int = 0
-    data_error_bits: dict = field(default_factory=dict)
+    data_error_masks: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -243,27 +271,31 @@ class Cluster:
         setattr(self, name, min(255, getattr(self, name) + amount))
 
     def read_line(self, way):
+        # masks of the poisoned words and of the words read back with flipped bits
         poisoned = 0
+        unchecked = 0
         corrected = False
-        for word, bits in way.data_error_bits.items():
-            if bits == 1:
+        for word, mask in way.data_error_masks.items():
+            outcome, left = data_word_outcome(mask)
+            if outcome == "corrected":
                 corrected = True
-            elif bits >= 2:
+            elif outcome == "uncorrectable":
                 poisoned |= 1 << word
+            if left:
+                unchecked |= 1 << word
         if corrected:
             self.count("data_corrected")
         if poisoned:
             self.count("data_uncorrectable")
-        return poisoned
+        return poisoned, unchecked
 
     def write_line(self, slice_state, way, line):
         way.line = line
-        way.data_error_bits = {}
+        way.data_error_masks = {}
         injection = slice_state.injection
         if injection is not None and injection.data:
-            bits = bin(injection.mask).count("1")
-            if bits:
-                way.data_error_bits[injection.index] = bits
+            if injection.mask:
+                way.data_error_masks[injection.index] = injection.mask
             slice_state.injection = None
 
     def write_tag_row(self, slice_state, set_index):
@@ -274,16 +306,17 @@ class Cluster:
 
     # lookups
 
-    def line_beats(self, status, slice_number, line, poisoned):
+    def line_beats(self, status, slice_number, line, unchecked):
         return [
-            Beat(status, 0, slice_number, line & BEAT_MASK, poisoned & 0xF),
-            Beat(status, 1, slice_number, line >> 256, poisoned >> 4),
+            Beat(status, 0, slice_number, line & BEAT_MASK, unchecked & 0xF),
+            Beat(status, 1, slice_number, line >> 256, unchecked >> 4),
         ]
 
-    def victim_response(self, slice_number, victim_address, line, poisoned):
+    def victim_response(self, slice_number, victim_address, line, errors):
+        poisoned, unchecked = errors
         status = VICTIM_POISONED if poisoned else VICTIM
         beats = [Beat(VICTIM_ADDRESS, 0, slice_number, victim_address)]
-        return Response(beats + self.line_beats(status, slice_number, line, poisoned))
+        return Response(beats + self.line_beats(status, slice_number, line, unchecked))
 
     def first_hit(self, slice_state, way):
         way.rrpv = 0
@@ -320,10 +353,10 @@ class Cluster:
                 response = Response([Beat(MISS, 0, slice_number)])
             else:
                 way = row[hit_way]
-                poisoned = self.read_line(way)
+                poisoned, unchecked = self.read_line(way)
                 self.first_hit(slice_state, way)
                 status = DATA_POISONED if poisoned else DATA
-                response = Response(self.line_beats(status, slice_number, way.line, poisoned))
+                response = Response(self.line_beats(status, slice_number, way.line, unchecked))
 
         elif opcode == WRITE:
             if hit_way is None:
@@ -340,8 +373,8 @@ class Cluster:
             if hit_way is not None:
                 way = row[hit_way]
                 if way.dirty:
-                    poisoned = self.read_line(way)
-                    response = self.victim_response(slice_number, (address >> 6) & ((1 << 40) - 1), way.line, poisoned)
+                    errors = self.read_line(way)
+                    response = self.victim_response(slice_number, (address >> 6) & ((1 << 40) - 1), way.line, errors)
                 row[hit_way] = Way()
 
         elif opcode == FILL:
@@ -354,9 +387,9 @@ class Cluster:
                     if victim.valid and not victim.reuse:
                         slice_state.decrement(victim.signature)
                     if victim.valid and victim.dirty:
-                        poisoned = self.read_line(victim)
+                        errors = self.read_line(victim)
                         victim_address = victim.tag << 6 | set_index
-                        response = self.victim_response(slice_number, victim_address, victim.line, poisoned)
+                        response = self.victim_response(slice_number, victim_address, victim.line, errors)
                     inserted = Way(valid=True, tag=tag, signature=signature, rrpv=3 if counter == 0 else 2)
                     row[victim_index] = inserted
                     self.write_line(slice_state, inserted, line)

@@ -12,7 +12,8 @@ EAST = 1
 # Each case file holds one 128-bit record a line, read by the testbench with $readmemh.
 #   BEGIN    [31:0] number of records, BEGIN and END included
 #   REQUEST  [123] east port, [122] send only after every earlier response, [121] hit latency sample,
-#            [119:116] measurement phase, [115:112] data kind, [111:80] line tag or value, [79:0] header;
+#            [120] exactly one idle cycle on its port before it, [119:116] measurement phase,
+#            [115:112] data kind, [111:80] line tag or value, [79:0] header;
 #            always followed by its EXPECT record
 #   EXPECT   [123:120] status of the first beat, [119:116] status of the data beats, [115:113] slice,
 #            [111:104] 64-bit words left unchecked, [103:100] data kind, [99:98] value check,
@@ -57,6 +58,7 @@ SAME_BANK = 5
 DIFFERENT_BANKS = 6
 BURST = 7
 ISSUE_HOLD = 8
+BUFFER_WORDS = 9
 
 LINE_STEP = 0x9E3779B9
 
@@ -85,7 +87,7 @@ class CaseFile:
         return tag
 
     def request(self, port, opcode, address, signature=0, tag=None, value=None,
-                serialise=False, latency=False, phase=0, alone=False):
+                serialise=False, latency=False, phase=0, alone=False, idle_before=False):
         data_kind = DATA_ZERO
         payload = 0
         line = 0
@@ -104,7 +106,7 @@ class CaseFile:
         assert source < 0x8000, "source identifiers are exhausted"
         header = (address & ((1 << 46) - 1)) | opcode << 46 | signature << 50 | source << 64
         self.records.append(REQUEST << 124 | port << 123 | int(serialise) << 122 | int(latency) << 121
-                            | phase << 116 | data_kind << 112 | payload << 80 | header)
+                            | int(idle_before) << 120 | phase << 116 | data_kind << 112 | payload << 80 | header)
 
         response = self.model.request(opcode, address, signature, line)
         self.records.append(self.expect(response))
@@ -113,6 +115,14 @@ class CaseFile:
             if other != response:
                 self.records.append(self.expect(other, ALTERNATIVE) | self.rule << 20 | self.group << 16)
         return response
+
+    def read_as_value(self, port, address, value, **options):
+        # a line that test mode stored from one bus beat reads back as that beat twice, so both
+        # beats carry the value in their low word and zeros above it
+        response = self.request(port, m.READ, address, **options)
+        assert response.status == m.DATA, "the line must be resident"
+        fields = 0xFF << 104 | 0xF << 100 | 3 << 98 | 0xFFFFFFFF << 24
+        self.records[-1] = self.records[-1] & ~fields | DATA_VALUE << 100 | CHECK_ALL << 98 | value << 24
 
     def race(self, group, rule, early=()):
         # the alternative model takes the other order, with the early requests applied first
@@ -694,13 +704,14 @@ def errors():
     register_write(case, EAST, m.ERROR_COUNTS, 0)
     tag_sweep(case)
     data_sweep(case)
+    check_bit_sweep(case)
     return case
 
 
-def arm_every_slice(case, data, positions):
-    for slice_number, (index, bit) in enumerate(positions):
-        register_write(case, EAST, m.INJECT_MASK_LOW, (1 << bit) & 0xFFFFFFFF, serialise=slice_number == 0)
-        register_write(case, EAST, m.INJECT_MASK_HIGH, (1 << bit) >> 32)
+def arm_every_slice(case, data, injections):
+    for slice_number, (index, mask) in enumerate(injections):
+        register_write(case, EAST, m.INJECT_MASK_LOW, mask & 0xFFFFFFFF, serialise=slice_number == 0)
+        register_write(case, EAST, m.INJECT_MASK_HIGH, mask >> 32)
         register_write(case, EAST, m.INJECT_CONTROL, 1 | int(data) << 1 | index << 4 | slice_number << 8)
     case.wait(16)
 
@@ -713,7 +724,7 @@ def tag_sweep(case):
                  [0x1800 + way for way in range(8)], serialise=slice_number == 0)
     for bit in range(60):
         ways = [(slice_number + bit) % 8 for slice_number in range(8)]
-        arm_every_slice(case, False, [(way, bit) for way in ways])
+        arm_every_slice(case, False, [(way, 1 << bit) for way in ways])
         for slice_number, way in enumerate(ways):
             target = address(slice_number, set_index, 0x1800 + way)
             case.request(slice_number & 1, m.READ, target)
@@ -730,9 +741,38 @@ def data_sweep(case):
                  [0x1900 + way for way in range(8)], serialise=slice_number == 0)
     for bit in range(64):
         words = [(slice_number + bit) % 8 for slice_number in range(8)]
-        arm_every_slice(case, True, [(word, bit) for word in words])
+        arm_every_slice(case, True, [(word, 1 << bit) for word in words])
         for slice_number in range(8):
             target = address(slice_number, set_index, 0x1900 + (bit + 3 * slice_number) % 8)
+            case.request(slice_number & 1, m.WRITE, target, tag=case.new_line(rng.getrandbits(32)))
+            case.request(slice_number & 1, m.READ, target)
+        counts(case)
+
+
+def check_bit_mask(check_bit):
+    # three data bits whose columns add up to a single check bit
+    columns = m.DATA_COLUMNS
+    for first in range(64):
+        for second in range(first + 1, 64):
+            third = columns[first] ^ columns[second] ^ 1 << check_bit
+            if third in columns[second + 1:]:
+                return 1 << first | 1 << second | 1 << columns.index(third)
+    raise AssertionError(f"no three columns add up to check bit {check_bit}")
+
+
+def check_bit_sweep(case):
+    # Three flipped data bits can give the syndrome of one flipped check bit. The decoder then counts
+    # the word as corrected and returns it as read, so the status is DATA and not poisoned.
+    rng = random.Random(10)
+    set_index = 26
+    for slice_number in range(8):
+        fill_set(case, slice_number & 1, slice_number, set_index, 0x2E0 + slice_number,
+                 [0x1A00 + way for way in range(8)], serialise=slice_number == 0)
+    for check_bit in range(8):
+        words = [(slice_number + check_bit) % 8 for slice_number in range(8)]
+        arm_every_slice(case, True, [(word, check_bit_mask(check_bit)) for word in words])
+        for slice_number in range(8):
+            target = address(slice_number, set_index, 0x1A00 + (check_bit + 5 * slice_number) % 8)
             case.request(slice_number & 1, m.WRITE, target, tag=case.new_line(rng.getrandbits(32)))
             case.request(slice_number & 1, m.READ, target)
         counts(case)
@@ -1008,6 +1048,34 @@ def predictor_sweep(case, phase, slice_number):
         assert case.model.counter(slice_number, saturated) == 3
 
 
+def buffer_words_phase(case, phase, slice_number):
+    # Four counter words of one bank, two a port, take every training of the phase. Each fill evicts
+    # an unreused line of one word and its read is the first hit of the other, so the counters move
+    # up and down and most updates write the bank. All four words fit the buffer, so no training
+    # reads the bank and issue never holds. The ports keep to their own sets and words.
+    bank = (slice_number + 1) % 4
+    set_mode(case, True)
+    plans = {}
+    for port in (WEST, EAST):
+        words = [(16 + 8 * port + 4 * index) << 2 | bank for index in range(2)]
+        sets = [32 * port + 8 + index for index in range(16)]
+        for index, set_index in enumerate(sets):
+            fill_set(case, port, slice_number, set_index, words[index % 2],
+                     [0x1C00 + 16 * index + way for way in range(8)], serialise=index == 0 and port == WEST)
+        plans[port] = (words, sets)
+    case.wait(1)
+    for step in range(7):
+        for pair in range(8):
+            for turn in range(2):
+                for port, (words, sets) in plans.items():
+                    set_index = sets[2 * pair + turn]
+                    target = address(slice_number, set_index, 0x1D00 + 16 * step + 2 * pair + turn)
+                    case.request(port, m.FILL, target, words[1 - turn], phase=phase)
+                    case.request(port, m.READ, target, phase=phase)
+    case.report(BUFFER_WORDS, phase, slice_number)
+    set_mode(case, False)
+
+
 def last_training(case):
     # the newest trained word of every slice, taken to 0 just before a reset, must read 1 after it
     signatures = []
@@ -1034,6 +1102,8 @@ def throughput():
     case.wait(1)
     case.reset(20)
     after_reset(case, signatures)
+    case.wait(1)
+    buffer_words_phase(case, 14, 2)
     counter_pair_phase(case, 4, {WEST: (0x0100, 0x0201), EAST: (0x0302, 0x0303)})
     case.wait(1)
     one_port_phase(case, 5)
@@ -1211,12 +1281,41 @@ def workload():
     return case
 
 
+# test mode
+
+def test_mode_case():
+    # With test_mode high every clock gate is open, so each request-queue register loads the request
+    # bus in every cycle, whatever its enable. Requests go one at a time, since the header registers
+    # follow the bus too. A line holds the last beat on the bus before the data pipeline reads it. A
+    # register write sent one cycle after the fill's second beat reaches the queues after the fill
+    # has issued and before its line is read, so the stored line is that write's beat in both halves.
+    case = CaseFile("testmode")
+    for slice_number in range(8):
+        for port in (WEST, EAST):
+            set_index = 32 * port + 8 + slice_number
+            signature = 0x3C0 + slice_number
+
+            # three lookups a round, so the second fill takes the other queue entry
+            for entry in (0, 1):
+                target = address(slice_number, set_index, 0x1B10 + entry)
+                value = 0x7E570000 | slice_number << 8 | port << 4 | entry
+                case.request(port, m.FILL, target, signature, serialise=True)
+                register_write(case, port, 0x24, value, idle_before=True)
+                case.read_as_value(port, target, value, serialise=True)
+                case.request(port, m.INVALIDATE, target, signature, serialise=True)
+
+    # conversions on clk, which the clock mux selects in test mode
+    case.sensor(EAST, 5)
+    case.sensor(WEST, 9)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the directed and random bench cases.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     arguments = parser.parse_args()
     builders = [directed, errors, lambda: random_case("random", 1), older_training_random, contention,
-                reset_case, sensor_case, throughput, workload, races]
+                reset_case, sensor_case, throughput, workload, races, test_mode_case]
     for builder in builders:
         case = builder()
         count = case.write(arguments.out)

@@ -292,6 +292,26 @@ def test_data_errors_correct_or_poison():
     assert error_counts(cluster) == 2 << 16 | 2 << 24
 
 
+def test_three_data_bits_with_a_check_bit_syndrome_read_as_corrected():
+    # columns 0x07, 0x0B and 0x0D add up to check bit 0
+    cluster = m.Cluster()
+    target = address(2, 21, 0x1280)
+    cluster.request(m.FILL, target, 105, line(28))
+    arm(cluster, 2, True, 4, 0b111)
+    cluster.request(m.WRITE, target, 0, line(29))
+    response = cluster.request(m.READ, target)
+    assert statuses(response) == [m.DATA, m.DATA]
+    assert [beat.unchecked_words for beat in response.beats] == [0, 1]
+    assert error_counts(cluster) == 1 << 16
+
+
+def test_data_syndromes_follow_the_decoder():
+    assert m.data_word_outcome(0) == ("clean", 0)
+    assert m.data_word_outcome(1 << 9) == ("corrected", 0)
+    assert m.data_word_outcome(1 << 5 | 1 << 40)[0] == "uncorrectable"
+    assert m.data_word_outcome(0b111) == ("corrected", 0b111)
+
+
 def test_error_counts_saturate_and_clear():
     cluster = m.Cluster()
     target = address(0, 23, 0x1300)

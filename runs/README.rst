@@ -110,3 +110,12 @@ beside this table.
      - 1 track
      - 0 (router), drc passed
      - 43,274 die
+   * - ``mutants`` (8fc27c0 RTL)
+     - both
+     - mutant checks, 30 of 30 and 19 of 20 at each level
+     -
+     -
+     -
+     -
+     -
+     -

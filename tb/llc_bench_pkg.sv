@@ -36,6 +36,7 @@ package llc_bench_pkg;
   localparam logic [3:0] REPORT_DIFFERENT_BANKS = 4'd6;
   localparam logic [3:0] REPORT_BURST = 4'd7;
   localparam logic [3:0] REPORT_ISSUE_HOLD = 4'd8;
+  localparam logic [3:0] REPORT_BUFFER_WORDS = 4'd9;
 
   // race group rules
   localparam bit RULE_ORDERED = 1'b0;

@@ -4,12 +4,15 @@ module llc_cluster_tb;
   import llc_bench_pkg::*;
 
   localparam int POWER_UP_CYCLES = 5;
+  // a conversion takes about eight cycles on clk, so this bound still fails a slower sample clock
+  localparam int TEST_MODE_CONVERSION_CYCLES = 12;
 
   real period_ns;
   string test_name;
   int seed;
   logic clk;
   logic rst_n;
+  logic test_mode;
   int cycle;
 
   // ports, index 0 is west and 1 is east
@@ -27,7 +30,7 @@ module llc_cluster_tb;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out),
     .west_req_valid(req_valid[0]),
@@ -280,7 +283,10 @@ module llc_cluster_tb;
     item.payload = request[111:80];
     item.beats = request_length(request[49:46]);
     item.phase = int'(request[119:116]);
-    if (item.phase != 0 || request[121]) begin
+    if (request[120]) begin
+      item.gap = 1;
+      item.second_gap = 0;
+    end else if (item.phase != 0 || request[121]) begin
       item.gap = 0;
       item.second_gap = 0;
     end else begin
@@ -761,6 +767,8 @@ module llc_cluster_tb;
     int write_id;
     int busy_id;
     int done_index [2];
+    int busy_cycle;
+    int done_cycle;
     bit finished;
     logic [3:0] channels [2];
     logic [31:0] status;
@@ -794,6 +802,7 @@ module llc_cluster_tb;
           0: begin
             if (status[17]) begin
               state = 1;
+              busy_cycle = request_accept_cycle[ids[checked - 1]];
               if (stop_when_busy) begin
                 finished = 1'b1;
               end
@@ -812,6 +821,9 @@ module llc_cluster_tb;
                 fail($sformatf("sensor done with the previous conversion's code %h", status[11:0]));
               end
               done_code = status[11:0];
+              if (conversion == 0) begin
+                done_cycle = request_accept_cycle[ids[checked - 1]];
+              end
               last_code = done_code;
               last_code_valid = 1'b1;
               state = 2;
@@ -843,6 +855,14 @@ module llc_cluster_tb;
     end
     if (busy_id >= 0) begin
       sensor_echo(busy_id, 32'h100 | busy_channel);
+    end
+    if (test_mode && state == 2) begin
+      $display("INFO test mode: conversion on channel %0d done %0d cycles after busy", channel,
+               done_cycle - busy_cycle);
+      if (done_cycle - busy_cycle > TEST_MODE_CONVERSION_CYCLES) begin
+        fail($sformatf("test mode: conversion took %0d cycles from busy to done, at most %0d on clk",
+                       done_cycle - busy_cycle, TEST_MODE_CONVERSION_CYCLES));
+      end
     end
     if (ready_percent[p] >= 100) begin
       for (int index = 0; index <= conversion && state == 2; index++) begin
@@ -1067,8 +1087,16 @@ module llc_cluster_tb;
         banks = record[7:4] == REPORT_SAME_BANK ? "one bank" : "different banks";
         $display("INFO counter pair in %s: %0d lookups per 1000 cycles, %0d issue-hold cycles", banks, rate,
                  hold);
-        if (rate < 500) begin
+        if (rate < 500 || hold > 0) begin
           fail("a counter pair that stays in the predictor buffer must not slow the slice");
+        end
+      end
+      REPORT_BUFFER_WORDS: begin
+        lookup_rate(int'(record[3:0]), rate, hold);
+        $display("INFO four counter words in one bank: %0d lookups per 1000 cycles, %0d issue-hold cycles", rate,
+                 hold);
+        if (rate < 500 || hold > 0) begin
+          fail("four counter words that fit the predictor buffer must not slow the slice");
         end
       end
       REPORT_ISSUE_HOLD: begin
@@ -1203,7 +1231,8 @@ module llc_cluster_tb;
       ready_percent[0] = 80;
       ready_percent[1] = 80;
     end else if (test_name != "directed" && test_name != "errors" && test_name != "sensor"
-                 && test_name != "throughput" && test_name != "workload" && test_name != "races") begin
+                 && test_name != "throughput" && test_name != "workload" && test_name != "races"
+                 && test_name != "testmode") begin
       return 1'b0;
     end
     return 1'b1;
@@ -1212,6 +1241,7 @@ module llc_cluster_tb;
   initial begin
     string path;
     rst_n = 1'b0;
+    test_mode = 1'b0;
     cycle = 0;
     failures = 0;
     outstanding = 0;
@@ -1296,6 +1326,9 @@ module llc_cluster_tb;
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
+
+    // held from power-up, so every clock gate is open and the sensor side runs on clk
+    test_mode = test_name == "testmode";
 
     path = {"tests/cases/", test_name, ".hex"};
     $readmemh(path, records);
