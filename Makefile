@@ -9,7 +9,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .PHONY: all ci signoff signoff-slice signoff-top synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top \
-        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets FORCE
+        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -144,6 +144,25 @@ $(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/m
 	$(PYTHON) flow/scripts/merge_gds.py --def $(top_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(slice_DIR)/views/llc_slice.lef $(EXTRA_LEFS_top) \
 	    --gds $(CELL_GDS) $(slice_DIR)/final.gds --top llc_cluster --allow-empty '^thermal_voltage_sensor$$' --out $@
+
+# spine crossings and flow-to-sign-off slack of the routed top, read against a sign-off run's parasitics
+# and timing (SIGNOFF_OUT)
+TOP_STUDY_DIR = $(BUILD)/top_study
+spine-delay: $(top_DIR)/final.odb flow/scripts/spine_delay.tcl flow/scripts/spine_delay.py
+	mkdir -p $(TOP_STUDY_DIR)
+	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(top_DIR)/final.odb LAYOUT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	    SPINE_DELAY=$(TOP_STUDY_DIR)/spine_runs.tsv $(call layout,$(TOP_STUDY_DIR)/spine_delay.log,flow/scripts/spine_delay.tcl)
+	$(PYTHON) flow/scripts/spine_delay.py $(TOP_STUDY_DIR)/spine_runs.tsv | tee $(TOP_STUDY_DIR)/spine_delay.txt
+
+slack-correlation: $(top_DIR)/final.odb flow/scripts/slack_correlation.tcl flow/scripts/slack_correlation.py
+	mkdir -p $(TOP_STUDY_DIR)
+	$(PYTHON) flow/scripts/slack_correlation.py --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
+	    --ends $(TOP_STUDY_DIR)/ends.txt
+	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(top_DIR)/final.odb ENDPOINTS=$(TOP_STUDY_DIR)/ends.txt \
+	    CORRELATION=$(TOP_STUDY_DIR)/flow_slack.tsv \
+	    $(call layout,$(TOP_STUDY_DIR)/slack_correlation.log,flow/scripts/slack_correlation.tcl)
+	$(PYTHON) flow/scripts/slack_correlation.py --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
+	    --flow $(TOP_STUDY_DIR)/flow_slack.tsv | tee $(TOP_STUDY_DIR)/slack_correlation.txt
 
 # picture of a placed level
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/scripts/layout_image.tcl

@@ -131,6 +131,49 @@ bus wires across any cut            1,250
 track use beside the keep-out       35% (limit 60%)
 =================================== ====================
 
+Spine repeaters
+---------------
+
+The buses that cross the spine in one cycle are the request broadcast from
+each ingress to all eight slices, the slices' responses to the merge at the
+spine centre and from there to the far egress, the grants from the arbiters
+at the centre and the credits back to the ingress. Each runs on M4 to M7
+(the layers above), and is repeated with ``BUFx12f_ASAP7_75t_L``. At SS this
+buffer has about 21 ps of intrinsic delay, 0.46 kΩ of drive resistance and
+2.3 fF of input capacitance. A segment of length L then takes the buffer's
+delay into the wire and the pin, plus 0.38 rcL² for the wire itself, with r
+and c of the layer.
+
+===== =========== =========== ========= ============= ==========
+Layer r (Ω/um)    c (fF/um)   Spacing   Segment (ps)  ps/mm
+===== =========== =========== ========= ============= ==========
+M4    20.3        0.189       120 um    57            475
+M5    19.3        0.172       130 um    57            440
+M6    11.9        0.176       165 um    60            362
+M7    12.5        0.147       175 um    58            333
+===== =========== =========== ========= ============= ==========
+
+The spine's long runs are horizontal, on M6 where tracks allow and on M4
+otherwise, so the plan is one repeater every 120 to 160 um and 360 to 480
+ps/mm (before the 5% derate). A segment of 50 um costs 560 to 630 ps/mm
+because the buffer's own delay then dominates. The placement estimates price
+every signal wire as M5 rather than as the mean of all layers (32.3 Ω/um),
+so that the repairs space the repeaters for the layers that the buses take.
+
+============================ ============ ================= ================
+Crossing                     Length (um)  Wire and buffers  Path budget
+============================ ============ ================= ================
+request, ingress to slice    up to 790    300 to 380 ps     crossing share
+response, slice to merge     up to 380    140 to 180 ps     with the merge
+response, merge to egress    up to 480    170 to 230 ps     and egress
+grant, arbiter to slice      up to 390    140 to 190 ps     grant share
+credit, slice to ingress     up to 540    200 to 260 ps     crossing share
+============================ ============ ================= ================
+
+The lengths are the pin-to-pin distances of the worst path to each end in the
+routed top. The repeater spacing and the delay per mm that the layout reached
+are recorded in *Top, timing closure*.
+
 Sensor
 ------
 

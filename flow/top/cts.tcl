@@ -6,6 +6,7 @@ source flow/top/views.tcl
 read_db $stage_dir/place.odb
 set clock_tree_built 0
 read_flow_constraints
+set_wire_rc -signal -layer $signal_estimate_layer
 # functional mode, as in placement
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]

@@ -4,6 +4,7 @@ source flow/top/views.tcl
 
 read_db $stage_dir/scan.odb
 read_flow_constraints
+set_wire_rc -signal -layer $signal_estimate_layer
 
 # test_mode stays low in the layout. Free, it would let the clock mux clock the sensor domain from clk,
 # and the sensor's 1.6 ns output would be timed against the 1.111 ns period, which happens only in

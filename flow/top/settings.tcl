@@ -47,6 +47,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.45
 set bus_layers M4-M7
+# Placement estimates take every signal wire as M5, the middle of the bus layers, since the long nets that
+# the estimates buffer run there and the resistance of short nets hardly counts.
+set signal_estimate_layer M5
 set setup_target -55
 
 # clock tree and repair
@@ -60,13 +63,13 @@ set early_clock_registers {u_*_arbiter.grant* u_*_ingress.bus_*}
 set early_clock_levels 3
 set late_clock_registers {u_*_egress.buffer_* u_*_egress.rsp_data* u_*_egress.rsp_header*}
 set late_clock_stages 1
-set setup_margin 10
+set setup_margin 20
 set hold_margin 15
 
 # routing
 set routing_adjustment 0.25
 
 # repair on extracted routes
-set eco_setup_margin 5
+set eco_setup_margin 40
 set eco_hold_margin 5
 set fill_stems {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
