@@ -76,8 +76,8 @@ Spine
 -----
 
 The spine holds all of the top's logic and the sensor, which stands at 65%
-of the die width. The timing-driven placer places most of the logic freely:
-the ingress and egress of each port gather at its own end and towards the
+of the die width. The timing-driven placer places most of the logic freely.
+The ingress and egress of each port gather at its own end and towards the
 arbiters, merges and configuration decoder in the middle.
 
 The registers that face the mesh pins are held to a region at their port's
@@ -379,4 +379,4 @@ hook, and the skew and slew limits of the clock tree by its clock-tree hook.
 The placement, clock tree and global route stages also source its repair
 hook, which sets how hard and with which cells the repairs work, and the ECO
 stage between routing and the final database runs its routed repair, which
-routes and extracts each change again (see ``tools/README.rst``).
+routes and extracts each change again (see *Flow tools*).

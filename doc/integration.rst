@@ -1,159 +1,424 @@
 LLC cluster integration notes
 =============================
 
-The cluster ``llc_cluster`` is a hard block of 966.656 x 480.16 um in ASAP7. It
-holds eight ``llc_slice`` partitions, the request and response crossbars, the
-configuration decoder and the thermal and voltage sensor ``u_sensor``. The
-chip places eight clusters and connects each to the mesh by its west and east
-ports. Its ports, encodings and registers are given in *LLC cluster
-interface*, and its floorplan, clocks and budgets in *LLC cluster
-specification*.
+The cluster ``llc_cluster`` goes to the chip as a hard block of 966.656 x
+480.16 um in ASAP7. It contains eight hardened copies of the partition
+``llc_slice`` (``u_slice_0`` to ``u_slice_7``), the request and response
+crossbars, the configuration decoder, the sensor interface and the thermal and
+voltage sensor macro ``thermal_voltage_sensor`` (``u_sensor``). The chip
+places eight clusters and connects each to the mesh by its west and east
+ports. The cluster answers requests and originates no traffic, so misses go
+back to the home agent.
 
-The design is not yet implemented. Every figure below is a target or an
-estimate, not a result.
+The function behind the ports is given in *LLC cluster specification*, the
+ports, encodings and registers in *LLC cluster interface*, and the placed
+coordinates in *Top floorplan*.
 
-Views
+Pins
+----
+
+The mesh ports stand at spine height on the west and east edges. The clock,
+reset, scan and test pins enter on the north edge at the central channel
+between the second and third slice columns. The budgets are the input and
+output delays of the functional (``func``) and scan shift (``shift``)
+constraints, counted from the mean clock arrival at the port registers. The
+minimum delays are 0 ps.
+
+============= ======================================== ===== ===================== ===== ==================== ================
+Interface     Pins                                     Count Edge, place (um)      Layer ``func`` budget      ``shift`` budget
+============= ======================================== ===== ===================== ===== ==================== ================
+west request  ``west_req_valid``, ``west_req_header``, 338   west,                 M4    450 ps               4 ns
+              ``west_req_data`` (in),                        y = 194.4 to 285.12
+              ``west_req_ready`` (out)
+west response ``west_rsp_valid``, ``west_rsp_header``, 282   west,                 M4    450 ps               4 ns
+              ``west_rsp_data`` (out),                       y = 194.4 to 285.12
+              ``west_rsp_ready`` (in)
+east request  ``east_req_*``, as for the west          338   east,                 M4    450 ps               4 ns
+                                                             y = 194.4 to 285.12
+east response ``east_rsp_*``, as for the west          282   east,                 M4    450 ps               4 ns
+                                                             y = 194.4 to 285.12
+clock         ``clk``                                  1     north, x = 483.344    M7    period 1.111 ns      period 10 ns
+reset         ``rst_n``                                1     north,                M5    1,111 ps maximum     4 ns
+                                                             x = 478.38 to 488.268       delay, no hold check
+scan          ``scan_in[15:0]`` (in),                  32    north, as ``rst_n``   M5    450 ps               4 ns
+              ``scan_out[15:0]`` (out)
+test          ``scan_en``, ``test_mode``               2     north, as ``rst_n``   M5    450 ps, held at 0    4 ns, held at 1
+============= ======================================== ===== ===================== ===== ==================== ================
+
+The inputs are timed as driven by ``BUFx4_ASAP7_75t_R`` and the outputs
+with a load of 10 fF. The clock uncertainty is 30 ps for setup and 8 ps for
+hold in both modes. The mesh ports are registered inside the block on both
+sides (the ingress port register and ``ready_q``, the egress output register
+and ``head_valid``), so the 450 ps outside the block are left to the mesh's
+register, wire and repeaters. The supply pins are given in `Supplies and
+bumps`_.
+
+Slice pins
+~~~~~~~~~~
+
+The slices are hardened inside the cluster and are not seen by the chip's
+router. Their views are handed over with the cluster's for timing across the
+hierarchy. The 1,047 signal pins of a slice are on its spine edge on
+M5, in six groups from west to east: west request, response, clock and
+reset, scan and test, configuration and east request. The supply pins are the
+slice's M6 straps. A budget is the share of the period spent in the top
+between its own register and the slice pin, as derived in *Partition port
+budgets*.
+
+=============== ========================================================= === ======== =========
+Interface       Slice pins                                                Dir ``func`` ``shift``
+=============== ========================================================= === ======== =========
+request         ``*_req_valid``, ``*_req_header``, ``*_req_data``         in  667 ps   6,000 ps
+credit          ``west_req_credit``, ``east_req_credit``                  out 667 ps   6,000 ps
+response        ``rsp_valid``, ``rsp_east``, ``rsp_header``, ``rsp_data`` out 667 ps   6,000 ps
+arbiter request ``rsp_west_request``, ``rsp_east_request``, ``rsp_beats`` out 667 ps   6,000 ps
+grant           ``rsp_west_grant``, ``rsp_east_grant``                    in  333 ps   3,000 ps
+configuration   ``rst_n``, ``cfg_insert_distant``, ``cfg_inject_*``       in  667 ps   6,000 ps
+status          ``cfg_init_done``, ``cfg_error_*``                        out 667 ps   6,000 ps
+scan in         ``scan_in``, ``scan_en``, ``test_mode``                   in  667 ps   6,000 ps
+scan out        ``scan_out``                                              out 667 ps   6,000 ps
+=============== ========================================================= === ======== =========
+
+Mesh traffic
+------------
+
+The mesh must accept responses without waiting for its requests to be
+accepted. Otherwise the two can block each other through a slice that both
+ports use. Requests from the two ports are ordered freely, and responses from
+different slices reach a port in any order. An ERROR response to a WRITE or
+FILL means that the request did not take effect. The handshake and the
+ordering rules are given in *LLC cluster interface*, sections Mesh handshake
+and Where requests meet.
+
+Clocks
+------
+
+============== ======== ========= ======================================
+Clock          Period   Mode      Source
+============== ======== ========= ======================================
+``clk``        1.111 ns ``func``  ``clk`` pin
+``clk``        10 ns    ``shift`` ``clk`` pin
+``sample_clk`` 8.889 ns ``func``  ``clk`` divided by 8 inside the block
+============== ======== ========= ======================================
+
+``clk`` enters on M7 at the north edge and runs down the central channel on
+M7 to a root at the spine centre. The cluster's tree reaches the top's
+registers and the eight slice clock pins, and each slice builds its own tree
+behind its pin. The timing views count their arcs from the ``clk`` pin with
+the cluster's tree inside, so the chip's tree ends at that pin. The clock
+must run whenever ``rst_n`` is low.
+
+The top's tree is built to a skew of 25 ps and a slew of 55 ps. The grant and
+request bus registers are clocked early and the egress storage and output
+registers late, as described in *LLC cluster specification*, section
+Clocks. Each slice's tree was planned for at most 250 ps of insertion delay
+and 30 ps of skew. It reaches its registers 256.1 to 259.7 ps after the first
+cell behind the slice's clock pin at SS, as recorded in *Whole sign-off*.
+
+The sensor's sample clock needs nothing from the chip. A 3-bit counter on
+``clk``, reset by the synchronized reset, drives ``sample_clk`` from its top
+bit through the clock buffer wrapper. ``sample_clk`` therefore has a 50% duty
+cycle and rises on the ``clk`` edge at which the counter reaches 4, which is
+the fourth edge after the synchronized reset is released and each eighth
+edge after that. The registers that cross between the two clocks load on the
+edge at which the counter wraps to 0. That is the falling edge of
+``sample_clk``, half a sample period from the rising edge that the sensor
+uses. Paths between the two clocks are timed as single-cycle paths between
+the nearest edges. In test mode the clock mux wrapper passes ``clk`` to
+``sample_clk``.
+
+Reset
 -----
 
-Both levels are handed over with the views below. ``make handoff`` collects
-them, with the sensor's views, the constraints of both modes and the flat
-timing reports, into ``build/handoff/``. Its ``manifest.txt`` lists every file
-with its checksum, the commit it was built from and the make target that
-wrote it.
+``rst_n`` is active low and may change at any time, because it enters only a
+2-flop synchronizer on ``clk``. It takes effect when it is low at one or more
+rising ``clk`` edges. After the synchronizer the reset is stretched to at
+least 16 cycles, however short the pulse, and reaches each slice's ``rst_n``
+pin through one more register. Both mesh ports close when the synchronized
+reset takes effect, two cycles after ``rst_n`` is sampled low, with
+``*_req_ready`` and ``*_rsp_valid`` held low. They open once all eight slices
+have initialized, which takes about 260 cycles after the slices leave reset. In
+the simulation recorded in *Scan shift and four-state checks*, ready first
+rose 277 cycles after the release of ``rst_n``.
 
-======= ==================================== =============================================
-View    ``llc_slice``                        ``llc_cluster``
-======= ==================================== =============================================
-GDS     routed slice                         routed top with the eight slices merged in
-LEF     abstract with pins and blockages on  abstract with the mesh, clock, reset and scan
-        M1 to M6, supply pins on M6          pins, supply pins and bumps on M9
-Liberty SS, TT and FF, from the routed slice SS, TT and FF, from the routed top
-        with extracted parasitics            with extracted parasitics
-netlist routed Verilog, scan stitched        routed Verilog, slices as instances
-SPEF    SS, TT and FF, one set of RC rules   SS, TT and FF of the top level, as for the
-                                             slice
-SDC     ``func`` and ``shift`` modes         ``func`` and ``shift`` modes
-======= ==================================== =============================================
+The design has two reset domains.
 
-The sensor views (LEF and SS, TT and FF Liberty) and its behavioural model are
-the team's own, written from the analog team's data sheet, and are handed
-over with the top. The sensor's layout comes from the analog team, so the
-top's GDS carries the sensor, and the SRAM macros that the kit provides only
-as abstracts, as cell references to be filled at chip level. The flat timing
-reports across the slices and the top, and the slice port budgets, are handed
-over with the views.
+============= ============================ =========================== ==================================================
+Reset         Set by                       Length                      Effect
+============= ============================ =========================== ==================================================
+main          ``rst_n``                    at least 16 ``clk`` cycles  Every register of the top and the slices is reset
+                                           after the synchronizer,     and the configuration registers take their reset
+                                           and the ports stay closed   values. Requests accepted before the reset are
+                                           until every slice is        never answered, and beats in flight are dropped.
+                                           initialized                 Each slice invalidates its 64 tag rows and writes
+                                                                       its 256 counter rows.
+sensor domain the main reset, or a write   16 ``clk`` cycles past the  The interface's code, done and busy are cleared,
+              of 1 to SENSOR_CONTROL [16]  main reset, or 16 cycles    ``start`` stays low for 8 sample cycles and one
+                                           from the write, released on flush conversion is run and discarded. Mesh
+                                           a sample clock boundary     traffic and the other registers are untouched.
+============= ============================ =========================== ==================================================
 
-The Liberty views hold their delay arcs without on-chip variation and their
-setup and hold arcs with it, so the chip derates the delay arcs of a view
-and not its checks. A clock-to-output table counts the block's own wire to
-the output pin as load. The chip's timing, which sees only the load beyond
-the pin, therefore has the cluster's scan outputs up to 80 ps early at SS and
-its mesh outputs up to 8 ps early. ``rst_n`` is bounded by a one-period
-maximum delay in the cluster's constraints, which a view cannot hold, so the
-chip's constraints must repeat it. The run record *Timing views against the
-flat timing* gives these figures.
-
-Clocks and resets
------------------
-
-============= ===============================================================
-Input         Requirement
-============= ===============================================================
-``clk``       1.111 ns (900 MHz) in functional mode and 10 ns (100 MHz) in
-              scan shift, running whenever ``rst_n`` is low
-``rst_n``     active low, may change at any time, and takes effect when it is
-              low at one or more rising ``clk`` edges
-``test_mode`` low in functional mode, high for the whole scan test
-``scan_en``   high during shift only
-============= ===============================================================
-
-``clk`` enters on the north edge at the central channel. The cluster builds
-its own tree from there to a root at the spine centre and to the slices, so
-the chip's tree must balance to the cluster's insertion delay given in its
-Liberty view. The sensor's sample clock is divided from ``clk`` inside the
-cluster and needs nothing from the chip.
-
-A reset holds both ports closed for at least 16 cycles and then until every
-slice is initialized, about 260 cycles more. Requests accepted before a reset
-are never answered, so the mesh must drop or reissue them.
+The mesh must drop or reissue the requests that were accepted before a main
+reset. After any reset the sensor takes a software start only after its
+flush conversion, about 17 sample cycles (about 140 ``clk`` cycles) after the
+reset ends.
 
 Supplies and bumps
 ------------------
 
-The cluster's power grid runs on M8 and M9, and its bumps land on M9 on a
-regular grid over the block. The sensor has its own supply ``VDD_SENSOR`` and
-return ``VSS_SENSOR``, each from a dedicated bump within 50 um of the sensor
-(centre at x = 626 um in the spine). Both rails are at core voltage and are
-separate from the core grid on every layer of the die. The package must keep
-them separate from ``VDD`` and ``VSS`` as far as the bumps.
+The cluster has four supply nets, all at core voltage (0.7 V at TT). ``VDD``
+and ``VSS`` form the core grid, which feeds the top's cells and the eight
+slices. ``VDD_SENSOR`` and ``VSS_SENSOR`` are the sensor's separate supply
+and return. All four are pins of the layout only and are not ports of the
+netlist. The core grid has rails on M1 and M2 and straps on M5, M8 and M9.
+Each slice takes its supply at its M6 pins from the M9 straps that cross
+it. The widths and pitches of the straps are given in *Top floorplan*,
+section Power grid.
 
-============================= =========================================================
-Supply item                   Figure
-============================= =========================================================
-core static drop in the block 3% per rail (1% in the slices, 2% at the top)
-sensor rails                  drop of ``VDD_SENSOR`` plus rise of ``VSS_SENSOR`` at the
-                              sensor pins at most 2%
-sensor current                2 mA (1.4 mW at TT, 0.7 V)
-SRAM power (estimate)         12.0 mW a slice, 96 mW for the cluster
-logic power                   from each level's own power analysis
-============================= =========================================================
+================================ ===== ====================================================
+Pins                             Layer Shape
+================================ ===== ====================================================
+``VDD``, ``VSS``                 M9    the core grid's straps under the bump columns
+``VDD_SENSOR``                   M9    the sensor straps across the pad of the supply bump
+``VSS_SENSOR``                   M9    the sensor straps across the pad of the return bump
+================================ ===== ====================================================
 
-The chip's own drop, from its supply to the bumps, comes on top of the
-figures above and is not part of the cluster's budget.
+The bumps form a regular grid centred on the die, and each bump lands on an
+M9 strap of its net.
 
-Port budgets
-------------
+================ ========================================================
+Item             Value
+================ ========================================================
+pitch            30.24 um in x, 32.4 um in y, pads of 15 um
+grid             31 columns and 14 rows, 434 bumps
+columns          x = 29.728 + 30.24 i um, i = 0 to 30
+rows             y = 29.48 + 32.4 j um, j = 0 to 13
+``VDD``          (i + j) even, 216 bumps
+``VSS``          (i + j) odd, 216 bumps
+``VDD_SENSOR``   column 20, row 7, at (634.528, 256.28) um
+``VSS_SENSOR``   column 20, row 6, at (634.528, 223.88) um
+================ ========================================================
 
-The mesh ports are registered inside the block on both sides. The chip must
-meet these budgets at the pins.
+The currents below are at TT and 0.7 V. The slice power is that of the
+slice's last whole sign-off run on the bench's workload (*Whole sign-off*),
+which counts the SRAMs with estimated figures. The top's figure is that of
+its power analysis in *Top, first route*, on a top that has since been
+rebuilt.
 
-====================== ===== ==============================================
-Ports                  Mode  Budget
-====================== ===== ==============================================
-``west_*``, ``east_*`` func  450 ps input and output delay against the mean
-                             clock arrival at the port registers
-``scan_*``             func  450 ps input and output delay
-every port             shift 4 ns input and output delay
-every input            both  driven by ``BUFx4_ASAP7_75t_R``
-every output           both  10 fF load
-====================== ===== ==============================================
+========================== ======================== ============ =========
+Load                       Rails                    Power        Current
+========================== ======================== ============ =========
+eight slices, 56.6 mW each ``VDD``, ``VSS``         about 453 mW 647 mA
+top cells                  ``VDD``, ``VSS``         21.85 mW     31 mA
+sensor                     ``VDD_SENSOR``,          1.4 mW       2 mA
+                           ``VSS_SENSOR``
+========================== ======================== ============ =========
 
-The west port pins are on the west edge and the east port pins on the east
-edge, both at spine height. ``clk``, ``rst_n``, ``scan_*``, ``scan_en`` and
-``test_mode`` are on the north edge at the central channel. The block uses
-every layer up to M9, so the chip routes no signal over it.
+The core rails thus carry about 680 mA, about 3.1 mA for each of the 216
+bumps of a rail. The static drop limit of 3% per core rail is split between
+the levels, because their drops add. The chip's drop, from its supply to
+the bumps, comes on top of these limits and is not part of the cluster's
+budget.
+
+============================================== ===== =============================================
+Rail                                           Limit Result (*Whole sign-off*)
+============================================== ===== =============================================
+core rails inside a slice                      1%    VDD 0.457%, VSS 0.431%
+core rails at the top                          2%    VDD 3.09%, VSS 2.55% at the spine ends, without
+                                                     the slices' current (open)
+``VDD_SENSOR`` drop plus ``VSS_SENSOR`` rise   2%    4.323 mV (0.618%)
+at the sensor pins (14 mV)
+============================================== ===== =============================================
+
+Sensor rails
+~~~~~~~~~~~~
+
+The sensor's rails are separate from the core grid on every layer. The core
+grid is kept out of a supply region that spans the sensor's keep-out and both
+of its bumps, and the region holds no rows. The supply bump is 18.3 um and
+the return bump 16.5 um from the sensor's centre, within the 50 um that the
+sensor needs. The package must keep both rails apart from ``VDD`` and
+``VSS`` as far as the bumps. The sensor's limit allows 7 ohm for both rails
+together between the bumps and the sensor pins.
+
+Keep-outs and layers
+--------------------
+
+The cluster routes its signals on M2 to M7 and carries its supply on M8 and
+M9. The slices inside it route on M2 to M6. The cluster's abstract blocks
+each layer that the block occupies over the whole outline, so the chip
+routes no wire over the cluster and reaches it only at its edge pins and its
+bumps.
+
+Inside the block the sensor has a keep-out of the macro and a 5 um halo
+(30 x 26 um). No cell is placed there, and M1 to M7 are blocked over it,
+apart from a corridor on its west side that only the sensor's 19 signal nets
+enter. These keep-outs lie inside the block and ask nothing of the chip.
 
 Scan
 ----
 
-The cluster has sixteen scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
-Chain k passes through chain k mod 2 of slice k/2 and then through about a
-sixteenth of the top's registers. Lockup latches inside the block join the
-parts across partition edges. In test mode the clock gates are transparent
-and the sensor's sample clock is ``clk``, so the sensor's pins are controlled
-and observed through the chains. The chain lengths are fixed when the chains
-are stitched after placement.
+The cluster has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, and
+shift runs at 10 ns. Chain k starts on an entry flop (``scan_entry_k``),
+passes chain k mod 2 of slice k/2, and leaves the slice through a lockup
+latch (``scan_lockup_k``). It then runs through the k-th of sixteen shares of
+the top's scan flops, taken from west to east, and ends on an exit flop
+(``scan_exit_k``) that drives ``scan_out[k]``. The entry and exit flops stand
+in the row nearest the scan pins, so the scan ports meet the 450 ps budget in
+``func`` with no exception.
 
-Known limits
-------------
+``test_mode`` is high for the whole scan test and low in functional mode. It
+opens the clock gates through their test enable and makes the clock mux
+pass ``clk`` to ``sample_clk``, so the sensor's inputs are driven by scan
+flops and its outputs are captured by scan flops. ``scan_en`` is high during
+shift only.
 
-* The SRAMs are the kit's abstract fakeram macros. Figures that depend on them
-  (SRAM timing, SRAM power and the IR drop) are estimates.
-* The cell counts (about 26,000 a slice and 14,000 at the top) are estimates,
-  and the top's may be about a quarter low. The first synthesis decides.
-* The sensor views are written from the data sheet. They must be checked
-  against the analog team's views when those are available.
-* A slice takes one lookup every two cycles, except when more counter
-  trainings miss the predictor's buffer in one counter bank than one every
-  four cycles. Issue then holds until the update queue drains.
-* The order between requests from the two ports is free, and responses from
-  different slices reach a port in any order.
-* An ERROR response to a WRITE or FILL means that it did not take effect. A
-  dirty line in a tag way with an uncorrectable error is lost, and the ERROR
-  is its only report.
-* The mesh must accept responses without waiting for requests to be
-  accepted. Otherwise the two can block each other through a slice that both use.
-* After any reset the sensor takes a start only after its flush conversion,
-  about 17 sample cycles (about 140 ``clk`` cycles) after the reset ends.
-* Misses are not handled in the cluster. They are answered MISS, or ACK for a
-  fill that bypasses the cache, and go back to the home agent.
+The lockup latch (``DLLx1_ASAP7_75t_R``) is open while ``clk`` is low and
+holds the slice's last bit for half a cycle, so that the slice's later clock
+can't race the top's first capture. In sign-off the top's worst setup paths
+ended on these latches, which borrow up to 10.7 ps (*Top, timing closure*).
+
+ASAP7's scan flop has only an inverted output, so a chain inverts at each
+flop, and the entry and exit flops each add one inverting bit. The last stage
+of the clock divider is left out of its chain with its scan input on its own
+D, because the tree clocks it about 300 ps ahead of the other registers as
+the source of ``sample_clk``. The chains are stitched by placement and are
+traced from the handed-over netlist, since no separate scan order file is
+handed over. On the placed top of the frozen RTL the chains held 4,258 to
+4,261 bits (*Scan shift and four-state checks*). The top of the last whole
+sign-off run shifted its 16 chains in 8,622 cycles with no error and with
+every sensor pin controlled and observed (*Whole sign-off*).
+
+Hand-off
+--------
+
+``make handoff`` builds both levels to their final databases and views, runs
+the flat timing, and copies the files below into ``build/handoff/``. Its
+``manifest.txt`` lists every file with the commit it was built from (marked
+``dirty`` when the tree had changes), the make target that wrote it, its
+sha256 and its source. The manifest also repeats the verdict line of the flat
+timing report. The files are copied whatever that verdict is, and the flat
+timing target fails the sign-off by itself where it misses.
+
+=========================== =================================================================
+Folder                      Files
+=========================== =================================================================
+``llc_cluster/``            ``llc_cluster.odb`` and ``.gds`` (routed top with the slices
+                            merged in), ``.lef``, ``.v``, ``_ss``, ``_tt`` and ``_ff``
+                            ``.lib`` and ``.spef``, ``_func.sdc`` and ``_shift.sdc``
+``llc_slice/``              ``llc_slice.odb`` and ``.gds``, ``.lef``, ``.v``, ``_ss``,
+                            ``_tt`` and ``_ff`` ``.lib`` and ``.spef``, ``_func.sdc`` and
+                            ``_shift.sdc`` (also copied as ``llc_slice_budgets_func.sdc``
+                            and ``llc_slice_budgets_shift.sdc``), ``llc_slice_budgets.tcl``
+``thermal_voltage_sensor/`` the sensor's ``.lef``, its ``_ss``, ``_tt`` and ``_ff``
+                            ``.lib`` and its behavioural model ``.sv``
+``flat_timing/``            the flat timing of both levels in both modes at SS and FF
+                            (``.tsv`` and ``_paths.txt`` a session) and the summary
+                            ``flat_timing.txt``
+=========================== =================================================================
+
+The GDS holds the fakeram SRAM macros and the sensor as empty cell
+references, to be filled at chip level, because the kit gives the SRAMs only
+as abstracts and the sensor's layout comes from the analog team. The sensor's
+LEF, Liberty views and behavioural model are written from its data sheet.
+
+Corners and modes
+~~~~~~~~~~~~~~~~~
+
+=============== ====================================== ==========================================
+View            Corners                                Modes
+=============== ====================================== ==========================================
+GDS, database,  any                                    any
+LEF
+netlist         any                                    both, with the scan chains stitched
+SPEF            SS, TT and FF, from one RC model, so   both
+                the three files are the same
+Liberty         SS, TT and FF                          ``func`` only, written from the functional
+                                                       constraints without driving cells
+SDC             any                                    one file for each of ``func`` and
+                                                       ``shift``
+sensor Liberty  SS, TT and FF, with the data sheet's   any
+                figures unchanged at every corner
+flat timing     SS and FF                              ``func`` and ``shift``
+=============== ====================================== ==========================================
+
+The layout was repaired at SS and FF, and the sign-off timing runs both modes
+at SS, TT and FF (*Top, timing closure*).
+
+View limits
+~~~~~~~~~~~
+
+The run record *Timing views against the flat timing* compares the port arcs
+of both levels' Liberty views with a flat timing of the routed top. It found
+these limits, which the chip's timing must allow for.
+
+* The Liberty views hold their delay arcs without on-chip variation and their
+  setup and hold arcs with it. The chip must derate the delay arcs of a view
+  (1.05 late, 0.95 early), and not its checks. Without the derate a view's
+  clock-to-output is 5% short.
+* The top view's clock-to-output tables count the block's wire to the
+  output pin as load, while the chip's timing sees only the load beyond the
+  pin. At the 10 fF port load the top view's ``scan_out`` arcs are 38 to
+  80 ps early at SS and 34 to 59 ps early at FF, and its mesh outputs up to
+  8.3 ps early. The slice view is hardly touched, because no slice output has
+  more than 0.9 fF of wire inside the slice.
+* ``rst_n`` is bounded in the functional constraints by a ``set_max_delay
+  -ignore_clock_latency`` of one period (1,111 ps) with no hold check. The top
+  view turns this into a plain setup arc 433.7 ps looser than the bound, so
+  the chip's constraints must repeat the bound from its reset source to the
+  ``rst_n`` pin.
+* ``scan_en`` and ``test_mode`` have no arcs in either view, because the
+  functional constraints hold them at 0. The slice view also has no setup or
+  hold arc for bits 0 to 5 of both request headers, which drive no cell.
+* The TT views, the ``shift`` mode and the sensor's views were not compared.
+  The comparison ran before the slice's port budgets were moved to one
+  source, so it must be run again on the handed-over views.
+
+The SDC files depend on files outside themselves. The constraints of both
+levels source ``/opt/signoff/sdc.tcl``, an installed file of the sign-off
+tool, for ``at_mean_arrival``, which gives the port delays their reference
+at the mean clock arrival. The chip's timing must provide that procedure or
+replace its calls. The slice's constraints also source
+``constraints/llc_slice_budgets.tcl`` by its path in the repository, while the
+hand-off carries it as ``llc_slice/llc_slice_budgets.tcl``, so that path must
+be adjusted where the files are read. No constraints are given for capture
+with ``test_mode`` high and ``scan_en`` low.
+
+Estimates
+---------
+
+The following rest on estimates.
+
+* The SRAMs are the kit's fakeram macros, whose views are abstract and
+  typical only. Their cells carry twice the derate in the slice's constraints
+  (0.90 early, 1.10 late), and the slack of a path through an SRAM is an
+  estimate.
+* The SRAM power is estimated at 12.0 mW a slice and 96 mW for the cluster
+  (*LLC cluster specification*, section Layers and power). The slice power
+  of 56.6 mW, the currents above and the IR figures include it.
+* The sensor's views carry its data sheet's figures at every corner, so the
+  cluster's constraints derate the macro as a typical-only view (0.90 early,
+  1.10 late). They must be checked against the analog team's views when those
+  are available.
+* The top's power figure comes from a top that has since been rebuilt.
+
+Open items
+----------
+
+The slice is signed off. The top's last whole sign-off run, recorded in
+*Whole sign-off*, was stopped in its DRC, so the top is not yet signed off.
+Besides the static drop of the core rails (see `Supplies and bumps`_) and the
+slices' insertion delay (see `Clocks`_), that run left these items open.
+
+============= ===================================================================
+Item          Figure
+============= ===================================================================
+setup at SS   -13.6 ps on 28 ends, on responses from the west slices into the
+              east egress storage
+flat timing   setup -13.3 ps at SS (the top's miss), hold -10.8 ps at FF on
+              ``scan_in``, which the top's sign-off meets because it counts input
+              delays from the top's own mean clock arrival
+slice budgets exceeded at SS in flat timing (request 851 ps and response 885 ps
+              against 667 ps, grant 403 ps against 333 ps), while the flat paths
+              meet
+============= ===================================================================

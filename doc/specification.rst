@@ -591,7 +591,7 @@ register arrival.
 The top's tree has three groups of sinks. Most registers share the common
 arrival. The grant registers of the arbiters and the request bus registers of
 the ingress (``u_*_arbiter.grant*`` and ``u_*_ingress.bus_*``, 708 registers)
-are clocked early: after the tree is built they are moved, leaf by leaf,
+are clocked early. After the tree is built they are moved, leaf by leaf,
 behind leaf buffers of their own that hang three levels above their leaf.
 These registers drive the grant pins, which have a third of the period, and
 the request bus across up to 800 um of spine to the far slices, while the
@@ -651,7 +651,7 @@ The arbiter loop takes two cycles. One cycle was not possible, because about
 222 ps that 60% slice budgets leave the top. In the second cycle the slice
 updates its request register from the grant pin directly, which needs more
 than the 444 ps that other inputs get. The grant pins therefore get their
-own split: the top's registered grant and 340 um of wire need about 200 ps of
+own split. The top's registered grant and 340 um of wire need about 200 ps of
 the 333 ps (30%) left to the top, and the slice gets 778 ps less the setup
 uncertainty, as *Partition port budgets* derives.
 The wire delays here follow the repeater plan in *Top floorplan*, section Spine repeaters.
@@ -685,10 +685,11 @@ its commit.
 Commit           Change after the freeze, and its reason
 ================ ==================================================================
 ff6f64a          the ingress registers each request beat at the port before the
-                 hash and credit check (timing report of the top: -100.1 ps at SS
-                 from the request header ports); the hit latency becomes 12 cycles
+                 hash and credit check (timing report of the top, -100.1 ps at SS
+                 from the request header ports), and the hit latency becomes 12
+                 cycles
 5ad048d          the port register takes the beat in every cycle, without the
-                 request valid as its load enable (timing report: -85.4 ps at SS
+                 request valid as its load enable (timing report, -85.4 ps at SS
                  from ``east_req_valid``)
 ================ ==================================================================
 

@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. ``runs/signoff.csv`` holds the main
 figures of the last whole sign-off run of each level, written by that run
 (``signoff run --record``), and the next whole run is held to them. Slack is in ps at SS for setup and at
-FF for hold, with 5% OCV and the specification's uncertainty; overflow is the
+FF for hold, with 5% OCV and the specification's uncertainty. Overflow is the
 global router's, and DRC counts the router's markers. Each run has its record
 beside this table.
 
