@@ -8,7 +8,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all ci signoff signoff-slice signoff-top synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
-        views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top \
+        views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top ir-map-top \
         model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation FORCE
 .DELETE_ON_ERROR:
 
@@ -204,6 +204,13 @@ image-top: $(top_DIR)/final.odb flow/scripts/layout_image.tcl
 	    LAYOUT_LEFS="$(slice_DIR)/views/llc_slice.lef $(EXTRA_LEFS_top)" \
 	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(top_DIR)/final_image.log 2>&1
 
+# drop map of one core rail of the top, from the IR report of a sign-off run
+IR_MAP_NET ?= VDD
+ir-map-top:
+	$(PYTHON) flow/scripts/ir_map.py --voltage $(SIGNOFF_OUT)/ir/$(IR_MAP_NET).voltage.csv --def $(top_DIR)/final.def \
+	    --lef $(slice_DIR)/views/llc_slice.lef $(EXTRA_LEFS_top) --supply $(if $(filter VSS,$(IR_MAP_NET)),0,0.7) \
+	    --scale-mv 14 --out doc/images/llc_cluster_ir_$(shell echo $(IR_MAP_NET) | tr A-Z a-z).png
+
 # floorplan and scan targets of the placed slice
 check-slice: $(slice_DIR)/place.odb
 	$(PYTHON) flow/scripts/check_floorplan.py --def $(slice_DIR)/place.def --settings flow/slice/settings.tcl \
@@ -246,16 +253,20 @@ ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 OWN_CHECKS = flat-timing check-top sensor-drop keepout-top scan-shift-slice scan-shift-top four-state \
     four-state-netlist slvt-slice slvt-top outline-top equiv-top check-slice
 SIGNOFF_JOBS ?= 4
+# The slice's run goes beside the top's layout. The top's DRC deck runs on about 930 windows of about
+# 75 s each, so its run takes as many cores as the machine spares.
+SLICE_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 12
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 
 signoff-slice: final-slice views-slice
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_slice || \
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_slice || \
 	    echo "sign-off llc_slice" >> $(SIGNOFF_FAILED)
 
 signoff-top: final-top signoff-slice
-	$(SIGNOFF) run signoff/llc_cluster.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_cluster || \
+	$(SIGNOFF) run signoff/llc_cluster.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_cluster || \
 	    echo "sign-off llc_cluster" >> $(SIGNOFF_FAILED)
 
 signoff: signoff-top

@@ -228,25 +228,43 @@ The core rails ``VDD`` and ``VSS`` form one grid. The sensor's supply
 ``VDD_SENSOR`` and return ``VSS_SENSOR`` are separate nets with their own
 straps and bumps, and the core grid is kept out of the whole supply region.
 
-======== ====================================== ======== ======================
-Layer    Use                                    Width    Pitch
-======== ====================================== ======== ======================
-M1, M2   rails along every row edge             0.018    0.27
-M5       straps in the spine, rails to M8       0.12     10.8 a pair
-M8       a pair under every bump row            1.6      32.4 a pair
-M9       a pair under every bump column         1.6      30.24 a pair
-M8       sensor straps over the macro           2        3
-M8       three sensor straps under each sensor  2        5
+======== ============================================ ======== ======================
+Layer    Use                                          Width    Pitch
+======== ============================================ ======== ======================
+M1, M2   rails along every row edge                   0.018    0.27
+M5       straps in the spine and channels, to M8      0.216    5.4 a pair
+M7       three pairs at the middle of each slice      0.544    1.28 a pair
+M8       a pair under every bump row, and a pair      1.6      32.4 a pair
+         halfway between rows on every other gap,
+         outside the slices
+M8       a pair in every gap between the supply pin   1.7      5.4 a pair
+         pairs of a slice
+M9       a pair under every bump column               1.6      30.24 a pair
+M9       two pairs between each two bump columns      1.6      10.08 from the column
+M8       sensor straps over the macro                 2        3
+M8       three sensor straps under each sensor        2        5
          pad, at its feed points
-M9       five sensor straps under the sensor    2        3
+M9       five sensor straps under the sensor          2        3
          bump column
-======== ====================================== ======== ======================
+======== ============================================ ======== ======================
 
-In each pair VDD lies 2.4 um west of (or south of) the bump line and VSS 2.4
-um east of (or north of) it. The vias between M5, M8 and M9, and the via
-stacks from M9 down to the slices' M6 supply pins, have a cut pitch of
-0.114 um, as the ASAP7 deck requires above M6. The slices take their supply
-from every M9 strap that crosses them.
+In each core pair on M8 and M9 VDD lies 2.4 um west of (or south of) its line
+and VSS 2.4 um east of (or north of) it. The lines are the bump rows and
+columns and, for the added M9 pairs, the lines a third and two thirds of the
+way to the next column. The slice pairs on M8 have VDD below, 1.0 um from VSS.
+The vias between M5, M7, M8 and M9 have a cut pitch of 0.114 um, as the ASAP7
+deck requires above M6. The M8 straps over a slice cross every M9 strap above
+it, and the M7 pairs at its middle join those straps to each of the slice's
+M6 supply pins. The core grid's M8 stops at the slices, and no via stack runs
+from M9 straight down to a slice pin, because its M8 pad would sit closer to
+the slice's M8 straps than the layer's spacing allows.
+
+The slice pins come in pairs, ``VSS`` 0.096 um below ``VDD`` in the slice's
+own frame, every 5.4 um. The M8 pairs fill the gaps between them, 0.164 um
+clear of the pins on each side. The gaps lie 0.366 um higher in the flipped
+bottom row, so the slices of each orientation have a grid of their own. The
+M7 straps are on the routing tracks, with ``VSS`` over the middle of the
+slice (x = 113.832 um in its frame) and ``VDD`` 0.64 um to either side.
 
 The sensor's M8 straps cross the macro and both of its M7 supply pins. The
 ``VDD_SENSOR`` straps lie in the half of the pins toward the supply bump above
@@ -261,8 +279,8 @@ share them by height. The supply straps run from the top of the supply pad
 down over the supply M8 straps, and the return straps from the bottom of the
 return pad up over the return M8 straps. Under each pad three M8 straps, at
 the pad centre and 5 um to either side, tie the five M9 straps together at
-the feed points. Every crossing takes the core grid's M8 to M9 via, widened by
-whole cuts.
+the feed points. Every crossing takes the core grid's M8 to M9 via of 1.6 x
+1.6 um, widened by whole cuts.
 
 ============== ========================= ================= ========================
 Rail           M8 over the macro, y (um) M9 straps, y (um) M8 under the pad, y (um)
@@ -277,8 +295,122 @@ straps over the macro run from x = 619.192 to 641.528 um.
 An estimate with the resistances and feed model of the sign-off's static IR
 check gives a drop of 4.32 mV for the two rails together (0.62%) on the power
 grid stage's database. The earlier rails, one M9 strap for each, dropped
-17.2 mV on the routed top. The routed figure of the present rails is left to
-the sign-off run.
+17.2 mV on the routed top.
+
+Grid sizing
+~~~~~~~~~~~
+
+The grid is sized at the typical corner (0.7 V), for a drop of at most 2% (14
+mV) on each core rail at the top. Each slice draws the 56.64 mW of its own
+power analysis, and the top's cells draw 26.6 mW, a quarter of it in each end
+of the spine, where the ingress and egress registers sit.
+
+==================================== ========== ============ =============
+Load on each core rail               Power (mW) Current (mA) Share
+==================================== ========== ============ =============
+one slice                            56.64      80.9
+eight slices                         453.1      647.3        94.5%
+top cells                            26.6       38.0         5.5%
+top cells, west end (x < 91 um)      6.9        9.8
+top cells, east end (x > 847 um)     7.2        10.3
+total                                479.7      685.3
+==================================== ========== ============ =============
+
+Each core rail has 216 bumps at 30.24 x 32.4 um, 3.2 mA a bump on average,
+and three feed points a bump on the strap under its pad (648 a rail, see
+Bumps). The wire resistances are those of the platform's RC file, turned into
+sheet resistance at the layer's minimum width. That file gives none for M8
+and M9, and the estimate takes M7's value for both. With it the estimate
+below matched the sign-off's pin voltages of the last routed top to 0.3 mV
+rms over its 368,882 cell pins.
+
+========== ==================== ========================
+Layer, cut Sheet or cut (ohm)   Wire as drawn (ohm/um)
+========== ==================== ========================
+M1         1.27                 70.4 (0.018 um rail)
+M2         0.83                 46.2 (0.018 um rail)
+M5         0.46                 2.14 (0.216 um strap)
+M6         0.38                 1.32 (0.288 um slice pin)
+M7         0.40                 0.74 (0.544 um strap)
+M8, M9     0.40                 0.25 (1.6 um), 0.24 (1.7 um)
+V4, V5     11.8 a cut
+V6, V7     8.2 a cut
+V8         6.3 a cut
+========== ==================== ========================
+
+The static IR check takes a slice's current at the middle of each of its 35
+supply pins, 2.3 mA a pin. On the earlier grid that current reached the
+middle along the pins alone, from the nearest M9 strap of the rail, 5.7 um
+away for ``VDD`` of ``u_slice_4`` (7.5 ohm a pin). That path gave most of the
+23.1 mV, 3.30%, that the sign-off read there, and the drop of each slice
+followed the distance from its middle to an M9 strap of the rail. The grid
+therefore takes the current up at the middle and carries it sideways on M8.
+
+===================== ========================================== =========
+Part of the path      Size                                       Drop (mV)
+===================== ========================================== =========
+slice pin up to M8    0.34 to 0.39 um of pin to the M7 straps,   2.3
+                      32 cuts a crossing (0.26 ohm) and two
+                      crossings a pin, then 1.2 um or less of M7
+                      and 75 cuts to M8
+M8 across the slice   35 straps a rail, 1.7 um, to an M9 strap   3.2
+                      at most 5.8 um away
+M9 and bumps          three straps a rail in every 30.24 um,     5.5
+                      196 or 210 cuts to each M8 strap
+slice middle, total                                              11.0
+M1, M2 rails and M5   rails at most 2.7 um to a strap, M5 at     6.0
+in the spine end      most 16.2 um to M8, M5 to M8 stack of
+                      28 cuts a level (about 1.0 ohm)
+M8 and M9 to the end  M8 up to 30 um from the last column        4.9
+spine end, total                                                 10.9
+===================== ========================================== =========
+
+The parts come from the solved grid with the layers above them set to a
+negligible resistance, so the parts of a path add up to its total.
+The solve is a resistive network of the whole grid with the routed top's
+cell powers and the bump feed points, and it draws a slice's current evenly
+at the middles of its pins, where the sign-off's model shares it by the
+pins' conductance. It is the stricter of the two. Shared as the sign-off
+shares it, the current of a slice gives 4.5 to 7.7 mV on ``VDD`` and 5.8 to
+9.5 mV on ``VSS`` at the slice middles of the present grid.
+
+=========== ======================== ========================================= =========
+Rail        Grid                     Worst place                               Drop (mV)
+=========== ======================== ========================================= =========
+``VDD``     earlier, sign-off        ``u_slice_4`` middle (123.77, 99.54)      23.1
+``VDD``     earlier, sign-off        spine west end (2.7, 243.8)               21.7
+``VDD``     earlier, estimate        slice middles                             43.1
+``VSS``     earlier, estimate        slice middles                             42.5
+``VDD``     present, estimate        ``u_slice_4`` middle (123.77, 99.54)      11.0
+``VDD``     present, estimate        spine east end (959.4, 240.6)             10.9
+``VSS``     present, estimate        ``u_slice_7`` middle (841.75, 99.93)      10.5
+``VSS``     present, estimate        spine west end (3.8, 243.5)               9.5
+``VDD``     present, sign-off        spine east end (958.2, 243.8)             9.85
+``VDD``     present, sign-off        ``u_slice_4`` middle (123.77, 99.54)      7.1
+=========== ======================== ========================================= =========
+
+The sign-off run on the routed top with the present grid took 480 mW in all.
+Its drop of ``VDD`` is drawn below, from no drop (blue) to 14 mV (red), with
+each slice coloured by the drop at its middle.
+
+.. image:: images/llc_cluster_ir_vdd.png
+
+The grid costs routing in the spine and at the slice middles. The share of
+each signal layer's area taken by supply wires and via pads is given below
+for the spine between the slice halos and for the area over the slices, each
+shape counted once, so a pad on a strap counts twice. With their spacing the
+M5 straps take about 12 of the 112 M5 tracks in every 5.4 um of the spine,
+against 8 of 225 in every 10.8 um before. The M7 pairs take 3.7 um, 59
+tracks, at the middle of each slice. The M6 to M9 stacks of the earlier grid
+took M6 and M7 pads over every slice pin under an M9 strap.
+
+===== ================ ================ ================ ================
+Layer Spine, earlier   Spine, present   Slices, earlier  Slices, present
+===== ================ ================ ================ ================
+M5    2.53%            8.75%            0                0
+M6    0.20%            1.28%            0.52%            0.08%
+M7    0.08%            0.75%            0.91%            1.92%
+===== ================ ================ ================ ================
 
 Bumps
 -----

@@ -53,14 +53,72 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing 
     -offset $half_row_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch_x \
     -offset $m9_offset -starts_with POWER
+
+# M9 pairs between the bump columns
+# They carry no bump but take the slices' current up and down to the M8 straps next to a bump.
+set m9_pair_pitch [expr {$bump_pitch_x / $m9_pairs_per_column}]
+for {set pair 1} {$pair < $m9_pairs_per_column} {incr pair} {
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch_x \
+        -offset [expr {$m9_offset + $pair * $m9_pair_pitch}] -number_of_straps [expr {$bump_columns - 1}] \
+        -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices, fed on their M6 pins from the M9 straps above them
-define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE
-add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.114
+# slices
+# The static IR check draws a slice's current at the middle of each M6 supply pin, so M7 pairs take
+# the pins up to M8 there, and M8 pairs in the gaps between the pin pairs carry it from the M9 straps.
+# The gaps shift in the flipped row, hence a grid for each orientation.
+set slice_lib_master [$db findMaster $slice_master]
+set slice_height [microns [$slice_lib_master getHeight]]
+set slice_centre [expr {[microns [$slice_lib_master getWidth]] / 2}]
+set pin_spans {}
+foreach mterm [$slice_lib_master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            lappend pin_spans [list [microns [$shape yMin]] [microns [$shape yMax]]]
+        }
+    }
+}
+set centre_offset [expr {$slice_centre - $slice_centre_pitch / 2}]
+foreach orient {R0 MX} {
+    set spans {}
+    foreach span $pin_spans {
+        lassign $span bottom top
+        if {$orient eq "MX"} {
+            lassign [list [expr {$slice_height - $top}] [expr {$slice_height - $bottom}]] bottom top
+        }
+        lappend spans [list $bottom $top]
+    }
+    set spans [lsort -real -index 0 $spans]
+    set gap_centres {}
+    set previous_top [lindex $spans 0 1]
+    foreach span [lrange $spans 1 end] {
+        lassign $span bottom top
+        if {$bottom - $previous_top >= 2 * $slice_strap_width + $slice_strap_spacing} {
+            lappend gap_centres [expr {($bottom + $previous_top) / 2}]
+        }
+        set previous_top [expr {max($previous_top, $top)}]
+    }
+    if {[llength $gap_centres] < 2} {
+        error "pdn: the gaps between the slice pin pairs do not hold an M8 pair"
+    }
+    set gap_pitch [expr {[lindex $gap_centres 1] - [lindex $gap_centres 0]}]
+
+    define_pdn_grid -name slice_$orient -macro -cells $slice_master -orient $orient -voltage_domains CORE
+    add_pdn_stripe -grid slice_$orient -layer M7 -width $slice_centre_width \
+        -spacing [expr {$slice_centre_pitch / 2 - $slice_centre_width}] -pitch $slice_centre_pitch \
+        -offset $centre_offset -number_of_straps $slice_centre_pairs -snap_to_grid -starts_with POWER
+    add_pdn_stripe -grid slice_$orient -layer M8 -width $slice_strap_width -spacing $slice_strap_spacing \
+        -pitch $gap_pitch -offset [expr {[lindex $gap_centres 0] - ($slice_strap_width + $slice_strap_spacing) / 2}] \
+        -starts_with POWER
+    add_pdn_connect -grid slice_$orient -layers {M6 M7}
+    add_pdn_connect -grid slice_$orient -layers {M7 M8} -cut_pitch 0.114
+    add_pdn_connect -grid slice_$orient -layers {M8 M9} -cut_pitch 0.114
+}
 
 # sensor rails
 # The core grid leaves out the whole sensor region. M8 straps of the sensor's own domain, each of
@@ -152,7 +210,7 @@ proc crossing_via {size} {
         foreach box [$wire getWires] {
             if {[$box isVia] && [$box getBlockVia] ne "NULL"
                 && [[[$box getBlockVia] getBottomLayer] getName] eq "M8"
-                && [$box getDX] >= $size && [$box getDY] >= $size} {
+                && [$box getDX] == $size && [$box getDY] == $size} {
                 return [$box getBlockVia]
             }
         }

@@ -31,13 +31,19 @@ set scan_chains 16
 
 # power grid
 set tap_distance 25
-set rail_strap_width 0.12
-set rail_strap_pitch 10.8
+set rail_strap_width 0.216
+set rail_strap_pitch 5.4
 set strap_width 1.6
 set strap_offset 2.4
 set bump_pitch_x 30.24
 set bump_pitch_y 32.4
 set bump_size 15.0
+set m9_pairs_per_column 3
+set slice_strap_width 1.7
+set slice_strap_spacing 1.0
+set slice_centre_width 0.544
+set slice_centre_pitch 1.28
+set slice_centre_pairs 3
 set sensor_strap_width 2.0
 set sensor_strap_spacing 1.0
 set sensor_feed_offsets {-5.0 0.0 5.0}
