@@ -387,13 +387,15 @@ Rail        Grid                     Worst place                               D
 ``VSS``     present, estimate        spine west end (3.8, 243.5)               9.5
 ``VDD``     present, sign-off        spine east end (958.2, 243.8)             9.85
 ``VDD``     present, sign-off        ``u_slice_4`` middle (123.77, 99.54)      7.1
+``VSS``     present, sign-off        spine west end (5.2, 241.9)               10.1
+``VSS``     present, sign-off        ``u_slice_3`` middle                      7.6
 =========== ======================== ========================================= =========
 
 The sign-off run on the routed top with the present grid took 480 mW in all.
-Its drop of ``VDD`` is drawn below, from no drop (blue) to 14 mV (red), with
-each slice coloured by the drop at its middle.
+Its drop of ``VSS``, the worse rail, is drawn below, from no drop (blue) to
+14 mV (red), with each slice coloured by the drop at its middle.
 
-.. image:: images/llc_cluster_ir_vdd.png
+.. image:: images/llc_cluster_ir_vss.png
 
 The grid costs routing in the spine and at the slice middles. The share of
 each signal layer's area taken by supply wires and via pads is given below
