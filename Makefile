@@ -256,7 +256,7 @@ SIGNOFF_JOBS ?= 4
 # The slice's run goes beside the top's layout. The top's DRC deck runs on about 930 windows of about
 # 75 s each, so its run takes as many cores as the machine spares.
 SLICE_SIGNOFF_JOBS ?= 6
-TOP_SIGNOFF_JOBS ?= 12
+TOP_SIGNOFF_JOBS ?= 14
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 
 signoff-slice: final-slice views-slice

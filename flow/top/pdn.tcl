@@ -64,7 +64,9 @@ for {set pair 1} {$pair < $m9_pairs_per_column} {incr pair} {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# The grid has no M6 strap, so each M5 to M8 stack leaves an M6 pad across the horizontal layer, which may
+# be at most 0.64 um wide. Five rows of cuts keep it to 0.51 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $rail_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices

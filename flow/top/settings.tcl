@@ -33,6 +33,7 @@ set scan_chains 16
 set tap_distance 25
 set rail_strap_width 0.216
 set rail_strap_pitch 5.4
+set rail_stack_rows 5
 set strap_width 1.6
 set strap_offset 2.4
 set bump_pitch_x 30.24
