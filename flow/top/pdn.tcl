@@ -70,9 +70,10 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $rail_stac
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
-# The static IR check draws a slice's current at the middle of each M6 supply pin, so M7 pairs take
-# the pins up to M8 there, and M8 pairs in the gaps between the pin pairs carry it from the M9 straps.
-# The gaps shift in the flipped row, hence a grid for each orientation.
+# M7 pairs take the slice's M6 supply pins up to M8 along their whole length, one pair every
+# slice_feed_pitch with one at the middle, and M8 pairs in the gaps between the pin pairs carry the
+# current from the M9 straps. The pins draw current all along, while the static IR check draws it at
+# their middles. The gaps shift in the flipped row, hence a grid for each orientation.
 set slice_lib_master [$db findMaster $slice_master]
 set slice_height [microns [$slice_lib_master getHeight]]
 set slice_centre [expr {[microns [$slice_lib_master getWidth]] / 2}]
@@ -85,7 +86,7 @@ foreach mterm [$slice_lib_master getMTerms] {
         }
     }
 }
-set centre_offset [expr {$slice_centre - $slice_centre_pitch / 2}]
+set feed_offset [expr {fmod($slice_centre - $slice_centre_pitch / 2, $slice_feed_pitch)}]
 foreach orient {R0 MX} {
     set spans {}
     foreach span $pin_spans {
@@ -112,8 +113,8 @@ foreach orient {R0 MX} {
 
     define_pdn_grid -name slice_$orient -macro -cells $slice_master -orient $orient -voltage_domains CORE
     add_pdn_stripe -grid slice_$orient -layer M7 -width $slice_centre_width \
-        -spacing [expr {$slice_centre_pitch / 2 - $slice_centre_width}] -pitch $slice_centre_pitch \
-        -offset $centre_offset -number_of_straps $slice_centre_pairs -snap_to_grid -starts_with POWER
+        -spacing [expr {$slice_centre_pitch / 2 - $slice_centre_width}] -pitch $slice_feed_pitch \
+        -offset $feed_offset -snap_to_grid -starts_with POWER
     add_pdn_stripe -grid slice_$orient -layer M8 -width $slice_strap_width -spacing $slice_strap_spacing \
         -pitch $gap_pitch -offset [expr {[lindex $gap_centres 0] - ($slice_strap_width + $slice_strap_spacing) / 2}] \
         -starts_with POWER

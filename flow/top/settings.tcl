@@ -44,7 +44,7 @@ set slice_strap_width 1.7
 set slice_strap_spacing 1.0
 set slice_centre_width 0.544
 set slice_centre_pitch 1.28
-set slice_centre_pairs 3
+set slice_feed_pitch 15.12
 set sensor_strap_width 2.0
 set sensor_strap_spacing 1.0
 set sensor_feed_offsets {-5.0 0.0 5.0}
