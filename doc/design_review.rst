@@ -7,8 +7,11 @@ worked concrete cases through it and reported only faults that they could
 show, each with its failing case. The first review found DR1 to DR10. A second
 review of the amended plan found R1 to R6. The changes made after the RTL
 freeze (the ingress port register, and the early and late clock leaves of the
-top) had a review of their own, which found R7 and R8. Each fix is written
-into *LLC cluster specification* and *LLC cluster interface*.
+top) had a review of their own, which found R7 and R8. The resized top grid
+and the spine repeater plan had a review of their own, given only the
+requirements and the changed sections of *Top floorplan*, which found G1 to
+G10 (the second table). Each fix is written into *LLC cluster specification*,
+*LLC cluster interface* or *Top floorplan*.
 
 A finding is rated high where it gives a wrong result or misses a stated
 requirement in ordinary operation, and medium where it does so only in a
@@ -203,8 +206,10 @@ record that covers it.
        at its M6 supply pins in the top's analysis, and the top grid is sized
        for it.
      - static IR of the top with the slice currents (the sign-off command
-       applies a hardened block's own run's power at its supply pins)
-     - fixed in the plan; not yet measured
+       applies a hardened block's own run's power at its supply pins),
+       *Top, timing closure*, section Spine, correlation and grid
+     - fixed; a trial top read 1.41% and 1.44%, the whole run is in
+       *Whole sign-off*
    * - R6
      - A queued training writes its word back two cycles after its read. When
        that slot falls on an edge taken by a fill read, the write misses its
@@ -253,3 +258,90 @@ about 1,000 slice pins against about 4,400 M5 tracks on the spine edge, the
 1,250 bus wires past the sensor keep-out, the request and response crossings
 at about 520 to 560 ps of the top's 667 ps, the hit latency of 10 or 11
 cycles, and two sample clock edges inside the 16-cycle reset stretch.
+
+Grid and repeater review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 35 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Response
+     - State
+   * - G1
+     - The slice pins met the grid only at the slice middle, where the static
+       IR check draws a slice's current, while the pins draw it all along.
+       Spread evenly, about 59 to 87 mV would fall along a 0.288 um pin that
+       no check sees.
+     - major
+     - An M7 pair now takes the pins up to the M8 pairs every 15.12 um across
+       the slice, one of them at the middle. Spread evenly, a pin then drops
+       about 0.4 mV between two feeds.
+     - fixed (17cc4f7)
+   * - G2
+     - The plan does not give the levels' shares of the 3% static drop or the
+       voltage at which they are taken.
+     - major
+     - The shares are the specification's limits, 2% for the top and 1% for
+       the slice on each core rail, both at the typical corner (0.7 V) at
+       which the sign-off command takes them. The slice's own run reads
+       0.46% and 0.43%. The plan now says so.
+     - answered
+   * - G3
+     - The source and corner of the slice power, hot leakage and the M8 and
+       M9 resistance are not stated, and the top has 21% of headroom.
+     - minor
+     - The power is the slice's own whole run at TT on the bench's workload,
+       with SRAM power from typical views. M8 and M9 take M7's sheet
+       resistance in the estimate. Both are marked as estimates, and hot
+       leakage is not analysed.
+     - listed as estimates
+   * - G4
+     - Via arrays and wide straps are not shown to meet DRC.
+     - minor
+     - The deck of the whole sign-off run judges them. A partial run found
+       the M5 to M8 stacks' M6 pads too wide (M6.W.2), which five rows of
+       cuts cure.
+     - fixed (173b828), whole run in *Whole sign-off*
+   * - G5
+     - The sensor's M9 straps may overlap the neighbouring core straps.
+     - minor
+     - The core M9 straps next to the sensor column stop at y = 212.8 um and
+       start again at 266.7 um, while the sensor straps lie between 216.4 and
+       263.8 um, so the rails do not touch. LVS of the whole run checks it.
+     - checked on the grid of 4cd3dbd
+   * - G6
+     - Electromigration is not addressed.
+     - minor
+     - The sign-off command does not judge current density, and no check of
+       it was run.
+     - open, listed
+   * - G7
+     - The M5 straps take about 11% of the spine's M5 tracks, and no overflow
+       figure is given.
+     - minor
+     - A trial route with the new grid overflowed 411 gcell edges by 417
+       tracks against 645 by 650 before, every edge with free tracks.
+     - answered
+   * - G8
+     - The segment delay leaves out the wire resistance into the next
+       buffer's input, and the RC corner is not named.
+     - note
+     - The estimate includes 0.69 rL times the input capacitance. The values
+       are the platform's single set of layer RC, which serves every corner.
+     - answered
+   * - G9
+     - The crossing table gives no budget in ps, and the credit length does
+       not match the request length.
+     - minor
+     - The budgets in ps are in *Partition port budgets*. The lengths are
+       those of the worst path to each end, not of the farthest pair.
+     - answered
+   * - G10
+     - The repeaters' count, area and power are not given.
+     - note
+     - Left to the run records of the routed top.
+     - open

@@ -233,7 +233,7 @@ Layer    Use                                          Width    Pitch
 ======== ============================================ ======== ======================
 M1, M2   rails along every row edge                   0.018    0.27
 M5       straps in the spine and channels, to M8      0.216    5.4 a pair
-M7       three pairs at the middle of each slice      0.544    1.28 a pair
+M7       a pair every 15.12 um over each slice,       0.544    15.12 a pair
 M8       a pair under every bump row, and a pair      1.6      32.4 a pair
          halfway between rows on every other gap,
          outside the slices
@@ -246,6 +246,7 @@ M8       three sensor straps under each sensor        2        5
          pad, at its feed points
 M9       five sensor straps under the sensor          2        3
          bump column
+         one of them at its middle
 ======== ============================================ ======== ======================
 
 In each core pair on M8 and M9 VDD lies 2.4 um west of (or south of) its line
@@ -254,8 +255,9 @@ columns and, for the added M9 pairs, the lines a third and two thirds of the
 way to the next column. The slice pairs on M8 have VDD below, 1.0 um from VSS.
 The vias between M5, M7, M8 and M9 have a cut pitch of 0.114 um, as the ASAP7
 deck requires above M6. The M8 straps over a slice cross every M9 strap above
-it, and the M7 pairs at its middle join those straps to each of the slice's
-M6 supply pins. The core grid's M8 stops at the slices, and no via stack runs
+it, and the M7 pairs join those straps to each of the slice's M6 supply pins
+every 15.12 um along them, so a pin that draws its current evenly drops about
+0.4 mV between two feeds. The core grid's M8 stops at the slices, and no via stack runs
 from M9 straight down to a slice pin, because its M8 pad would sit closer to
 the slice's M8 straps than the layer's spacing allows.
 
@@ -263,8 +265,8 @@ The slice pins come in pairs, ``VSS`` 0.096 um below ``VDD`` in the slice's
 own frame, every 5.4 um. The M8 pairs fill the gaps between them, 0.164 um
 clear of the pins on each side. The gaps lie 0.366 um higher in the flipped
 bottom row, so the slices of each orientation have a grid of their own. The
-M7 straps are on the routing tracks, with ``VSS`` over the middle of the
-slice (x = 113.832 um in its frame) and ``VDD`` 0.64 um to either side.
+M7 pairs are on the routing tracks, one of them with ``VDD`` 0.64 um west of
+the middle of the slice (x = 113.832 um in its frame) and ``VSS`` on it.
 
 The sensor's M8 straps cross the macro and both of its M7 supply pins. The
 ``VDD_SENSOR`` straps lie in the half of the pins toward the supply bump above
@@ -345,6 +347,11 @@ away for ``VDD`` of ``u_slice_4`` (7.5 ohm a pin). That path gave most of the
 23.1 mV, 3.30%, that the sign-off read there, and the drop of each slice
 followed the distance from its middle to an M9 strap of the rail. The grid
 therefore takes the current up at the middle and carries it sideways on M8.
+The first grid of this kind fed the pins at their middles only, which a
+review found to hide up to 87 mV along the pins of a slice whose cells draw
+their current all along (finding G1 of *LLC cluster design review*), so the
+M7 pairs now repeat every 15.12 um. The estimates below are those of the
+middle feed, and the whole sign-off run gives the present figures.
 
 ===================== ========================================== =========
 Part of the path      Size                                       Drop (mV)
@@ -402,8 +409,8 @@ each signal layer's area taken by supply wires and via pads is given below
 for the spine between the slice halos and for the area over the slices, each
 shape counted once, so a pad on a strap counts twice. With their spacing the
 M5 straps take about 12 of the 112 M5 tracks in every 5.4 um of the spine,
-against 8 of 225 in every 10.8 um before. The M7 pairs take 3.7 um, 59
-tracks, at the middle of each slice. The M6 to M9 stacks of the earlier grid
+against 8 of 225 in every 10.8 um before. The M7 pairs take 1.18 um of every
+15.12 um over the slices (8% of the M7 tracks there). The M6 to M9 stacks of the earlier grid
 took M6 and M7 pads over every slice pin under an M9 strap.
 
 ===== ================ ================ ================ ================

@@ -129,3 +129,98 @@ Not checked here
 The whole sign-off run of the top, flat timing and the project's own checks
 are in *Whole sign-off*. No DRC deck ran on the new sensor straps before
 that run.
+
+Spine, correlation and grid
+---------------------------
+
+The top of b62e94a missed sign-off by 13.6 ps at SS on 28 ends while the
+layout's own timing read 0.0 ps after the routed repair, and its static drop
+was over the top's 2% share before the slices' current was counted. Four
+causes were taken up from the reports.
+
+Correlation. The layout's extraction and the sign-off's differ. The flow's
+slack at the 854 sign-off ends within 30 ps of the limit was taken from the
+routed database with the flow's own extraction (``make slack-correlation``,
+which reads the sign-off run's timing facts), class by class:
+
+====================================== ====== ============ =========
+Path class (start to end)              Ends   Median (ps)  Max (ps)
+====================================== ====== ============ =========
+``u_slice_3`` to west egress storage   275    16.2         22.0
+``u_slice_3`` to west egress output    223    17.1         20.1
+``u_slice_0`` to east egress storage   139    25.2         37.8
+``u_slice_4`` to east egress storage   54     26.6         28.7
+``u_slice_0`` to east egress output    39     25.3         39.1
+``u_slice_4`` to east egress headers   5      38.7         38.9
+====================================== ====== ============ =========
+
+The flow reads every class 16 to 39 ps more optimistic than sign-off. One
+path read 6.3 ps in the flow and -13.8 ps at sign-off. The clock trunks
+account for most of it: their nets carry about 12% more capacitance in the
+sign-off's extraction (``clknet_0_clk`` 48.3 fF against 43.1 fF), which put
+the launch at a slice 33 ps later and the capture at the far egress 26 ps
+later, and the data path took 13 ps more. Setting the kit's via resistances
+and the coupling reach of the flow's extraction changed nothing, so the gap
+is kept as margin. The global route repair now aims at +20 ps and the routed
+repair at +40 ps, the largest gap seen.
+
+Repeaters. The spine's long chains were measured on the worst path to each
+end (``make spine-delay``) from the sign-off parasitics:
+
+============ =============== ============== =============== ==============
+Crossing     b62e94a ps/mm   b62e94a um per c9878de ps/mm   c9878de um per
+                             buffer                         buffer
+============ =============== ============== =============== ==============
+request      944             56             945             56
+response     843             43             797             50
+grant        1,012           48             1,061           45
+credit       1,501           37             1,310           46
+============ =============== ============== =============== ==============
+
+The plan (*Top floorplan*, section Spine repeaters) allows 360 to 480 ps/mm
+with one ``BUFx12f`` every 120 to 160 um. The chains run on M6 as planned,
+but with a buffer every 37 to 56 um, where the buffer's own delay dominates.
+Pricing the placement wires as M5 (the bus layers) instead of the mean of all
+layers took the top from -39.5 to -5.1 ps at the clock tree stage and from
+-17.4 to -2.6 ps after detailed routing, but did not space the buffers
+further apart: at global routing the repair of slew and capacitance still
+added about 4,600 buffers on nets into or over the slices (RSZ-9972 in its
+log), which set the spacing. Holding every net longer than 40 um (22,500
+nets) or 150 um (6,700 nets) to M4 to M7 overflowed the global routes by
+7,146 and 4,808 tracks and lost 200 ps, so only the bus nets are held there.
+The delay per mm stays a miss of the plan, and the crossings meet their
+budgets only because the slices register their pins.
+
+Slice budgets. A trial that raised the top's shares to its measured
+crossings (80% for the request, 82.5% for the response) rebuilt the slice
+against them. The slice then failed by 166 ps on its request paths into the
+clock gate enables, and its insertion grew by 29 ps, so the shares stay at
+60% and 30% (*Partition port budgets*).
+
+Grid. The static drop with the slices' current counted (each slice's own
+56.6 mW at TT, 480 mW in all) read 23.1 mV on ``VDD`` against 14 mV. The
+sign-off draws a slice's current at the middle of each M6 supply pin, which
+lay up to 5.7 um from an M9 strap of its net on 0.288 um pins. The grid now
+takes each pin pair up at the slice's middle on M7 pairs and M8 pairs in the
+gaps between pins, adds two M9 pairs between the bump columns, and doubles
+the M5 rail straps in the spine (*Top floorplan*, section Power grid). A
+sign-off probe on a routed top with that grid read:
+
+=========== =============== =========================== ==========
+Rail        Before (mV)     Now (mV)                    Limit
+=========== =============== =========================== ==========
+VDD         23.1            9.85 (1.41%)                14 mV, 2%
+VSS         not run         10.1 (1.44%)                14 mV, 2%
+sensor      4.32 together   4.32 together (0.62%)       2%
+=========== =============== =========================== ==========
+
+DRC. A partial run of the deck on 20 windows of b62e94a found one rule that
+counts, M6.W.2, on 874 M6 pads of 1.536 um across the horizontal layer, left
+by the M5 to M8 stacks of the grid, which had 14 rows of cuts. The stacks now
+have five rows (0.51 um pads). The other markers of those windows lay on the
+windows' cut edges, where the sign-off does not count them.
+
+A top with all of these (c9878de, before the grid) met every setup and hold
+end at sign-off in both modes at SS, TT and FF: setup +6.5 ps at SS on the
+first register end (``u_west_egress.rsp_data[152]`` from ``u_slice_3``),
+the scan lockup latches at 0.0 ps by borrowing, hold +6.8 ps at FF.
