@@ -137,7 +137,7 @@ $(eval $(call layout_stage,top,final,eco))
 $(top_DIR)/global_place.stamp $(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_PLACE_HOOK)
 $(top_DIR)/cts.stamp: $(TOP_CTS_HOOK)
 $(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_REPAIR_HOOK)
-$(top_DIR)/eco.stamp: $(TOP_ECO_HOOK)
+$(top_DIR)/eco.stamp: $(TOP_ECO_HOOK) constraints/llc_cluster_eco.tcl
 
 # stream of the routed top, with the routed slice as a cell; the sensor has no layout and stays an empty abstract
 $(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/merge_gds.py

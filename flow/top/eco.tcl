@@ -7,6 +7,7 @@ read_db $stage_dir/route.odb
 read_flow_constraints
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]
+source constraints/llc_cluster_eco.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 
