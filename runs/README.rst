@@ -110,6 +110,52 @@ beside this table.
      - 1 track
      - 0 (router), drc passed
      - 43,274 die
+   * - ``llc_cluster_closure`` (c9878de)
+     - top
+     - GDS, sign-off slack and clocks
+     - +6.5
+     - 0
+     - +6.8
+     - 327 tracks over reserve, no edge short
+     - 0 (router)
+     - 464,150 die
+   * - ``whole_signoff`` (both, 17cc4f7, clean clone)
+     - both
+     - whole sign-off: slice PASS, top cut off in its drc by a machine
+       shutdown
+     - slice +35.0, top -8.0
+     - top -0.048
+     - slice +3.5, top +13.1
+     - top 993 tracks over reserve, no edge short
+     - 0 (router), top drc not finished
+     - 43,274 and 464,150 die
+   * - ``llc_cluster_closure`` (93a2ae2, crosstalk cures off)
+     - top
+     - GDS, sign-off slack: setup and shift hold fail
+     - -30.5 (``scan_in``)
+     - -0.062
+     - +12.5; shift -25.5 (``rst_n``)
+     - 231 tracks over reserve, no edge short
+     - 0 (router)
+     - 464,150 die
+   * - ``llc_cluster_closure`` (0e6a800 trial, routed repair from the 93a2ae2 route)
+     - top
+     - GDS, sign-off slack PASS
+     - +6.6
+     - 0
+     - +12.5
+     - 231 tracks over reserve, no edge short
+     - 0 (router)
+     - 464,150 die
+   * - ``whole_signoff`` (both, 0e6a800, clean clone)
+     - both
+     - whole sign-off: slice PASS, top FAIL on drc and clocks (26 passed)
+     - slice +35.0, top +6.6
+     - 0
+     - slice +3.5, top +12.5
+     - top 231 tracks over reserve, no edge short
+     - 0 (router); top drc 44,624 V6.S.1-2-3 markers
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

@@ -177,7 +177,8 @@ grant        1,012           48             1,061           45
 credit       1,501           37             1,310           46
 ============ =============== ============== =============== ==============
 
-The plan (*Top floorplan*, section Spine repeaters) allows 360 to 480 ps/mm
+The top of the clean run (17cc4f7) read 966, 771, 1,084 and 1,352 ps/mm, with
+a buffer every 40 to 55 um. The plan (*Top floorplan*, section Spine repeaters) allows 360 to 480 ps/mm
 with one ``BUFx12f`` every 120 to 160 um. The chains run on M6 as planned,
 but with a buffer every 37 to 56 um, where the buffer's own delay dominates.
 Pricing the placement wires as M5 (the bus layers) instead of the mean of all
@@ -224,3 +225,129 @@ A top with all of these (c9878de, before the grid) met every setup and hold
 end at sign-off in both modes at SS, TT and FF: setup +6.5 ps at SS on the
 first register end (``u_west_egress.rsp_data[152]`` from ``u_slice_3``),
 the scan lockup latches at 0.0 ps by borrowing, hold +6.8 ps at FF.
+
+The buffers that set the spacing were first laid to the layout tool's cures
+of nets that switching neighbours may disturb, for nets into or over hardened
+blocks, which no limit of the specification or the sign-off asks for. A trial
+of the global route stage on the clean run's clock tree database (17cc4f7),
+with those cures turned off in the tool layer, added 456 buffers instead of
+6,502 in its slew and capacitance repair and ended at -32.8 ps (TNS -1.2 ns)
+instead of -52.7 ps (TNS -6.5 ns), with 1,107 tracks of overflow instead of
+993. The next section takes it into the flow.
+
+Crosstalk cures, port delays and the routed repair
+--------------------------------------------------
+
+Commit 93a2ae2 turns the cures off in every repair of the top (placement,
+clock tree, global route). Its top, built from a clean clone:
+
+================================ ================ ====================
+Stage                            17cc4f7          93a2ae2
+================================ ================ ====================
+global route, after repair (SS)  -52.7 ps         -56.8 ps (TNS -4.5 ns)
+routed (SS)                      not kept         -32.9 ps
+routed repair, layout's timing   +8.9 ps          0.0 ps at the lockup
+                                                  latches, +1.8 ps at
+                                                  ``west_req_ready``
+sign-off setup at SS             -8.0 ps          -30.5 ps (``scan_in``)
+================================ ================ ====================
+
+The responses now met at sign-off, but the spine's chains did not space out:
+``make spine-delay`` on the sign-off parasitics read request 877, response
+690, grant 860 and credit 1,494 ps/mm, a buffer every 35 to 57 um. The
+buffers of the chains are the timing repair's own (``rebuffer`` cells), not
+the cures, so the delay per mm stays a miss of the plan.
+
+The slack check of that top failed on two classes that the earlier tops had
+met by chance:
+
+* ``setup/func/SS`` -30.5 ps from ``scan_in[6]`` to ``scan_entry_6/SI``, and
+  -14.2 to -3.2 ps on ``scan_in[11]``, ``[3]`` and ``[14]``. Port delays count
+  from the register nearest the mean clock arrival. The layout picked
+  ``u_west_ingress.entry_data[0][107]`` at 610.8 ps at SS, sign-off
+  ``u_east_egress.buffer_data[4][149]`` at 648 ps, since the layout's
+  extraction reads the clock tree about 6% faster. The scan entry registers
+  sit on branches that reach them 119 ps after the mean at FF (471 against 353
+  ps in the layout) and 7 ps before it at SS, so hold repair padded each test
+  input with up to 13 buffers, which left +15.1 ps at SS in the layout and
+  -30.5 ps at sign-off. The routed repair did not take these ends up, since
+  its worst end is a scan lockup latch that borrows and stays at 0.0 ps.
+* ``hold/shift`` -11.3, -20.2 and -25.5 ps at SS, TT and FF from ``rst_n`` to
+  the reset synchronizer's first stage. The functional constraints leave that
+  path without a hold check; the shift mode's time it, as every input, and
+  the layout is timed in the functional mode only.
+
+Fixes (63b03db, 0e6a800): the routed repair reads
+``constraints/llc_cluster_eco.tcl`` after the functional constraints, which
+gives ``rst_n`` the shift mode's hold check and counts the test inputs
+against a port delay 50 ps longer (the 37 ps between the two references and
+the rest of the 45.6 ps seen on ``scan_in[6]``). The tool layer's hook also
+asks the repair to close the ends within reach beside the borrowing latch;
+its log shows that those extra rounds came after the main ones, took no area
+and changed nothing, so the test inputs were closed by the main rounds once
+they read as real misses (``tools/logs/llc_cluster_eco.txt``). The setting
+stays, since the clean run was built with it. Run from the same routed
+database, the repair's first round resized 87 cells and added 4 hold
+buffers. The sign-off's slack check of the result (``--only slack``) passed
+in both modes at SS, TT and FF:
+
+* setup at SS +6.6 ps, from ``u_slice_0/rsp_east`` to
+  ``u_east_egress.rsp_data[48]``, the lockup latches at 0.0 ps by borrowing;
+  the test inputs now meet;
+* hold +12.5 ps at FF, at ``u_east_egress.buffer_data[1][247]/SI``; ``rst_n``
+  meets in the shift mode.
+
+Flat timing of that top (the slices linked as hierarchy, on sign-off's
+parasitics) met every path: setup +6.7 ps at SS on the responses, hold +4.7
+ps at FF in both modes. The crossings still run over the slice budgets at SS
+(request 801 ps, credit 739, response 859, arbiter request 867, configuration
+687, status 737 against 667, grant 385 against 333), and the slices'
+insertion reads 253.3 to 253.6 ps against the plan's 250 ps.
+
+Port skew
+---------
+
+The clean run of 0e6a800 failed the clocks check: seven port registers
+arrived more than 5% of the period (55.5 ps) after the mean clock arrival of
+the top's registers at SS, ``u_reset_controller.slices_ready`` by 65.1 ps and
+six scan entry registers by 55.6 ps. The layout's own timing of the same
+database read them 63.3 and 53.5 to 53.9 ps after its mean, so the two agree
+to about 2 ps here. The cause is the tree: the tree builder balanced it to
+53.9 ps and expected routing to add 24.1 ps (CTS-0912 in its log), and every
+ordinary leaf in the die's middle reaches its registers 43 to 69 ps after
+the mean (the leaves of the reset controller and the configuration decoder
+60 to 69 ps, those of the scan entries 43 to 54 ps). No leaf within 120 um
+of these registers is nearer the mean.
+
+Three repairs were tried on the routed database of that run, each checked
+with the sign-off's ``--only clocks,slack,electrical``:
+
+============================================ ============================================
+Repair of the routed tree                    Sign-off
+============================================ ============================================
+late port registers moved one level up the   port skew 61.7 ps (``scan_exit_7``, whose
+tree, onto the net that feeds their leaf's   leaf the move slowed), clock slew 111 ps at
+buffer (32 registers)                        31 moved registers against 60 ps: fails
+late port registers moved to the earliest    the earliest leaf near the scan registers
+leaf within 40 um (23 registers)             took 22 of them and slowed from +43.6 to
+                                             +56.1 ps in the layout: not run further
+the tool's own evening of the routed tree    clocks pass at every corner; slack fails by
+ahead of the routed repair, with the early   1.9 ps on ``scan_in[6]`` at SS, and
+and late leaves kept                         electrical on the slew of two long input
+                                             nets (0.385 ns from ``rst_n``, 0.365 ns
+                                             from ``scan_in[6]``, limit 0.32 ns)
+============================================ ============================================
+
+The evening took the tree's skew from 235 to 196 ps (early and late leaves
+included) and brought the leaves of the die's middle to 18 to 38 ps after
+the mean at SS and 35 to 49 ps at FF. The first two were scripted moves in
+the flow and were dropped; the third is the tool's own command and goes into
+the routed repair's hook. The two input nets run about 200 um from their pins on
+the die's top edge, over the slices, to buffers in the spine, and the routed
+repair read no pin over a limit (its log), so it now keeps 20% of the slew
+limit in hand.
+
+The grid's V6 cuts (drc) are fixed at their cause: the via arrays between the
+slices' M6 pins and the M7 feed pairs get a cut pitch of 0.078 um, as the
+grid's other via arrays have theirs.
+

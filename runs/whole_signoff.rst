@@ -133,6 +133,141 @@ passed when the top's power check ran, so the drop with the slices' current
 (finding R5 of the design review) is still not measured. The sensor's rails
 pass, and so does the project's own check of their sum.
 
+Clean checkout, commit 17cc4f7
+-------------------------------
+
+``make -j2 signoff`` ran in a fresh clone of 17cc4f7 with an empty
+``build/``: both levels from the sources to GDS and views, the slice's whole
+run beside the top's layout, then the top's whole run, the own checks and the
+hand-off. The slice's run ended::
+
+    SIGNOFF PASS llc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +35.0 ps at SS, hold +3.5 ps at FF, static drop 0.46% (3.2 mV),
+drc with no marker beyond the stock rules, and 30 of 30 and 19 of 20 mutants,
+the same figures as the run of aa87de8. The top's run did not end: the
+machine was shut down while its drc ran (666 of 928 windows done, about 13
+windows a minute on 14 cores), so it has no verdict, and the own checks and
+the hand-off did not run. Every other check of the top had reported by then
+and passed but one, among them lvs, ir, power, electrical, clocks, equiv,
+rtl, gatesim (24 of 24), mutants, coverage, grid, macros and routing. The
+failed item::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.008038 ns (at least 0), u_slice_3/rsp_data[219] to u_west_egress.rsp_data[219]$_DFFE_PP_/D; 15 of 20443 endpoints miss, by 0.04799 ns in all
+
+The 15 ends are the west slices' responses into the west egress output and
+storage registers (``rsp_data``, ``buffer_data``) and four east request bits
+into ``u_slice_4``. The layout's own timing read +8.9 ps at the worst end after
+the routed repair, which aimed at +40 ps and stopped at -2.4 ps on
+``east_req_ready`` (its log is in ``tools/logs/llc_cluster_spine.txt``). The
+top of c9878de, built the same way but with the earlier grid, met every end at
+sign-off with +6.5 ps, so the resized grid, which takes about 11% of the
+spine's M5 tracks, cost about 15 ps on these paths. A last stage that times
+the open extractor's parasitics of the routed top and resizes cells only was
+tried on this database: it read -20.3 ps on ``east_req_ready`` and changed no
+cell, so it was not kept.
+
+The static drop, with each slice counted at the 56.64 mW of its own run:
+
+=============== ============ ========== =========
+Rail            Drop (mV)    Share      Limit
+=============== ============ ========== =========
+``VDD``         10.6         1.52%      2%
+``VSS``         10.8         1.54%      2%
+``VDD_SENSOR``  2.63         0.38%      2% with its return
+``VSS_SENSOR``  1.69         0.24%
+=============== ============ ========== =========
+
+Times: slice synthesis to GDS and views 03:51 to 03:55, top synthesis to GDS
+(8 threads) 03:52 to 04:11, the slice's whole run (6 jobs) 03:55 to 04:35,
+the top's whole run (14 jobs) from 04:35 until the shutdown after 05:49.
+Memory in use stayed between 14 and 18 GB of 47 GB.
+
+Clean checkout, commit 0e6a800
+------------------------------
+
+``make -j2 signoff`` ran in a fresh clone of 0e6a800 with an empty
+``build/``, on 15 cores and 47 GB. The top is the one whose routed repair
+was tried in *Top, timing closure* (section Crosstalk cures, port delays and
+the routed repair): the clean run's ``final.def`` is the trial's, byte for
+byte.
+
+================================== ================ ================
+Part                               Start            End
+================================== ================ ================
+slice, synthesis to GDS and views  06:51:44         06:54:50
+top, synthesis to GDS (8 threads)  06:51:44         07:16:32
+slice whole run (6 jobs)           06:54:50         07:37:02
+top whole run (14 jobs)            07:37:02         09:06:31
+own checks and hand-off            09:06:31         09:11:40
+================================== ================ ================
+
+Memory in use, sampled every 30 s, stayed between 7 and 18 GB while the run
+had the machine to itself; it reached 31.8 GB at 08:04, when layout trials
+of the next section ran beside it. The top's drc took 5,357 s of its run.
+
+The slice's run ended::
+
+    SIGNOFF PASS llc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +35.0 ps at SS, hold +3.5 ps at FF, static drop 0.46%, drc with
+no marker beyond the stock rules (2,420 s), 30 of 30 and 19 of 20 mutants,
+the same figures as before, since the slice's inputs did not change. The
+top's run ended::
+
+    SIGNOFF FAIL llc_cluster (not signed off): 26 passed; failed: drc, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its two failed items::
+
+    FAIL  drc          3 of 4 items passed, 5357 s
+            fail rule/V6.S.1-2-3: 44624 of 'Min. spacing between V6 : 45nm' at (542.10, 191.83) in llc_cluster, ... ; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+    FAIL  clocks       7 of 10 items passed, 1209 s
+            fail port_skew/func/SS/clk: 0.065092 ns (at most 0.05555), u_reset_controller.slices_ready$_DFF_P_/CLK at 0.6727, mean 0.6076; 7 of 4093 port registers over
+
+* drc: the top's grid joins each slice's M6 supply pins to the M7 feed
+  pairs (commit 17cc4f7) through via arrays that pdngen lays at its default
+  cut pitch, with V6 cuts 34 nm apart where the deck wants 45 nm. The other
+  via arrays of the grid carry a ``-cut_pitch``; this one did not. The
+  earlier whole runs of the top never finished their drc, so it was not seen
+  before. The markers lie in 14 further rules that stock blocks break too
+  (476,980 markers), which the sign-off does not judge.
+* clocks: the port skew limit is 5% of the period (55.5 ps) from the mean
+  clock arrival of the top's registers. ``slices_ready`` of the reset
+  controller, which drives both ``req_ready`` outputs, arrived 65.1 ps after
+  the mean at SS, 62.9 ps at TT and 60.2 ps at FF; six scan entry registers
+  (``scan_entry_4``, 6, 7, 12, 14 and 15) arrived 55.6 ps after it at SS.
+  They sit on leaves in the die's middle, which the tree builder left 43 to
+  69 ps after the mean (*Top, timing closure*, section Port skew).
+
+Every other check passed: slack in both modes at SS, TT and FF (setup 0.0 ps
+at the borrowing scan lockup latches and +6.6 ps at the first register end,
+hold +12.5 ps at FF), electrical, lvs, equiv, rtl, gatesim (24 of 24),
+mutants, coverage, crossings, grid, macros, routing, power (480.3 mW with each
+slice at its own 56.64 mW) and ir:
+
+=============== ============ ========== =========
+Rail            Drop (mV)    Share      Limit
+=============== ============ ========== =========
+``VDD``         10.4         1.48%      2%
+``VSS``         9.96         1.42%      2%
+``VDD_SENSOR``  2.63         0.38%      2% with its return
+``VSS_SENSOR``  1.69         0.24%
+=============== ============ ========== =========
+
+The own checks then ran on this top: check-top, sensor-drop, keepout-top,
+scan-shift-slice (2 chains, 7,714 shift cycles), scan-shift-top (16 chains,
+8,622 cycles), four-state and four-state-netlist (no control output unknown
+in the 982 cycles after reset), slvt-slice and slvt-top (no SLVT cell),
+outline-top, equiv-top (EQUIVALENT, exit 0) and check-slice passed.
+flat-timing failed on its budgets: every flat path meets (setup 0.0 ps at
+the latches and +6.7 ps at the first register end at SS, hold +4.7 ps at FF
+in both modes), but every functional crossing is over its share at SS, and
+the slices' insertion reads 253.3 to 253.6 ps against 250 ps (the rows of
+``signoff/pending``). ``make handoff`` wrote ``build/handoff/`` with its
+manifest. ``make -j2 signoff`` therefore ended with exit status 2, listing
+``sign-off llc_cluster`` and ``own check flat-timing``.
+
 Own checks
 ----------
 
