@@ -208,8 +208,9 @@ record that covers it.
      - static IR of the top with the slice currents (the sign-off command
        applies a hardened block's own run's power at its supply pins),
        *Top, timing closure*, section Spine, correlation and grid
-     - fixed; a trial top read 1.41% and 1.44%, the whole run is in
-       *Whole sign-off*
+     - closed: the whole run from a clean checkout of 0e6a800 read VDD
+       1.48% (10.4 mV) and VSS 1.42% (9.96 mV) with each slice's 56.64 mW,
+       the sensor's rails 0.38% and 0.24% (*Whole sign-off*)
    * - R6
      - A queued training writes its word back two cycles after its read. When
        that slot falls on an edge taken by a fill read, the write misses its
