@@ -185,8 +185,8 @@ Pricing the placement wires as M5 (the bus layers) instead of the mean of all
 layers took the top from -39.5 to -5.1 ps at the clock tree stage and from
 -17.4 to -2.6 ps after detailed routing, but did not space the buffers
 further apart: at global routing the repair of slew and capacitance still
-added about 4,600 buffers on nets into or over the slices (RSZ-9972 in its
-log), which set the spacing. Holding every net longer than 40 um (22,500
+added about 4,600 buffers on nets into or over the slices (its log, quoted
+in ``tools/logs/llc_cluster_spine.txt``), which set the spacing. Holding every net longer than 40 um (22,500
 nets) or 150 um (6,700 nets) to M4 to M7 overflowed the global routes by
 7,146 and 4,808 tracks and lost 200 ps, so only the bus nets are held there.
 The delay per mm stays a miss of the plan, and the crossings meet their
@@ -313,7 +313,7 @@ the top's registers at SS, ``u_reset_controller.slices_ready`` by 65.1 ps and
 six scan entry registers by 55.6 ps. The layout's own timing of the same
 database read them 63.3 and 53.5 to 53.9 ps after its mean, so the two agree
 to about 2 ps here. The cause is the tree: the tree builder balanced it to
-53.9 ps and expected routing to add 24.1 ps (CTS-0912 in its log), and every
+53.9 ps and expected routing to add 24.1 ps (its log), and every
 ordinary leaf in the die's middle reaches its registers 43 to 69 ps after
 the mean (the leaves of the reset controller and the configuration decoder
 60 to 69 ps, those of the scan entries 43 to 54 ps). No leaf within 120 um
