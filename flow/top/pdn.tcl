@@ -118,7 +118,8 @@ foreach orient {R0 MX} {
     add_pdn_stripe -grid slice_$orient -layer M8 -width $slice_strap_width -spacing $slice_strap_spacing \
         -pitch $gap_pitch -offset [expr {[lindex $gap_centres 0] - ($slice_strap_width + $slice_strap_spacing) / 2}] \
         -starts_with POWER
-    add_pdn_connect -grid slice_$orient -layers {M6 M7}
+    # V6 cuts 0.078 um apart, so that they keep the deck's 45 nm spacing (V6.S.1-2-3)
+    add_pdn_connect -grid slice_$orient -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid slice_$orient -layers {M7 M8} -cut_pitch 0.114
     add_pdn_connect -grid slice_$orient -layers {M8 M9} -cut_pitch 0.114
 }
