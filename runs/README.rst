@@ -156,6 +156,15 @@ beside this table.
      - top 231 tracks over reserve, no edge short
      - 0 (router); top drc 44,624 V6.S.1-2-3 markers
      - 43,274 and 464,150 die
+   * - ``llc_cluster_closure`` (trial of 9ebfed5 from the placement of 0e6a800)
+     - top
+     - GDS; sign-off slack, clocks, electrical, ir, lvs and drc run alone
+     - +7.2
+     - 0
+     - +11.5
+     - 231 tracks over reserve, no edge short
+     - 0 (router); drc passed (on the top before the routed repair's two limits)
+     - 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

@@ -351,3 +351,36 @@ The grid's V6 cuts (drc) are fixed at their cause: the via arrays between the
 slices' M6 pins and the M7 feed pairs get a cut pitch of 0.078 um, as the
 grid's other via arrays have theirs.
 
+The evening left two new misses on that top: ``scan_in[6]`` at -1.9 ps
+at SS, and the slew of two test and reset inputs. Their nets run about
+200 um from the die's top edge to the spine, and after the repair
+``scan_in[6]`` ran beside ``rst_n`` over most of that length, so that
+sign-off read 37.5 fF on ``rst_n`` (17.7 fF in the clean run) and 0.385 ns
+at its load against 0.32 ns. A slew margin for the routed repair did not
+act, since that repair only mends slew where the layout's own reading breaks
+the limit. The routed repair now counts the test inputs 60 ps short instead
+of 50, and counts the load of ``rst_n`` and ``scan_in`` against 20 fF. It did
+not buffer those nets (its rounds that tried lost more than they won and
+were taken back), but it weighed its rounds with those loads counted.
+
+A top built from 0e6a800 with the three changes (the grid's V6 cut pitch,
+the evened routed tree, the two limits of the routed repair), from the same
+placement, read at sign-off:
+
+* slack passed in both modes at SS, TT and FF: setup +7.2 ps at SS at the
+  first register end (``u_slice_0/rsp_east`` to
+  ``u_east_egress.rsp_data[48]``), the lockup latches at 0.0 ps by
+  borrowing, hold +11.5 ps at FF;
+* clocks passed: port skew 40.4, 48.2 and 50.7 ps at SS, TT and FF against
+  55.5 ps (``slices_ready`` the latest), clock slew 40.6 ps at TT against 60;
+* electrical passed: the worst slew 0.275 ns, the worst load 16.5 fF against
+  23.0 fF;
+drc, ir and lvs were run on the same top before the routed repair took its
+  two limits (the evened tree alone): drc passed, with no V6.S.1-2-3 marker
+  in its 951 windows (44,624 in the clean run) and 473,790 markers in the 14
+  rules that stock blocks break too; the static drop read 1.48% on VDD and
+  1.42% on VSS, as before; lvs passed.
+
+The routed repair at 4 and at 8 threads gave the same database. These are
+trial checks (``--only``), not a whole run: the next clean run is the one
+that counts.
