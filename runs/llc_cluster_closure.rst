@@ -375,7 +375,7 @@ placement, read at sign-off:
   55.5 ps (``slices_ready`` the latest), clock slew 40.6 ps at TT against 60;
 * electrical passed: the worst slew 0.275 ns, the worst load 16.5 fF against
   23.0 fF;
-drc, ir and lvs were run on the same top before the routed repair took its
+* drc, ir and lvs were run on the same top before the routed repair took its
   two limits (the evened tree alone): drc passed, with no V6.S.1-2-3 marker
   in its 951 windows (44,624 in the clean run) and 473,790 markers in the 14
   rules that stock blocks break too; the static drop read 1.48% on VDD and
