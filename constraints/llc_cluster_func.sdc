@@ -4,7 +4,7 @@ set mesh_delay 450
 
 # clocks
 create_clock -name clk -period $period [get_ports clk]
-# The divider's register output is buffered before the clock mux, and the divided clock is defined on
+# the divider's register output is buffered before the clock mux, and the divided clock is defined on
 # that buffer, since the tree builder fails on a generated clock at a register output.
 create_generated_clock -name sample_clk -source [get_ports clk] -divide_by 8 \
     [get_pins -of_objects [get_cells *u_clock_divider*u_buffer] -filter "direction == output"]
@@ -22,7 +22,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The sensor's views carry the data-sheet figures unchanged at every corner, so the macro is derated
+# the sensor's views carry the data-sheet figures unchanged at every corner, so the macro is derated
 # as a typical-only view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */thermal_voltage_sensor]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */thermal_voltage_sensor]

@@ -3,7 +3,7 @@ set period 10000
 set port_delay 4000
 
 # clock
-# In test mode the clock mux passes clk to the sample_clk registers and the sensor, so no divided
+# in test mode the clock mux passes clk to the sample_clk registers and the sensor, so no divided
 # clock is defined.
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -20,7 +20,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The sensor's views carry the data-sheet figures unchanged at every corner, so the macro is derated
+# the sensor's views carry the data-sheet figures unchanged at every corner, so the macro is derated
 # as a typical-only view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */thermal_voltage_sensor]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */thermal_voltage_sensor]

@@ -1,7 +1,5 @@
-# Top shares of the period at the slice ports, from the mean clock arrival at the slice registers.
-# Each row gives the interface, the direction at the slice, the share, the planned crossing of the top
-# at SS in ps (register or pin to pin, with the repeaters of the spine plan) that the share covers with
-# the margin, and the ports.
+# top share of the period at each slice interface, from the mean clock arrival at the slice registers
+# interface, direction at the slice, share, planned top crossing at SS in ps (margin excluded), ports
 set budget_margin 30
 set port_budgets {
     request         input   0.600   390  {west_req_valid west_req_header* west_req_data* east_req_valid east_req_header* east_req_data*}

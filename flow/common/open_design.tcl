@@ -23,8 +23,8 @@ proc write_stage {name} {
 }
 
 # every endpoint timed, every register clocked, every port with its delays
-# An input bounded by set_max_delay alone, such as an asynchronous reset, has no input delay, so it and
-# the endpoints that it feeds are allowed to show as unconstrained. Such inputs are found in the
+# an input bounded by set_max_delay alone, such as an asynchronous reset, has no input delay, so it and
+# the endpoints that it feeds are allowed to show as unconstrained. such inputs are found in the
 # constraints as read.
 proc bounded_inputs {} {
     set written $::stage_dir/constraints_as_read.sdc

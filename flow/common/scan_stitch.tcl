@@ -1,6 +1,4 @@
-# chains are stitched by location after the first global placement. the scan flops are split into
-# scan_chains equal shares from west to east, and each share is walked in vertical strips, up one
-# strip and down the next, so that a chain starts and ends at the pin edge.
+# chains by location, west to east
 set block [ord::get_db_block]
 set db [ord::get_db]
 set strip_width 10.0
@@ -18,6 +16,7 @@ if {[llength $flops] == 0} {
 set flops [lsort -real -index 0 $flops]
 set share [expr {int(ceil([llength $flops] / double($scan_chains)))}]
 
+# up one strip and down the next, so that a chain starts and ends at the pin edge
 proc strip_order {flops strip_width} {
     set strips [dict create]
     set first [lindex $flops 0 0]

@@ -1,4 +1,3 @@
-# each DFFHQN or DFFLQN becomes the SDFH or SDFL of the same drive and flavor, under its own name.
 # the ASAP7 scan flops have QN only, like the flops that they replace, so no logic changes.
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -38,10 +38,10 @@ proc snap_up {value step} {
 
 # a row is a list of groups, each a list of macros with their orientations, placed west to east with
 # the given channels between groups
-# An end macro with its pins outward gets an outer channel, and the outer channels share the rest of
-# the width. One with its pins inward stands flush with the core edge, because a narrow row beside a
+# an end macro with its pins outward gets an outer channel, and the outer channels share the rest of
+# the width. one with its pins inward stands flush with the core edge, because a narrow row beside a
 # macro gets no tap, and the rest then widens the inner channels.
-# The second macro of a pair is rounded up from pair_gap past the first. Rounded from the very edge,
+# the second macro of a pair is rounded up from pair_gap past the first. rounded from the very edge,
 # it can stand closer than the obstruction spacing.
 proc place_row {groups channels top} {
     if {[llength $channels] != [llength $groups] - 1} {

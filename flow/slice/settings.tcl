@@ -27,7 +27,6 @@ set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M6
 set place_density 0.50
-set setup_target -55
 
 # clock tree and repair
 set layout_corners {SS FF}

@@ -12,7 +12,7 @@ proc bump_row_y {row} {
     expr {$::die_height / 2 + $::bump_pitch_y * ($row - ($::bump_rows - 1) / 2.0)}
 }
 
-# The sensor sits on the bump column nearest its place, between the two middle rows. The bump
+# the sensor sits on the bump column nearest its place, between the two middle rows. the bump
 # above it feeds VDD_SENSOR and the one below returns VSS_SENSOR.
 proc sensor_bump_column {} {
     expr {int(round(($::sensor_fraction - 0.5) * $::die_width / $::bump_pitch_x + ($::bump_columns - 1) / 2.0))}

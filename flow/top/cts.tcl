@@ -30,8 +30,8 @@ clock_tree_synthesis \
     {*}$clock_tree_options
 
 # leaf buffers for sinks on trunk nets
-# The tree builder may hang a sink on a trunk net beside the next trunk buffer (the divider's last stage
-# in the first route), where the slew is set by a far driver. Every such sink is moved behind a leaf
+# the tree builder may hang a sink on a trunk net beside the next trunk buffer (the divider's last stage
+# in the first route), where the slew is set by a far driver. every such sink is moved behind a leaf
 # buffer of its own group, placed at the sinks' centre.
 set block [ord::get_db_block]
 set tree_masters [list $clock_leaf_buffer $clock_trunk_buffer]
@@ -79,7 +79,7 @@ puts "cts: $moved_sinks sinks moved off trunk nets"
 
 # early clock for the grant and request bus registers
 # A grant crosses up to 450 um of spine to its slice's pin with a third of the period, and the request
-# bus up to 800 um to the far slices, while the paths into these registers have time to spare. Their
+# bus up to 800 um to the far slices, while the paths into these registers have time to spare. their
 # clock pins therefore move, leaf by leaf, behind leaf buffers of their own that hang on the tree a few
 # levels above their leaf. A leaf buffer left without sinks is taken out.
 set early_pins [dict create]
@@ -143,7 +143,7 @@ puts "cts: $early_count registers on [dict size $early_pins] leaves clocked $ear
 
 # late clock for the egress data registers
 # A response crosses up to 900 um of spine from a far slice into the egress, while the egress
-# output register drives its port pin beside it with most of the period to spare. The egress
+# output register drives its port pin beside it with most of the period to spare. the egress
 # storage and output registers therefore move, leaf by leaf, behind a chain of leaf buffers of
 # their own on their leaf net.
 set late_pins [dict create]

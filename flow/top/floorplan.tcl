@@ -10,7 +10,7 @@ set_dont_use $dont_use_cells
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Positions snap to 0.432 um in x and 2.16 um in y, where sites, rows and the M4 and M5 tracks all meet.
+# positions snap to 0.432 um in x and 2.16 um in y, where sites, rows and the M4 and M5 tracks all meet.
 set x_step 0.432
 set y_step 2.16
 
@@ -42,7 +42,7 @@ proc master_size {master} {
 }
 
 # outline
-# Two rows of four slices with channels between the columns, and the spine between the rows.
+# two rows of four slices with channels between the columns, and the spine between the rows.
 set slices [instances_of $slice_master]
 if {[llength $slices] != 8} {
     error "floorplan: found [llength $slices] $slice_master, expected 8"
@@ -53,7 +53,7 @@ set die_height [expr {round(1000 * (2 * $slice_height + $spine_height + 2 * $end
 puts "floorplan: slice $slice_width x $slice_height um, die $die_width x $die_height um"
 
 # sensor supply region
-# It spans the keep-out and the two sensor bumps above and below it. The core grid is cut there,
+# it spans the keep-out and the two sensor bumps above and below it. the core grid is cut there,
 # and the region must exist before the rows are made, so that none are made inside it.
 lassign [master_size $sensor_master] sensor_width sensor_height
 set sensor_x [snap [expr {$sensor_fraction * $die_width - $sensor_width / 2}] $x_step]
@@ -76,7 +76,7 @@ initialize_floorplan -site $site -gap 0.27 \
         [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $tracks_script
 
-# The rows inside the sensor region would have no rails.
+# the rows inside the sensor region would have no rails.
 set region_box [lindex [[$block findRegion sensor] getBoundaries] 0]
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -87,12 +87,12 @@ foreach row [$block getRows] {
 }
 
 # slices: two rows of four facing the spine
-# The north row stands upright with its pins on its south edge, and the south row is mirrored
+# the north row stands upright with its pins on its south edge, and the south row is mirrored
 # about x so that its pins face north.
 set spine_bottom [snap [expr {($die_height - $spine_height) / 2}] $y_step]
 set spine_top [snap [expr {($die_height + $spine_height) / 2}] $y_step]
 set west_margin [expr {($die_width - 4 * $slice_width - 3 * $channel_width) / 2}]
-# The column pitch snaps down, so that no channel is wider than its limit.
+# the column pitch snaps down, so that no channel is wider than its limit.
 set column_pitch [snap_down [expr {$slice_width + $channel_width}] $x_step]
 set west_column [snap $west_margin $x_step]
 foreach inst $slices index {0 1 2 3 4 5 6 7} {
@@ -117,12 +117,12 @@ $sensor setPlacementStatus FIRM
 create_blockage -region $supply_region
 
 # rows, taps and end caps
-# Row pieces under 14 um, such as those in the channels, are dropped, because the taps would not reach them.
+# row pieces under 14 um, such as those in the channels, are dropped, because the taps would not reach them.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $slice_halo -halo_width_y $slice_halo -row_min_width $row_min_width
 
 # pins
-# Each mesh port sits on its own edge across the spine. Clock, reset, scan and test pins
+# each mesh port sits on its own edge across the spine. clock, reset, scan and test pins
 # enter on the north edge at the central channel.
 set central_channel_left [expr {$west_margin + 2 * $slice_width + $channel_width}]
 set central_channel_right [expr {$central_channel_left + $channel_width}]
@@ -138,10 +138,10 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 source flow/common/scan_swap.tcl
 
 # port regions
-# The port registers of each ingress and egress are held to a strip of the spine at that port's
+# the port registers of each ingress and egress are held to a strip of the spine at that port's
 # edge, sized for their area at port_register_density, so that the port paths stay short and the
-# timing-driven placer can't pull them towards the slices. The strip comes after the scan swap,
-# which makes the flops anew. Other cells may enter it.
+# timing-driven placer can't pull them towards the slices. the strip comes after the scan swap,
+# which makes the flops anew. other cells may enter it.
 set core_box [$block getCoreArea]
 set region_bottom [expr {$spine_bottom + $slice_halo}]
 set region_top [expr {$spine_top - $slice_halo}]

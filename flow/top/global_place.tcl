@@ -5,7 +5,7 @@ source flow/top/views.tcl
 read_db $stage_dir/pdn.odb
 read_flow_constraints
 
-# test_mode stays low in the layout. Free, it would let the clock mux clock the sensor domain from clk,
+# test_mode stays low in the layout. free, it would let the clock mux clock the sensor domain from clk,
 # and the sensor's 1.6 ns output would be timed against the 1.111 ns period, which happens only in
 # shift, at 10 ns.
 set_case_analysis 0 [get_ports test_mode]
@@ -20,7 +20,7 @@ source $::env(TOP_PLACE_HOOK)
 
 global_placement -timing_driven -density $place_density
 
-# The port regions guide the global placement only. The legalizer would push every other cell out of
+# the port regions guide the global placement only. the legalizer would push every other cell out of
 # them, and repair buffers join no group, so they are removed once the registers stand at the edges.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {

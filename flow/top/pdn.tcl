@@ -21,7 +21,7 @@ set die_height [microns [[$block getDieArea] dy]]
 size_bump_grid
 
 # supply nets
-# The sensor rails are nets of their own, joined to nothing of the core.
+# the sensor rails are nets of their own, joined to nothing of the core.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD_SENSOR -pin_pattern {^VDD_SENSOR$} -power
@@ -36,7 +36,7 @@ set strap_spacing [expr {2 * $strap_offset - $strap_width}]
 
 # core grid
 # M9 and M8 carry a supply pair under every bump column and row, VDD on the west or south side,
-# so that each bump lands on a strap of its own net. Offsets count to the centre of the first strap.
+# so that each bump lands on a strap of its own net. offsets count to the centre of the first strap.
 set m9_offset [expr {[bump_column_x 0] - $strap_offset - [microns [$core_box xMin]]}]
 set m8_offset [expr {[bump_row_y 0] - $strap_offset - [microns [$core_box yMin]]}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
@@ -45,7 +45,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -pitch $rail_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch_y \
     -offset $m8_offset -starts_with POWER
-# The spine's top and bottom rows lay up to 22 um from an M8 strap of their net and drew their current
+# the spine's top and bottom rows lay up to 22 um from an M8 strap of their net and drew their current
 # through the thin M5 straps alone. A second M8 pair halfway between two bump rows, on every other
 # gap, halves that distance and skips the gap of the sensor, whose region the core grid leaves out.
 set half_row_offset [expr {$m8_offset + $bump_pitch_y * fmod($bump_rows / 2 + 0.5, 2.0)}]
@@ -55,7 +55,7 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
     -offset $m9_offset -starts_with POWER
 
 # M9 pairs between the bump columns
-# They carry no bump but take the slices' current up and down to the M8 straps next to a bump.
+# they carry no bump but take the slices' current up and down to the M8 straps next to a bump.
 set m9_pair_pitch [expr {$bump_pitch_x / $m9_pairs_per_column}]
 for {set pair 1} {$pair < $m9_pairs_per_column} {incr pair} {
     add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch_x \
@@ -64,16 +64,16 @@ for {set pair 1} {$pair < $m9_pairs_per_column} {incr pair} {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The grid has no M6 strap, so each M5 to M8 stack leaves an M6 pad across the horizontal layer, which may
-# be at most 0.64 um wide. Five rows of cuts keep it to 0.51 um.
+# the grid has no M6 strap, so each M5 to M8 stack leaves an M6 pad across the horizontal layer, which may
+# be at most 0.64 um wide. five rows of cuts keep it to 0.51 um.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $rail_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
 # M7 pairs take the slice's M6 supply pins up to M8 along their whole length, one pair every
 # slice_feed_pitch with one at the middle, and M8 pairs in the gaps between the pin pairs carry the
-# current from the M9 straps. The pins draw current all along, while the static IR check draws it at
-# their middles. The gaps shift in the flipped row, hence a grid for each orientation.
+# current from the M9 straps. the pins draw current all along, while the static IR check draws it at
+# their middles. the gaps shift in the flipped row, hence a grid for each orientation.
 set slice_lib_master [$db findMaster $slice_master]
 set slice_height [microns [$slice_lib_master getHeight]]
 set slice_centre [expr {[microns [$slice_lib_master getWidth]] / 2}]
@@ -125,8 +125,8 @@ foreach orient {R0 MX} {
 }
 
 # sensor rails
-# The core grid leaves out the whole sensor region. M8 straps of the sensor's own domain, each of
-# the layer's greatest width, cross the macro and both of its supply pins. The supply's straps lie
+# the core grid leaves out the whole sensor region. M8 straps of the sensor's own domain, each of
+# the layer's greatest width, cross the macro and both of its supply pins. the supply's straps lie
 # in the half of the pins toward its bump above the macro, and the return's in the half toward its
 # bump below, so that each rail's M9 straps stay short and can use the whole bump column.
 set sensor [$block findInst [get_full_name [lindex [get_cells -filter "ref_name == $sensor_master"] 0]]]
@@ -165,8 +165,8 @@ add_pdn_stripe -grid sensor -layer M8 -width $sensor_strap_width -spacing $senso
     -offset [lindex [dict get $sensor_m8_centres VSS_SENSOR] 0] -starts_with GROUND
 add_pdn_connect -grid sensor -layers [list $sensor_pin_layer M8] -cut_pitch 0.114
 
-# The core grid is kept out of the region by blockages on its strap layers, since pdngen cuts it only
-# around a region with rows. Over the macro only M9 is blocked, which the sensor grid leaves free.
+# the core grid is kept out of the region by blockages on its strap layers, since pdngen cuts it only
+# around a region with rows. over the macro only M9 is blocked, which the sensor grid leaves free.
 set region_box [lindex [[$block findRegion sensor] getBoundaries] 0]
 set sensor_box [$sensor getBBox]
 set grid_blockages {}
@@ -183,9 +183,9 @@ foreach layer_name {M5 M8 M9} {
 lappend grid_blockages [odb::dbObstruction_create $block [$tech findLayer M9] \
     [$sensor_box xMin] [$sensor_box yMin] [$sensor_box xMax] [$sensor_box yMax]]
 
-# The sensor's M8 straps each cross one supply pin of the macro until the M9 straps are added below,
+# the sensor's M8 straps each cross one supply pin of the macro until the M9 straps are added below,
 # and a trimmed strap with one connection would be dropped, so the grid is built untrimmed.
-# The M5 straps stop at the slice halo. Run up to a slice, a strap covers the pins on its tracks,
+# the M5 straps stop at the slice halo. run up to a slice, a strap covers the pins on its tracks,
 # and the router then reaches them through vias into the slice's M6 blockage.
 set halo [dbu $slice_halo]
 foreach inst [$block getInsts] {
@@ -204,9 +204,9 @@ foreach blockage $grid_blockages {
 
 # sensor M9 straps
 # pdngen leaves a grid in a region without rows empty, so the M9 straps are drawn here: as many as
-# fit under the bump pad, at the layer's greatest width. The two rails share them by height. A supply
+# fit under the bump pad, at the layer's greatest width. the two rails share them by height. A supply
 # strap runs from the top of its pad down over every supply M8 strap, and a return strap from the
-# bottom of its pad up over every return M8 strap. The M8 straps are drawn on east of the macro where
+# bottom of its pad up over every return M8 strap. the M8 straps are drawn on east of the macro where
 # the M9 straps reach past it, and every crossing of one net takes the core grid's M8 to M9 via,
 # widened by whole cuts.
 proc crossing_via {size} {
@@ -326,9 +326,9 @@ foreach net_name {VDD_SENSOR VSS_SENSOR} bump [list [sensor_supply_bump] [sensor
 }
 
 # sensor routing keep-out
-# Every layer from M1 to M7 is blocked over the macro and its halo. Over the west halo the vertical
+# every layer from M1 to M7 is blocked over the macro and its halo. over the west halo the vertical
 # layers stay blocked and the horizontal ones are open across the pin span, so a wire can enter there
-# only to end on a sensor pin. The blockages come after the grid, which would take them for its own.
+# only to end on a sensor pin. the blockages come after the grid, which would take them for its own.
 set halo [dbu $sensor_halo]
 set pin_bottom [$sensor_box yMax]
 set pin_top [$sensor_box yMin]

@@ -6,7 +6,7 @@ read_db $stage_dir/scan.odb
 read_flow_constraints
 set_wire_rc -signal -layer $signal_estimate_layer
 
-# test_mode stays low in the layout. Free, it would let the clock mux clock the sensor domain from clk,
+# test_mode stays low in the layout. free, it would let the clock mux clock the sensor domain from clk,
 # and the sensor's 1.6 ns output would be timed against the 1.111 ns period, which happens only in
 # shift, at 10 ns.
 set_case_analysis 0 [get_ports test_mode]
@@ -31,7 +31,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# Setup is reported in the functional mode, with its case analysis back in force.
+# setup is reported in the functional mode, with its case analysis back in force.
 set_case_analysis 0 [get_ports scan_en]
 set reports $stage_dir/place_reports
 file mkdir $reports

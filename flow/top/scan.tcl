@@ -7,9 +7,9 @@ read_flow_constraints
 source flow/common/scan_stitch.tcl
 
 # divider out of the chains
-# The tree builder clocks the divider's last stage early, as the source of sample_clk, and its output
-# can't be buffered for hold, since it is a clock net. In shift the next flop would take its bit about
-# 200 ps too soon. The divider is therefore left out of its chain, with SI on its own D, which changes
+# the tree builder clocks the divider's last stage early, as the source of sample_clk, and its output
+# can't be buffered for hold, since it is a clock net. in shift the next flop would take its bit about
+# 200 ps too soon. the divider is therefore left out of its chain, with SI on its own D, which changes
 # nothing in shift, where test_mode sends clk to the sample_clk registers.
 proc driving_flop {net} {
     while 1 {
@@ -56,7 +56,7 @@ foreach iterm [$chain_out getITerms] {
 puts "scan: [$divider getName] left out of its chain, $moved scan input moved past it"
 
 # partition hookup
-# Chain k starts in slice k/2, on its chain k mod 2, and goes on through the top's own share. The
+# chain k starts in slice k/2, on its chain k mod 2, and goes on through the top's own share. the
 # slice's scan output reaches the first top flop through a lockup latch on clk, open while clk is
 # low, so that the slice's late clock can't race the top's first capture.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
@@ -108,9 +108,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # entry and exit flops
-# The scan ports carry the mesh budget of 450 ps in the functional mode, which a port can't meet
-# across the spine to a slice pin or from a far top flop. Each chain therefore begins and ends on a
-# scan flop in the row nearest its pins, clocked by clk, with D and SI on the same net. Each adds one
+# the scan ports carry the mesh budget of 450 ps in the functional mode, which a port can't meet
+# across the spine to a slice pin or from a far top flop. each chain therefore begins and ends on a
+# scan flop in the row nearest its pins, clocked by clk, with D and SI on the same net. each adds one
 # inverting bit to its chain.
 set pipe_master [$db findMaster SDFHx1_ASAP7_75t_R]
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -18,7 +18,7 @@ set slice_halo 2.0
 set row_min_width 14.0
 set sensor_fraction 0.65
 set sensor_halo 5.0
-# Only the registers that face the mesh pins are held to the port edges. Holding every ingress and
+# only the registers that face the mesh pins are held to the port edges. holding every ingress and
 # egress register there made about 7,000 nets cross each region's inner edge, where the spine has
 # about 2,600 horizontal tracks.
 set port_regions {west east}
@@ -54,10 +54,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.45
 set bus_layers M4-M7
-# Placement estimates take every signal wire as M5, the middle of the bus layers, since the long nets that
+# placement estimates take every signal wire as M5, the middle of the bus layers, since the long nets that
 # the estimates buffer run there and the resistance of short nets hardly counts.
 set signal_estimate_layer M5
-set setup_target -55
 
 # clock tree and repair
 set layout_corners {SS FF}

@@ -9,7 +9,7 @@ read_lef $slice_lef
 read_lef $sensor_lef
 
 # A stage that times several corners names them in view_corners and reads each corner's views, whose
-# names differ from the slow ones only in the corner. Other stages read the slow views alone.
+# names differ from the slow ones only in the corner. other stages read the slow views alone.
 if {[info exists view_corners]} {
     foreach lib [list $slice_lib $sensor_lib] {
         if {![regexp {_ss\.lib$} $lib]} {
