@@ -1,5 +1,5 @@
 # spine bus layers
-# The request broadcast, the grants and every net that leaves a slice cross up to 800 um of spine in one
+# the request broadcast, the grants and every net that leaves a slice cross up to 800 um of spine in one
 # cycle, so they are held to the upper signal layers, whose resistance is a quarter to a half of M2's.
 set bus_registers [get_cells {u_*_ingress.bus_* u_*_arbiter.grant*}]
 set bus_drivers [get_pins -of_objects $bus_registers -filter "direction == output"]
