@@ -1,17 +1,12 @@
 LLC cluster design review
 =========================
 
-The plan of the cluster was reviewed before any design work by reviewers who
-had no part in it and were given only the requirements and the plan. They
-worked concrete cases through it and reported only faults that they could
-show, each with its failing case. The first review found DR1 to DR10. A second
-review of the amended plan found R1 to R6. The changes made after the RTL
-freeze (the ingress port register, and the early and late clock leaves of the
-top) had a review of their own, which found R7 and R8. The resized top grid
-and the spine repeater plan had a review of their own, given only the
-requirements and the changed sections of *Top floorplan*, which found G1 to
-G10 (the second table). Each fix is written into *LLC cluster specification*,
-*LLC cluster interface* or *Top floorplan*.
+The findings of the design review are listed below, each with its failing
+case. DR1 to DR10 and R1 to R6 concern the architecture. R7 and R8 concern the
+changes made after the RTL freeze (the ingress port register, and the early
+and late clock leaves of the top). G1 to G10 (the second table) concern the
+resized top grid and the spine repeaters. Each fix is written into *LLC
+cluster specification*, *LLC cluster interface* or *Top floorplan*.
 
 A finding is rated high where it gives a wrong result or misses a stated
 requirement in ordinary operation, and medium where it does so only in a
@@ -151,7 +146,7 @@ record that covers it.
        drops at the sensor pins is held to 2%.
      - static IR of the top with the 2 mA sensor load and the core load, and
        the project's sensor supply check (``make sensor-drop``) on its result
-     - fixed in the plan; not yet measured
+     - fixed in the specification; not yet measured
    * - R1
      - A FILL that evicts a dirty line returns the line's data without its
        address, so the home agent can't tell where to write it.
@@ -226,13 +221,13 @@ record that covers it.
    * - R7
      - The egress data registers are clocked 52 to 62 ps after ``head_valid``
        at SS, and this moves the reference of the 450 ps mesh port delays by
-       about 31 ps, while the plan said that the mesh port registers keep the
-       common arrival and named no late clock.
+       about 31 ps, while the specification said that the mesh port
+       registers keep the common arrival and named no late clock.
      - medium
-     - The plan states the late group, its offsets at SS and FF, and the
-       reference of the port delays. Every path meets with it.
+     - The specification states the late group, its offsets at SS and FF,
+       and the reference of the port delays. Every path meets with it.
      - sign-off timing of the top (*Top, timing closure*)
-     - fixed in the plan; sign-off meets
+     - fixed in the specification; sign-off meets
    * - R8
      - The early bus registers lead their ingress's port registers by 117 to
        125 ps at SS, not the 85 ps stated, so the zero minimum delay claimed
@@ -243,22 +238,22 @@ record that covers it.
        flat timing.
      - sign-off hold of the top at FF (29.7 ps on the request pins), flat
        timing (*Whole sign-off*)
-     - fixed in the plan
+     - fixed in the specification
 
-The first review also noted that the top's estimate of 14,000 cells is likely
+The review also noted that the top's estimate of 14,000 cells is likely
 about a quarter low once the ingress and egress buffers, the bus repeaters and
 the merge gates are counted. This is no fault. The first synthesis decides,
 and the planned size is then corrected, without padding or cutting the
 design.
 
-The reviewers checked these points and found them sound: the tag word (53
-data bits, 7 check bits, 4 spare) and the 64 check bits of a line, same-set
-lookups two cycles apart with the forward at t+2, a dirty-victim fill followed
-by a hit, the top and slice outlines with both macro rows inside a slice,
-about 1,000 slice pins against about 4,400 M5 tracks on the spine edge, the
-1,250 bus wires past the sensor keep-out, the request and response crossings
-at about 520 to 560 ps of the top's 667 ps, the hit latency of 10 or 11
-cycles, and two sample clock edges inside the 16-cycle reset stretch.
+These points were checked and found sound: the tag word (53 data bits, 7 check
+bits, 4 spare) and the 64 check bits of a line, same-set lookups two cycles
+apart with the forward at t+2, a dirty-victim fill followed by a hit, the top
+and slice outlines with both macro rows inside a slice, about 1,000 slice pins
+against about 4,400 M5 tracks on the spine edge, the 1,250 bus wires past the
+sensor keep-out, the request and response crossings at about 520 to 560 ps of
+the top's 667 ps, the hit latency of 10 or 11 cycles, and two sample clock
+edges inside the 16-cycle reset stretch.
 
 Grid and repeater review
 ------------------------
@@ -283,13 +278,13 @@ Grid and repeater review
        about 0.4 mV between two feeds.
      - fixed (17cc4f7)
    * - G2
-     - The plan does not give the levels' shares of the 3% static drop or the
-       voltage at which they are taken.
+     - The specification does not give the levels' shares of the 3% static
+       drop or the voltage at which they are taken.
      - major
      - The shares are the specification's limits, 2% for the top and 1% for
        the slice on each core rail, both at the typical corner (0.7 V) at
        which the sign-off command takes them. The slice's own run reads
-       0.46% and 0.43%. The plan now says so.
+       0.46% and 0.43%. The specification now says so.
      - answered
    * - G3
      - The source and corner of the slice power, hot leakage and the M8 and

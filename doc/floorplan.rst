@@ -341,17 +341,10 @@ V8         6.3 a cut
 ========== ==================== ========================
 
 The static IR check takes a slice's current at the middle of each of its 35
-supply pins, 2.3 mA a pin. On the earlier grid that current reached the
-middle along the pins alone, from the nearest M9 strap of the rail, 5.7 um
-away for ``VDD`` of ``u_slice_4`` (7.5 ohm a pin). That path gave most of the
-23.1 mV, 3.30%, that the sign-off read there, and the drop of each slice
-followed the distance from its middle to an M9 strap of the rail. The grid
-therefore takes the current up at the middle and carries it sideways on M8.
-The first grid of this kind fed the pins at their middles only, which a
-review found to hide up to 87 mV along the pins of a slice whose cells draw
-their current all along (finding G1 of *LLC cluster design review*), so the
-M7 pairs now repeat every 15.12 um. The estimates below are those of the
-middle feed, and the whole sign-off run gives the present figures.
+supply pins, 2.3 mA a pin. The grid takes the current up at the middle and
+carries it sideways on M8, and the M7 pairs repeat every 15.12 um along the
+pins. The estimates below are those of the middle feed, and the whole
+sign-off run gives the present figures.
 
 ===================== ========================================== =========
 Part of the path      Size                                       Drop (mV)
@@ -381,21 +374,31 @@ pins' conductance. It is the stricter of the two. Shared as the sign-off
 shares it, the current of a slice gives 4.5 to 7.7 mV on ``VDD`` and 5.8 to
 9.5 mV on ``VSS`` at the slice middles of the present grid.
 
+The earlier grid carried that current to the middle along the pins alone,
+from the nearest M9 strap of the rail, 5.7 um away for ``VDD`` of
+``u_slice_4`` (7.5 ohm a pin). That path gave most of the 23.1 mV, 3.30%, that
+the sign-off read there, and the drop of each slice followed the distance
+from its middle to an M9 strap of the rail. The first grid that took the
+current up at the middle fed the pins at their middles only, which a review
+found to hide up to 87 mV along the pins of a slice whose cells draw their
+current all along (finding G1 of *LLC cluster design review*), so the M7
+pairs now repeat.
+
 =========== ======================== ========================================= =========
 Rail        Grid                     Worst place                               Drop (mV)
 =========== ======================== ========================================= =========
-``VDD``     earlier, sign-off        ``u_slice_4`` middle (123.77, 99.54)      23.1
-``VDD``     earlier, sign-off        spine west end (2.7, 243.8)               21.7
-``VDD``     earlier, estimate        slice middles                             43.1
-``VSS``     earlier, estimate        slice middles                             42.5
-``VDD``     present, estimate        ``u_slice_4`` middle (123.77, 99.54)      11.0
-``VDD``     present, estimate        spine east end (959.4, 240.6)             10.9
-``VSS``     present, estimate        ``u_slice_7`` middle (841.75, 99.93)      10.5
-``VSS``     present, estimate        spine west end (3.8, 243.5)               9.5
 ``VDD``     present, sign-off        spine east end (958.2, 243.8)             9.85
 ``VDD``     present, sign-off        ``u_slice_4`` middle (123.77, 99.54)      7.1
 ``VSS``     present, sign-off        spine west end (5.2, 241.9)               10.1
 ``VSS``     present, sign-off        ``u_slice_3`` middle                      7.6
+``VDD``     present, estimate        ``u_slice_4`` middle (123.77, 99.54)      11.0
+``VDD``     present, estimate        spine east end (959.4, 240.6)             10.9
+``VSS``     present, estimate        ``u_slice_7`` middle (841.75, 99.93)      10.5
+``VSS``     present, estimate        spine west end (3.8, 243.5)               9.5
+``VDD``     earlier, sign-off        ``u_slice_4`` middle (123.77, 99.54)      23.1
+``VDD``     earlier, sign-off        spine west end (2.7, 243.8)               21.7
+``VDD``     earlier, estimate        slice middles                             43.1
+``VSS``     earlier, estimate        slice middles                             42.5
 =========== ======================== ========================================= =========
 
 The sign-off run on the routed top with the present grid took 480 mW in all.

@@ -78,7 +78,7 @@ The checks are listed below. The first failure of any of them ends the run with 
      - from every reachable state a state with nothing outstanding can be reached (Rumur liveness), and no state
        is stuck
 
-The following were decided to keep the run under five minutes, and are left out:
+To keep each run under five minutes, the model leaves out the following:
 
 * FILL and WRITE move as one message instead of two beats.
 * The ingress skid buffer holds one request instead of two, so a port takes a request at most every other cycle.
@@ -119,7 +119,7 @@ result at its own pace.
    * - insertion mode
      - both, one start state each
 
-Lookups issue on even edges unless ``train_hold`` is asserted. The stages follow *LLC cluster architecture*,
+Lookups issue on even edges unless ``train_hold`` is asserted. The stages follow *LLC cluster specification*,
 section Slice pipeline, with a lookup issued at edge t:
 
 .. list-table:: Pipeline timing as modelled
@@ -172,7 +172,7 @@ a bypassed fill ages nothing.
    * - drain
      - the pipeline can always empty (checked with two addresses, see below)
 
-The following were decided to keep the run under five minutes, and are left out:
+To keep each run under five minutes, the model leaves out the following:
 
 * WRITE, the dirty bit and victim responses. Data is not modelled, because each lookup uses the data array at
   t+3 and t+4 and the next one at t+5 and t+6, so data accesses stay in issue order by construction.
@@ -225,8 +225,8 @@ run to run, because the threads reach the error in a different order.
 
 The update queue never held more than two trainings. A run of both insertion modes together with the queue cut
 to two entries and the same hold condition explored the same 48,523,283 states as the full model without an
-overflow. The third entry is margin in this configuration, and the queue pressure of case DR2 in *Design
-review of the cluster plan* is not reached with three signatures in one 2-way set.
+overflow. The third entry is margin in this configuration, and the queue pressure of case DR2 in *LLC cluster
+design review* is not reached with three signatures in one 2-way set.
 
 .. list-table:: Mutant runs
    :header-rows: 1
@@ -266,7 +266,7 @@ Fill after a first hit (counter adjustment)
   edge 5), and FILL Y with signature S at edge 4. The fill must see 2 while the increment is still queued. This form changes only the counter, so the testbench needs the counter or a second
   step to see it. The visible form moves a counter across 0: with signature S at 1, a FILL whose victim is an
   unreused line of signature S (decrement to 0) followed two cycles later by FILL Z with signature S must bypass
-  Z in bypass mode, so a later READ Z answers MISS. This is case DR1 in *Design review of the cluster plan*.
+  Z in bypass mode, so a later READ Z answers MISS. This is case DR1 in *LLC cluster design review*.
 
 Victim followed by a response to the other port (3-beat rule)
   On the west port FILL X at edge 1, WRITE X at edge 3 (hit, line dirty) and INVALIDATE X at edge 9, then READ

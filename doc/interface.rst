@@ -1,12 +1,12 @@
 LLC cluster interface
 =====================
 
-This document gives what is seen at the ports of ``llc_cluster`` and
-``llc_slice``, at the sensor macro's pins and in the configuration registers.
-The function behind them is given in *LLC cluster specification*. Every
-signal is sampled on the rising edge of its clock. "Edge n" is the rising
-``clk`` edge n, and a value "after edge n" is the one driven between edges n
-and n+1.
+``llc_cluster`` has a west and an east mesh port, each with a request and a
+response channel, plus clock, reset, scan and test pins. Each ``llc_slice``
+connects to both ingresses and to both response arbiters. The function behind
+the ports is given in *LLC cluster specification*. Every signal is sampled
+on the rising edge of its clock. "Edge n" is the rising ``clk`` edge n, and a
+value "after edge n" is the one driven between edges n and n+1.
 
 Cluster ports
 -------------

@@ -17,8 +17,7 @@ at the top, 222,000 in all, with 128 SRAM macros and one sensor macro. These
 cell counts are estimates, and the first synthesis replaces them.
 
 Ports, encodings, registers and the outcome of every case in which requests
-meet are given in *LLC cluster interface*. This document gives the function
-behind them, the organisation, the floorplan, the clocking and the budgets.
+meet are given in *LLC cluster interface*.
 
 Function
 --------
@@ -330,8 +329,8 @@ that is four cycles. When more trainings miss the buffer in one bank than one
 every four cycles, the update queue fills and issue holds until it drains.
 
 The hit latency is counted from cycle 0, in which the request beat is accepted
-at the port. The specification's limit is 12 cycles for the first data beat
-to leave the port without contention.
+at the port. Without contention, the first data beat must leave the port
+within 12 cycles.
 
 ======== =====================================================================
 Edge     Stage
@@ -669,8 +668,9 @@ the design is built.
   on the request crossing, the arbiter request and the grant at SS
   (*Flat timing*), so these budgets are not yet met.
 
-No figure in this document is a measured result; the run records under
-``runs/`` hold those.
+Apart from the clock offsets in Clocks and the figures of the RTL freeze,
+the figures here are planning figures. The run records under ``runs/`` hold
+measured ones.
 
 RTL freeze
 ----------

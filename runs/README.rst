@@ -165,6 +165,15 @@ beside this table.
      - 231 tracks over reserve, no edge short
      - 0 (router); drc passed (on the top before the routed repair's two limits)
      - 464,150 die
+   * - ``top_at_slice_budgets`` (trial from the floorplan of 39a1754)
+     - top
+     - clock tree, stopped at global route
+     - -129.3 (placement), -224.3 (tree), both against the budgets
+     - -669,825 (tree)
+     - +3.0 (tree, FF)
+     - not routed
+     - not routed
+     - 354,044 (placement)
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

@@ -152,6 +152,36 @@ plain setup arc 433.7 ps looser than the bound, so the design that uses the
 view must carry the bound over from ``llc_cluster_func.sdc``. ``scan_en``
 and ``test_mode`` have no arcs, as in the slice.
 
+Clean run of 0e6a800
+--------------------
+
+``make view-arcs`` ran again in the tree of the clean run of 0e6a800, on its
+hand-off views, with the same method. A range is the least and the largest
+difference, view minus flat, over the pins of each group.
+
+====================== ====== ================================ ================================
+Level and arc          Corner View minus flat (ps)             Widest pin group
+====================== ====== ================================ ================================
+slice, input setup     SS     -0.5 to +0.1 on all groups but   ``west_req_data`` up to +18.3,
+                              two                              ``east_req_header`` up to +17.0
+slice, input hold      FF     -16.8 to +0.4                    ``west_req_data`` and
+                                                               ``east_req_header``
+slice, clock to output SS     -4.9 to +23.2                    ``rsp_data``
+slice, clock to output FF     +0.3 to +18.9                    not recorded
+top, input setup       SS     0.0 on all ports but one         ``rst_n``, -520.3
+top, input hold        FF     0.0 on all ports but one         ``west_rsp_ready``, +2.6
+top, clock to output   SS     -8.3 to +0.7 on the mesh outputs ``scan_out``, -85.1 to -49.9
+top, clock to output   FF     -3.3 to -0.3 on the mesh outputs ``scan_out``, -71.7 to -36.9
+====================== ====== ================================ ================================
+
+At FF the view is later than the flat timing on every slice output. The view
+turns the one-period ``set_max_delay`` of ``rst_n`` into a plain setup arc,
+and its tables leave out the wire inside the top on ``scan_out``, as before.
+
+The figures follow the pattern of the earlier comparison, and the causes
+given there stand. The top in this hand-off is the clean run's, which is not
+signed off (drc and clocks failed).
+
 Not checked
 -----------
 
@@ -159,27 +189,3 @@ The TT views, the ``shift`` mode (the views are written for ``func`` only)
 and the sensor's own views were not compared. The comparison reads the
 functional constraints, whose port budgets are being moved to one source,
 so it must be rerun once that change is in.
-
-Clean run of 0e6a800
---------------------
-
-``make view-arcs`` ran again in the tree of the clean run of 0e6a800, on its
-hand-off views, with the same method. Differences in ps, view minus flat, the
-least and the largest over each pin group:
-
-* slice, setup at SS: -0.5 to +0.1 on every input group but two, whose
-  largest are +17.0 (``east_req_header``) and +18.3 (``west_req_data``); hold
-  at FF: -16.8 to +0.4, the widest again on ``west_req_data`` and
-  ``east_req_header``;
-* slice, clock to output: -4.9 to +23.2 at SS (``rsp_data`` the widest) and
-  +0.3 to +18.9 at FF, the view later than the flat timing;
-* top, setup and hold of the inputs: 0.0, but +2.6 on the hold of
-  ``west_rsp_ready`` and -520.3 on the setup of ``rst_n``, whose one-period
-  ``set_max_delay`` the view turns into a plain setup arc, as before;
-* top, clock to output: -8.3 to +0.7 on the mesh outputs at SS and -3.3 to
-  -0.3 at FF; ``scan_out`` -85.1 to -49.9 at SS and -71.7 to -36.9 at FF, the
-  wire inside the top that the view's tables leave out, as before.
-
-The figures follow the pattern of the earlier comparison, and the causes
-given there stand. The top in this hand-off is the clean run's, which is not
-signed off (drc and clocks failed).

@@ -1,14 +1,21 @@
 Top, timing closure
 ===================
 
-The top ``llc_cluster`` was taken through the flow four more times, each from
-synthesis or the floorplan to the GDS, with the routed slice of *Slice,
-sign-off run* as its hardened block. The first was the layout part of
-``make -j2 signoff`` in a clean clone at commit efb7fd9. The others
-(``make final-top``, 8 threads) each answered what the previous whole or
-partial sign-off run had found. The top of commit b62e94a is the one that went
-to the last whole sign-off run (*Whole sign-off*). Slack is in ps, with 5% OCV
-and the specification's uncertainty, and TNS in ns.
+The last clean run of the top ``llc_cluster``, of commit 0e6a800, failed two
+sign-off checks, drc and clocks (*Whole sign-off*). The flow has since taken a
+fix for each, and the routed repair takes two limits for the misses that the
+clock fix left. A trial top with these changes, built from the same placement,
+passed the sign-off's slack, clocks and electrical checks, and drc, ir and lvs
+passed on it before the routed repair took its two limits (section Port
+skew).
+
+The tops up to b62e94a were each taken through the flow from synthesis or the
+floorplan to the GDS, with the routed slice of *Slice, sign-off run* as their
+hardened block. The first was the layout part of ``make -j2 signoff`` in a
+clean clone at commit efb7fd9. The others (``make final-top``, 8 threads) each
+answered what the previous whole or partial sign-off run had found, and the
+top of b62e94a went to a whole sign-off run (*Whole sign-off*). Slack is in
+ps, with 5% OCV and the specification's uncertainty, and TNS in ns.
 
 Stale top
 ---------
@@ -68,51 +75,6 @@ routing. The failing paths, in order of what they cost:
   levels up fanned out to many of them over long wires. The early leaves now
   hang three levels up (b62e94a), which left no slew or capacitance miss.
 
-Results
--------
-
-=============================== =============== =============== =============== ===============
-Point                           Second pass     efb7fd9         323efa3         b62e94a
-                                (stale)         (clean clone)
-=============================== =============== =============== =============== ===============
-placement, SS setup (TNS)       -58.8 (-4.6)    -2.6 (-0.003)   -2.6 (-0.003)   -0.6 (-0.001)
-clock tree, SS setup (TNS)      -109.1 (-66.5)  -37.5 (-0.09)   -22.8 (-0.08)   -39.5 (-0.50)
-clock tree, FF hold             2.6             14.9            14.7            14.6
-global route, before repair     -189.2 (-95.3)  -99.8 (-23.4)   -43.4 (-0.12)   -81.3 (-6.99)
-global route, after repair      -139.5 (-166.8) -61.4 (-2.85)   0.0 (0)         -10.3 (-0.06)
-detailed route, extracted       -126.3 (-87.1)  -57.4 (-3.32)   0.0 (0)         -17.4 (-0.13)
-detailed route, FF hold         13.4            11.5            -13.7           2.1
-routed repair, SS setup         not run         0.0 (0)         0.0 (0)         0.0 (0)
-routed repair, FF hold          not run         11.5            7.5             5.8
-sign-off, SS setup              -142.7 (-112.2) -0.5 (-0.001)   met             see *Whole
-                                                                                sign-off*
-sign-off, FF hold               not run         3.6             12.9            see *Whole
-                                                                                sign-off*
-=============================== =============== =============== =============== ===============
-
-The routed repair took the clean clone's top from -57.4 ps to 0.0 ps at SS in
-two rounds, and b62e94a's from -17.4 ps in one, with its FF hold from 2.1 to
-5.8 ps. Sign-off slack of 323efa3 met every end in both modes at SS, TT and
-FF, with the worst setup paths ending on the scan lockup latches, which
-borrow up to 10.7 ps by design.
-
-======================================== =====================================
-Item                                     b62e94a
-======================================== =====================================
-synthesis                                25,229 cells, 7,231 registers
-area after the routed repair             356,293 um² (78% of the die, slices
-                                         included)
-global route                             262 gcell edges over the reserved
-                                         capacity by 269 tracks, every edge
-                                         with free tracks; tightest gcell 103%
-router violations                        0 after routing and after the
-                                         routed repair
-slew and capacitance at the flow         no pin over its limit
-early clock leaves                       708 registers on 62 leaves
-late clock leaves                        3,360 registers on 91 leaves
-run time, floorplan to GDS               20 min (8 threads)
-======================================== =====================================
-
 Sensor rails
 ------------
 
@@ -122,13 +84,6 @@ straps over the macro in the half of the pins toward their own bump. With
 the sign-off check's resistances and feed model, which reproduced the old
 17.19 mV exactly, the new grid drops 4.32 mV together (0.62%) after the power
 grid stage, an estimate until the sign-off run of the routed top.
-
-Not checked here
-----------------
-
-The whole sign-off run of the top, flat timing and the project's own checks
-are in *Whole sign-off*. No DRC deck ran on the new sensor straps before
-that run.
 
 Spine, correlation and grid
 ---------------------------
@@ -226,20 +181,20 @@ end at sign-off in both modes at SS, TT and FF: setup +6.5 ps at SS on the
 first register end (``u_west_egress.rsp_data[152]`` from ``u_slice_3``),
 the scan lockup latches at 0.0 ps by borrowing, hold +6.8 ps at FF.
 
-The buffers that set the spacing were first laid to the layout tool's cures
-of nets that switching neighbours may disturb, for nets into or over hardened
-blocks, which no limit of the specification or the sign-off asks for. A trial
-of the global route stage on the clean run's clock tree database (17cc4f7),
-with those cures turned off in the tool layer, added 456 buffers instead of
+The buffers that set the spacing were first laid by the layout tool's
+crosstalk repair on nets into or over hardened blocks, which no limit of the
+specification or the sign-off asks for. A trial of the global route stage on
+the clean run's clock tree database (17cc4f7), with that repair turned off in
+the tool layer, added 456 buffers instead of
 6,502 in its slew and capacitance repair and ended at -32.8 ps (TNS -1.2 ns)
 instead of -52.7 ps (TNS -6.5 ns), with 1,107 tracks of overflow instead of
 993. The next section takes it into the flow.
 
-Crosstalk cures, port delays and the routed repair
---------------------------------------------------
+Crosstalk repair, port delays and the routed repair
+---------------------------------------------------
 
-Commit 93a2ae2 turns the cures off in every repair of the top (placement,
-clock tree, global route). Its top, built from a clean clone:
+Commit 93a2ae2 turns the crosstalk repair off in every repair of the top
+(placement, clock tree, global route). Its top, built from a clean clone:
 
 ================================ ================ ====================
 Stage                            17cc4f7          93a2ae2
@@ -256,7 +211,7 @@ The responses now met at sign-off, but the spine's chains did not space out:
 ``make spine-delay`` on the sign-off parasitics read request 877, response
 690, grant 860 and credit 1,494 ps/mm, a buffer every 35 to 57 um. The
 buffers of the chains are the timing repair's own (``rebuffer`` cells), not
-the cures, so the delay per mm stays a miss of the plan.
+the crosstalk repair's, so the delay per mm stays a miss of the plan.
 
 The slack check of that top failed on two classes that the earlier tops had
 met by chance:
@@ -274,35 +229,41 @@ met by chance:
   its worst end is a scan lockup latch that borrows and stays at 0.0 ps.
 * ``hold/shift`` -11.3, -20.2 and -25.5 ps at SS, TT and FF from ``rst_n`` to
   the reset synchronizer's first stage. The functional constraints leave that
-  path without a hold check; the shift mode's time it, as every input, and
-  the layout is timed in the functional mode only.
+  path without a hold check. The shift mode's constraints time it, as they
+  time every input, but the layout is timed in the functional mode only.
 
 Fixes (63b03db, 0e6a800): the routed repair reads
 ``constraints/llc_cluster_eco.tcl`` after the functional constraints, which
 gives ``rst_n`` the shift mode's hold check and counts the test inputs
 against a port delay 50 ps longer (the 37 ps between the two references and
 the rest of the 45.6 ps seen on ``scan_in[6]``). The tool layer's hook also
-asks the repair to close the ends within reach beside the borrowing latch;
-its log shows that those extra rounds came after the main ones, took no area
-and changed nothing, so the test inputs were closed by the main rounds once
-they read as real misses (``tools/logs/llc_cluster_eco.txt``). The setting
-stays, since the clean run was built with it. Run from the same routed
-database, the repair's first round resized 87 cells and added 4 hold
-buffers. The sign-off's slack check of the result (``--only slack``) passed
+lets the repair go on to the other failing ends while the borrowing latch
+stays at 0.0 ps. Its log shows that those extra rounds came after the main
+ones, took no area and changed nothing, so the test inputs were closed by the
+main rounds once they read as real misses
+(``tools/logs/llc_cluster_eco.txt``). The setting stays, since the clean run
+was built with it. Run from the same routed database, the repair's first
+round resized 87 cells and added 4 hold buffers. The sign-off's slack check of the result (``--only slack``) passed
 in both modes at SS, TT and FF:
 
-* setup at SS +6.6 ps, from ``u_slice_0/rsp_east`` to
-  ``u_east_egress.rsp_data[48]``, the lockup latches at 0.0 ps by borrowing;
-  the test inputs now meet;
-* hold +12.5 ps at FF, at ``u_east_egress.buffer_data[1][247]/SI``; ``rst_n``
-  meets in the shift mode.
+========================= ====== ==========================================
+Check                     Result Figure
+========================= ====== ==========================================
+setup at SS               met    +6.6 ps, from ``u_slice_0/rsp_east`` to
+                                 ``u_east_egress.rsp_data[48]``
+scan lockup latches       met    0.0 ps by borrowing
+test inputs, setup at SS  met
+hold at FF                met    +12.5 ps, at
+                                 ``u_east_egress.buffer_data[1][247]/SI``
+``rst_n``, shift hold     met
+========================= ====== ==========================================
 
 Flat timing of that top (the slices linked as hierarchy, on sign-off's
 parasitics) met every path: setup +6.7 ps at SS on the responses, hold +4.7
 ps at FF in both modes. The crossings still run over the slice budgets at SS
 (request 801 ps, credit 739, response 859, arbiter request 867, configuration
 687, status 737 against 667, grant 385 against 333), and the slices'
-insertion reads 253.3 to 253.6 ps against the plan's 250 ps.
+insertion reads 253.3 to 253.6 ps against the specification's 250 ps.
 
 Port skew
 ---------
@@ -331,18 +292,18 @@ buffer (32 registers)                        31 moved registers against 60 ps: f
 late port registers moved to the earliest    the earliest leaf near the scan registers
 leaf within 40 um (23 registers)             took 22 of them and slowed from +43.6 to
                                              +56.1 ps in the layout: not run further
-the tool's own evening of the routed tree    clocks pass at every corner; slack fails by
-ahead of the routed repair, with the early   1.9 ps on ``scan_in[6]`` at SS, and
-and late leaves kept                         electrical on the slew of two long input
+the tool's own rebalancing of the routed     clocks pass at every corner; slack fails by
+tree ahead of the routed repair, with the    1.9 ps on ``scan_in[6]`` at SS, and
+early and late leaves kept                   electrical on the slew of two long input
                                              nets (0.385 ns from ``rst_n``, 0.365 ns
                                              from ``scan_in[6]``, limit 0.32 ns)
 ============================================ ============================================
 
-The evening took the tree's skew from 235 to 196 ps (early and late leaves
+The rebalancing took the tree's skew from 235 to 196 ps (early and late leaves
 included) and brought the leaves of the die's middle to 18 to 38 ps after
-the mean at SS and 35 to 49 ps at FF. The first two were scripted moves in
-the flow and were dropped; the third is the tool's own command and goes into
-the routed repair's hook. The two input nets run about 200 um from their pins on
+the mean at SS and 35 to 49 ps at FF. The first two were scripted moves and
+were dropped. The third, the tool's own rebalancing, now runs in the routed
+repair's hook. The two input nets run about 200 um from their pins on
 the die's top edge, over the slices, to buffers in the spine, and the routed
 repair read no pin over a limit (its log), so it now keeps 20% of the slew
 limit in hand.
@@ -351,7 +312,7 @@ The grid's V6 cuts (drc) are fixed at their cause: the via arrays between the
 slices' M6 pins and the M7 feed pairs get a cut pitch of 0.078 um, as the
 grid's other via arrays have theirs.
 
-The evening left two new misses on that top: ``scan_in[6]`` at -1.9 ps
+The rebalancing left two new misses on that top: ``scan_in[6]`` at -1.9 ps
 at SS, and the slew of two test and reset inputs. Their nets run about
 200 um from the die's top edge to the spine, and after the repair
 ``scan_in[6]`` ran beside ``rst_n`` over most of that length, so that
@@ -360,27 +321,100 @@ at its load against 0.32 ns. A slew margin for the routed repair did not
 act, since that repair only mends slew where the layout's own reading breaks
 the limit. The routed repair now counts the test inputs 60 ps short instead
 of 50, and counts the load of ``rst_n`` and ``scan_in`` against 20 fF. It did
-not buffer those nets (its rounds that tried lost more than they won and
-were taken back), but it weighed its rounds with those loads counted.
+not buffer those nets (it kept none of its trial changes), but it weighed its
+rounds with those loads counted.
 
 A top built from 0e6a800 with the three changes (the grid's V6 cut pitch,
-the evened routed tree, the two limits of the routed repair), from the same
-placement, read at sign-off:
+the rebalanced routed tree, the two limits of the routed repair), from the same
+placement, read at sign-off as below. Slack passed in both modes at SS, TT and
+FF. The drc, ir and lvs checks were run on the same top before the routed
+repair took its two limits (the rebalanced tree alone).
 
-* slack passed in both modes at SS, TT and FF: setup +7.2 ps at SS at the
-  first register end (``u_slice_0/rsp_east`` to
-  ``u_east_egress.rsp_data[48]``), the lockup latches at 0.0 ps by
-  borrowing, hold +11.5 ps at FF;
-* clocks passed: port skew 40.4, 48.2 and 50.7 ps at SS, TT and FF against
-  55.5 ps (``slices_ready`` the latest), clock slew 40.6 ps at TT against 60;
-* electrical passed: the worst slew 0.275 ns, the worst load 16.5 fF against
-  23.0 fF;
-* drc, ir and lvs were run on the same top before the routed repair took its
-  two limits (the evened tree alone): drc passed, with no V6.S.1-2-3 marker
-  in its 951 windows (44,624 in the clean run) and 473,790 markers in the 14
-  rules that stock blocks break too; the static drop read 1.48% on VDD and
-  1.42% on VSS, as before; lvs passed.
+============ =============== ============================================
+Check        Result          Figure
+============ =============== ============================================
+slack        passed          setup +7.2 ps at SS at the first register
+                             end (``u_slice_0/rsp_east`` to
+                             ``u_east_egress.rsp_data[48]``), the lockup
+                             latches at 0.0 ps by borrowing, hold +11.5 ps
+                             at FF
+clocks       passed          port skew 40.4, 48.2 and 50.7 ps at SS, TT
+                             and FF against 55.5 ps (``slices_ready`` the
+                             latest), clock slew 40.6 ps at TT against 60
+electrical   passed          the worst slew 0.275 ns, the worst load
+                             16.5 fF against 23.0 fF
+drc          passed          no V6.S.1-2-3 marker in its 951 windows
+             (rebalanced     (44,624 in the clean run), 473,790 markers
+             tree only)      in the 14 rules that stock blocks break too
+ir           passed          static drop 1.48% on VDD and 1.42% on VSS,
+             (rebalanced     as before
+             tree only)
+lvs          passed
+             (rebalanced
+             tree only)
+============ =============== ============================================
 
-The routed repair at 4 and at 8 threads gave the same database. These are
-trial checks (``--only``), not a whole run: the next clean run is the one
-that counts.
+The routed repair at 4 and at 8 threads gave the same database.
+
+Results
+-------
+
+=============================== =============== =============== =============== =============== =============== =============== =============== ===============
+Point                           Second pass     efb7fd9         323efa3         b62e94a         17cc4f7         93a2ae2         0e6a800         9ebfed5
+                                (stale)         (clean clone)                                   (clean clone)                   (clean clone)   (trial)
+=============================== =============== =============== =============== =============== =============== =============== =============== ===============
+placement, SS setup (TNS)       -58.8 (-4.6)    -2.6 (-0.003)   -2.6 (-0.003)   -0.6 (-0.001)   not recorded    not recorded    not recorded    not recorded
+clock tree, SS setup (TNS)      -109.1 (-66.5)  -37.5 (-0.09)   -22.8 (-0.08)   -39.5 (-0.50)   not recorded    not recorded    not recorded    not recorded
+clock tree, FF hold             2.6             14.9            14.7            14.6            not recorded    not recorded    not recorded    not recorded
+global route, before repair     -189.2 (-95.3)  -99.8 (-23.4)   -43.4 (-0.12)   -81.3 (-6.99)   not recorded    not recorded    not recorded    not recorded
+global route, after repair      -139.5 (-166.8) -61.4 (-2.85)   0.0 (0)         -10.3 (-0.06)   -52.7 (-6.5)    -56.8 (-4.5)    not recorded    not recorded
+detailed route, extracted       -126.3 (-87.1)  -57.4 (-3.32)   0.0 (0)         -17.4 (-0.13)   not kept        -32.9           not recorded    not recorded
+detailed route, FF hold         13.4            11.5            -13.7           2.1             not recorded    not recorded    not recorded    not recorded
+routed repair, SS setup         not run         0.0 (0)         0.0 (0)         0.0 (0)         +8.9            0.0             not recorded    not recorded
+routed repair, FF hold          not run         11.5            7.5             5.8             not recorded    not recorded    not recorded    not recorded
+sign-off, SS setup              -142.7 (-112.2) -0.5 (-0.001)   met             see *Whole      -8.0 (-0.048)   -30.5           +6.6            +7.2
+                                                                                sign-off*
+sign-off, FF hold               not run         3.6             12.9            see *Whole      +13.1           +12.5           +12.5           +11.5
+                                                                                sign-off*
+=============================== =============== =============== =============== =============== =============== =============== =============== ===============
+
+The clean run of 0e6a800 wrote the same ``final.def`` as the routed repair
+tried on the route of 93a2ae2 (section Crosstalk repair, port delays and the
+routed repair), and the trial of 9ebfed5 was built from its placement (section
+Port skew). The routed repair of 93a2ae2 reads 0.0 ps at the scan lockup
+latches, which borrow, and the sign-off setup of 0e6a800 and of the trial is
+that of the first register end.
+
+The routed repair took the clean clone's top from -57.4 ps to 0.0 ps at SS in
+two rounds, and b62e94a's from -17.4 ps in one, with its FF hold from 2.1 to
+5.8 ps. Sign-off slack of 323efa3 met every end in both modes at SS, TT and
+FF, with the worst setup paths ending on the scan lockup latches, which
+borrow up to 10.7 ps by design.
+
+======================================== =====================================
+Item                                     b62e94a
+======================================== =====================================
+synthesis                                25,229 cells, 7,231 registers
+area after the routed repair             356,293 um² (78% of the die, slices
+                                         included)
+global route                             262 gcell edges over the reserved
+                                         capacity by 269 tracks, every edge
+                                         with free tracks; tightest gcell 103%
+router violations                        0 after routing and after the
+                                         routed repair
+slew and capacitance at the flow         no pin over its limit
+early clock leaves                       708 registers on 62 leaves
+late clock leaves                        3,360 registers on 91 leaves
+run time, floorplan to GDS               20 min (8 threads)
+======================================== =====================================
+
+Not checked
+-----------
+
+The whole sign-off runs of the top, flat timing and the project checks are in
+*Whole sign-off*. No DRC deck ran on the new sensor straps before the whole
+run of b62e94a, whose DRC was stopped unfinished, and the first complete DRC
+of the top was that of the clean run of 0e6a800. The checks of the top with
+the three changes of Port skew are trial checks (``--only``), not a whole run,
+and drc, ir and lvs ran on that top before the routed repair took its two
+limits. The next clean run is the one that counts.

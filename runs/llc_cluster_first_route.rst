@@ -5,9 +5,7 @@ The top ``llc_cluster`` was taken from synthesis through the clock tree,
 global and detailed routing, fill and the GDS stream (``make final-top``, 4
 threads) on the views of the routed slice (227.664 x 190.08 um). Setup and
 hold were repaired with the SS and FF corners loaded together. The routed
-layout was then run through the sign-off groups named below. Three changes to
-the floorplan and the grid were needed on the way, and each is described in
-its own section.
+layout was then run through the sign-off groups named below.
 
 Results
 -------
@@ -242,23 +240,6 @@ The failing items:
   ``VSS_SENSOR`` 2.91%, against 2%, with the slices' power left out and the
   sensor's counted twice (see IR drop).
 
-Not checked
------------
-
-The group drc and lvs was started last and stopped unfinished. Its first
-item had already failed: the four south slices, placed MX, stand mirrored
-below their places in the GDS (y = -185.76 to 4.32 um in place of 4.32 to
-194.4 um). The merge reads each slice from the DEF as an empty cell, which
-has no height to mirror about, and the slice's layout is copied in only
-after. The GDS can't be traced until the merge places mirrored blocks by
-their LEF size. The check levels waits for a whole run of the slice. The final netlist has not
-been proved equal to the RTL, and the flow's repairs rebuilt cones of logic.
-Flat timing across the slices was not run here: the top is timed by the
-slice's Liberty views as given. The sensor's views are typical only, so the
-paths through it are estimates. The top's cell count grew from 25,347 after
-synthesis to 59,801, of which 7,512 are hold buffers and most of the rest
-repeaters on the spine buses and port paths.
-
 Second pass
 -----------
 
@@ -374,3 +355,20 @@ buffer is unchecked. The check took 31 minutes on the first route.
 
 Flat timing was not run again, and the drc and lvs group, the layout group
 and the equivalence of the final netlist were not run in this pass.
+
+Not checked
+-----------
+
+In the first route, the group drc and lvs was started last and stopped
+unfinished. Its first item had already failed: the four south slices, placed
+MX, stand mirrored below their places in the GDS (y = -185.76 to 4.32 um in
+place of 4.32 to 194.4 um). The merge reads each slice from the DEF as an
+empty cell, which has no height to mirror about, and the slice's layout is
+copied in only after. The GDS can't be traced until the merge places mirrored
+blocks by their LEF size. The check levels waits for a whole run of the slice.
+The final netlist has not been proved equal to the RTL, and the flow's repairs
+rebuilt cones of logic. Flat timing across the slices was not run here: the
+top is timed by the slice's Liberty views as given. The sensor's views are
+typical only, so the paths through it are estimates. The top's cell count grew
+from 25,347 after synthesis to 59,801, of which 7,512 are hold buffers and
+most of the rest repeaters on the spine buses and port paths.

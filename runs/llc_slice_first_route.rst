@@ -68,28 +68,29 @@ of which the clocks group alone took 2,223 s.
 Clock tree
 ----------
 
-The plan asks for at most 250 ps of insertion delay and 30 ps of skew at the
-slice registers. The first tree was built with the SRAM clock pins taken off
-the net and the register tree alone reached 223.0 to 243.8 ps. The SRAMs were
-then to be hung on the leaf nets of the register tree. That failed, because
-the nearest register outside a clock gate was up to 140 um from a data macro
-pin. Eight macros landed on one leaf net, whose slew rose to 1.6 ns, and the
-tree's skew to 532 ps (excerpt in ``tools/logs/llc_slice_first_route.txt``).
-A copy of the nearest leaf buffer for each macro did no better, since the long
-wire moved to the buffer's input and clocked the farthest data macro 125 ps
-after the registers. The tree builder, given the SRAM pins as sinks, gives
-each macro a leaf buffer of its own and balances it with the registers (the
-macros arrive at 258 to 279 ps, within the 21 ps spread of all clock pins,
-timed with derates), so the SRAMs now stay on the net. With BUFx24 on the
-trunk, BUFx12 at the leaves, a skew limit of 25 ps and a slew limit of 55 ps,
-the tree was estimated at 246.0 to 266.2 ps with 20.1 ps of skew. Other cell
-choices and cluster sizes gave 270 to 366 ps.
+The specification asks for at most 250 ps of insertion delay and 30 ps of skew
+at the slice registers. The first tree was built with the SRAM clock pins
+taken off the net and the register tree alone reached 223.0 to 243.8 ps. The
+SRAMs were then to be hung on the leaf nets of the register tree. That failed,
+because the nearest register outside a clock gate was up to 140 um from a data
+macro pin. Eight macros landed on one leaf net, whose slew rose to 1.6 ns, and
+the tree's skew to 532 ps (excerpt in
+``tools/logs/llc_slice_first_route.txt``). A copy of the nearest leaf buffer
+for each macro did no better, since the long wire moved to the buffer's input
+and clocked the farthest data macro 125 ps after the registers. The tree
+builder, given the SRAM pins as sinks, gives each macro a leaf buffer of its
+own and balances it with the registers (the macros arrive at 258 to 279 ps,
+within the 21 ps spread of all clock pins, timed with derates), so the SRAMs
+now stay on the net. With BUFx24 on the trunk, BUFx12 at the leaves, a skew
+limit of 25 ps and a slew limit of 55 ps, the tree was estimated at 246.0 to
+266.2 ps with 20.1 ps of skew. Other cell choices and cluster sizes gave 270
+to 366 ps.
 
 After routing the mean arrival at SS is 233.6 ps, which counts the port's
-driving cell (about 17 ps), so the plan's 250 ps holds. The skew over all
-registers is 31.1 ps, 1.1 ps over the plan, although the port registers stay
-within 20.4 ps of the mean. The tree's limit of 25 ps kept too little in hand
-for routing, and 20 ps is the next setting to try.
+driving cell (about 17 ps), so the specification's 250 ps holds. The skew over
+all registers is 31.1 ps, 1.1 ps over the specification's limit, although the
+port registers stay within 20.4 ps of the mean. The tree's limit of 25 ps kept
+too little in hand for routing, and 20 ps is the next setting to try.
 
 The clock wires are estimated on M5 and the trunks are routed on M5 and M6.
 

@@ -88,17 +88,17 @@ Clock tree
 The tree was built with the same limits as before (25 ps of skew, 55 ps of
 slew). A limit of 20 ps was tried first, and gave a tree of eight levels with
 307 to 323 ps of insertion. After detailed routing, the router's own clock
-tree repair evened out the tree against the extracted wires in two rounds and
+tree repair rebalanced the tree against the extracted wires in two rounds and
 routed the changed clock nets again. Its own skew figure fell from 40.6 to
 35.4 ps (``tools/logs``), and it counts skew otherwise than sign-off does.
 
 The spread of clock arrival over all registers at sign-off is 24.3 ps at SS,
 22.1 ps at TT and 21.5 ps at FF. The mean arrival at SS is 260.0 ps, which
-counts the port's driving cell, and is 10 ps over the plan's 250 ps. The
-excess was there before routing: the tree of the placed design reached 257.2
-to 279.9 ps, against 246.0 to 266.2 ps on the old floorplan with the same
-limits. Its cause was not isolated. The placements tried at lower densities
-and wider halos gave longer trees still.
+counts the port's driving cell, and is 10 ps over the specification's 250 ps.
+The excess was there before routing: the tree of the placed design reached
+257.2 to 279.9 ps, against 246.0 to 266.2 ps on the old floorplan with the
+same limits. Its cause was not isolated. The placements tried at lower
+densities and wider halos gave longer trees still.
 
 Hold
 ----

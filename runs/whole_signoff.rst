@@ -3,193 +3,16 @@ Whole sign-off
 
 Both levels were run through the whole sign-off command, the slice first,
 since the top takes the slice's run for its levels check and the slices'
-power, and then through the project's own checks. This record gives the
-verdicts of each whole run, the failing items and what followed from them.
-The SRAM views are typical only, so every slack on a path through an SRAM,
-and every power and IR figure, is an estimate.
-
-Clean checkout, commit efb7fd9
-------------------------------
-
-``make -j2 signoff`` ran in a fresh clone with an empty ``build/``. It rebuilt
-the slice from the sources to the GDS and its views, and the top from
-synthesis to the GDS, and ran the slice's whole sign-off alongside the top's
-layout. The slice's run ended::
-
-    FAIL  mutants      1 of 2 items passed, 4324 s
-            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for llc_slice: run once with --record, and commit it
-    SIGNOFF FAIL llc_slice (not signed off): 26 passed; failed: mutants, record
-
-Every other check of the slice passed, among them slack, electrical, clocks,
-ir, drc, lvs, equiv, rtl, crossings, gatesim (22 of 22), bench and coverage.
-The seven surviving mutants sat in the SEC-DED decoders, a predictor bank's row
-address, an SRAM data bit that the code corrects unseen, a high bit of a
-queued victim address, and a clock gate's test pin. The generated cases were
-extended for them (commit e91a9db), and the mutants check alone then caught 28
-of 30 over all modules and 17 of 20 in control logic. The sign-off targets now
-pass ``--record``.
-
-The run was stopped before the top's sign-off, because the top it had built
-missed setup by 0.5 ps at two ends (see *Top, timing closure*). ``make
-signoff`` has therefore not ended from a clean checkout, and its own checks
-were run by hand on the later tops, as listed below.
-
-Top of commit 323efa3
----------------------
-
-The whole run of this top was stopped in its DRC, after every other check
-but mutants and levels had ended. It failed:
-
-========================= ==============================================================
-Check                     Failing item
-========================= ==============================================================
-equiv, rtl                the 16 slice scan inputs, driven by the entry flops in the
-                          stitched netlist and by the ``scan_in`` ports in the RTL
-electrical                ``west_rsp_ready`` met logic with no port buffer
-clocks                    port skew at SS and TT: egress output registers 67 ps after the
-                          mean of the port registers, against 55.6 ps
-ir                        VDD 3.16% and VSS 3.01% at the west end of the spine, against
-                          2%, with the slices' power not counted
-========================= ==============================================================
-
-Slack, hold, gatesim (22 of 22), bench, coverage, lvs, routing, power, grid,
-crossings and the constraint checks passed. The fixes are in *Top, timing
-closure*, except for the static drop.
-
-Slice at commit aa87de8
------------------------
-
-The same slice database, with the extended cases and the configuration and
-pending list of aa87de8, went through the whole run again
-(``signoff run signoff/llc_slice.toml -j 4 --record``, 62 minutes)::
-
-    PASS  drc          3 of 3 items passed, 3648 s
-    PASS  mutants      2 of 2 items passed, 3744 s
-    N/A   record       15 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS llc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-
-============================== ======================================
-Figure                         Value
-============================== ======================================
-setup slack, SS                +35.0 ps
-hold slack, FF                 +3.5 ps
-timed endpoints                35,304, none excepted
-cells after synthesis          24,634
-die, core and cell area        43,274, 41,488 and 5,700 um²
-power (workload, TT)           56.6 mW, an estimate on typical SRAM views
-static drop                    VDD 0.457%, VSS 0.431% (limit 1%)
-mutants                        28 of 30 over all modules, 17 of 20 in
-                               control logic
-============================== ======================================
-
-An earlier repeat of this run failed only because the pending list still
-held the slice's mutant row, under which nothing failed. Its figures are in
-``runs/signoff.csv``, written by the run.
-
-Top of commit b62e94a
----------------------
-
-The top of b62e94a (*Top, timing closure*) went through the whole run with
-the configuration of that commit, in which the slices' scan inputs are held
-low in the equivalence checks (f861dde), and the pending list of ba4f5bd. Slack, IR and the
-verdict:
-
-::
-
-    FAIL  slack        35 of 36 items passed, 924 s
-            fail setup/func/SS: -0.013614 ns (at least 0), u_slice_0/rsp_valid to u_east_egress.buffer_data[1][83]$_DFFE_PP_/D; 28 of 20443 endpoints miss, by 0.1617 ns in all
-    OPEN  ir           2 of 4 items passed, 2268 s
-            fail drop/VDD: 3.0939 % (at most 2), 21.7 mV at hold138141 (2.403, 243.81)
-            fail drop/VSS: 2.55 % (at most 2), 17.9 mV at rebuffer299 (6.939, 243.54)
-    PASS  mutants      2 of 2 items passed, 4878 s
-
-Every other check that ended passed: lock, size, structure, design,
-crossings, placement, equiv, rtl, bench (14 of 14), gatesim (22 of 22),
-coverage, mutants, grid, parasitics, electrical, corners, power, macros, lvs,
-routing, clocks and the constraint checks (exceptions, constrained, sdc).
-Slack shows as FAIL, not OPEN, because its pending row was written after
-the check had run. The run was stopped in its DRC at the session's time
-limit, after the deck had run on 268 windows of the die, so drc and levels
-were not judged and the run has no verdict. The DRC of the top of 323efa3 was
-stopped unfinished too, so no DRC result exists yet for the widened sensor
-rails. The levels check would now find the slice's passing run.
-
-The egress output registers now keep within the port skew limit, every port
-has its buffer, and equiv and rtl pass with the slices' scan inputs held low.
-Setup misses at SS by 13.6 ps on 28 ends, all on responses from the west
-slices into the east egress storage. The layout's own timing read 0.0 ps
-there after the routed repair, and the routed repair could not be made to
-keep a margin: with a target of 25 ps it stopped at the same 0.0 ps. These
-registers lost half of their late clock when the late leaves went from two
-buffers to one for the port skew, so the next step is to give the egress
-storage its own two-buffer late leaves and keep the output registers at one.
-
-The static drop of the core rails misses its 2% share at both ends of the
-spine (VDD 3.09%, VSS 2.55%). The slices count with what their Liberty views
-state, which is nothing, because the slice's whole run of the same day had not
-passed when the top's power check ran, so the drop with the slices' current
-(finding R5 of the design review) is still not measured. The sensor's rails
-pass, and so does the project's own check of their sum.
-
-Clean checkout, commit 17cc4f7
--------------------------------
-
-``make -j2 signoff`` ran in a fresh clone of 17cc4f7 with an empty
-``build/``: both levels from the sources to GDS and views, the slice's whole
-run beside the top's layout, then the top's whole run, the own checks and the
-hand-off. The slice's run ended::
-
-    SIGNOFF PASS llc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-with setup +35.0 ps at SS, hold +3.5 ps at FF, static drop 0.46% (3.2 mV),
-drc with no marker beyond the stock rules, and 30 of 30 and 19 of 20 mutants,
-the same figures as the run of aa87de8. The top's run did not end: the
-machine was shut down while its drc ran (666 of 928 windows done, about 13
-windows a minute on 14 cores), so it has no verdict, and the own checks and
-the hand-off did not run. Every other check of the top had reported by then
-and passed but one, among them lvs, ir, power, electrical, clocks, equiv,
-rtl, gatesim (24 of 24), mutants, coverage, grid, macros and routing. The
-failed item::
-
-    FAIL  slack        35 of 36 items passed
-            fail setup/func/SS: -0.008038 ns (at least 0), u_slice_3/rsp_data[219] to u_west_egress.rsp_data[219]$_DFFE_PP_/D; 15 of 20443 endpoints miss, by 0.04799 ns in all
-
-The 15 ends are the west slices' responses into the west egress output and
-storage registers (``rsp_data``, ``buffer_data``) and four east request bits
-into ``u_slice_4``. The layout's own timing read +8.9 ps at the worst end after
-the routed repair, which aimed at +40 ps and stopped at -2.4 ps on
-``east_req_ready`` (its log is in ``tools/logs/llc_cluster_spine.txt``). The
-top of c9878de, built the same way but with the earlier grid, met every end at
-sign-off with +6.5 ps, so the resized grid, which takes about 11% of the
-spine's M5 tracks, cost about 15 ps on these paths. A last stage that times
-the open extractor's parasitics of the routed top and resizes cells only was
-tried on this database: it read -20.3 ps on ``east_req_ready`` and changed no
-cell, so it was not kept.
-
-The static drop, with each slice counted at the 56.64 mW of its own run:
-
-=============== ============ ========== =========
-Rail            Drop (mV)    Share      Limit
-=============== ============ ========== =========
-``VDD``         10.6         1.52%      2%
-``VSS``         10.8         1.54%      2%
-``VDD_SENSOR``  2.63         0.38%      2% with its return
-``VSS_SENSOR``  1.69         0.24%
-=============== ============ ========== =========
-
-Times: slice synthesis to GDS and views 03:51 to 03:55, top synthesis to GDS
-(8 threads) 03:52 to 04:11, the slice's whole run (6 jobs) 03:55 to 04:35,
-the top's whole run (14 jobs) from 04:35 until the shutdown after 05:49.
-Memory in use stayed between 14 and 18 GB of 47 GB.
+power, and then through the project checks. The SRAM views are typical only,
+so every slack on a path through an SRAM, and every power and IR figure, is an
+estimate.
 
 Clean checkout, commit 0e6a800
 ------------------------------
 
 ``make -j2 signoff`` ran in a fresh clone of 0e6a800 with an empty
 ``build/``, on 15 cores and 47 GB. The top is the one whose routed repair
-was tried in *Top, timing closure* (section Crosstalk cures, port delays and
+was tried in *Top, timing closure* (section Crosstalk repair, port delays and
 the routed repair): the clean run's ``final.def`` is the trial's, byte for
 byte.
 
@@ -200,12 +23,12 @@ slice, synthesis to GDS and views  06:51:44         06:54:50
 top, synthesis to GDS (8 threads)  06:51:44         07:16:32
 slice whole run (6 jobs)           06:54:50         07:37:02
 top whole run (14 jobs)            07:37:02         09:06:31
-own checks and hand-off            09:06:31         09:11:40
+project checks and hand-off        09:06:31         09:11:40
 ================================== ================ ================
 
 Memory in use, sampled every 30 s, stayed between 7 and 18 GB while the run
 had the machine to itself; it reached 31.8 GB at 08:04, when layout trials
-of the next section ran beside it. The top's drc took 5,357 s of its run.
+ran beside it. The top's drc took 5,357 s of its run.
 
 The slice's run ended::
 
@@ -213,8 +36,8 @@ The slice's run ended::
 
 with setup +35.0 ps at SS, hold +3.5 ps at FF, static drop 0.46%, drc with
 no marker beyond the stock rules (2,420 s), 30 of 30 and 19 of 20 mutants,
-the same figures as before, since the slice's inputs did not change. The
-top's run ended::
+the same figures as the earlier runs, since the slice's inputs did not change.
+The top's run ended::
 
     SIGNOFF FAIL llc_cluster (not signed off): 26 passed; failed: drc, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
@@ -255,7 +78,7 @@ Rail            Drop (mV)    Share      Limit
 ``VSS_SENSOR``  1.69         0.24%
 =============== ============ ========== =========
 
-The own checks then ran on this top: check-top, sensor-drop, keepout-top,
+The project checks then ran on this top: check-top, sensor-drop, keepout-top,
 scan-shift-slice (2 chains, 7,714 shift cycles), scan-shift-top (16 chains,
 8,622 cycles), four-state and four-state-netlist (no control output unknown
 in the 982 cycles after reset), slvt-slice and slvt-top (no SLVT cell),
@@ -268,8 +91,164 @@ the slices' insertion reads 253.3 to 253.6 ps against 250 ps (the rows of
 manifest. ``make -j2 signoff`` therefore ended with exit status 2, listing
 ``sign-off llc_cluster`` and ``own check flat-timing``.
 
-Own checks
-----------
+Runs compared
+-------------
+
+Slack is that of the sign-off's slack check at SS for setup and at FF for
+hold. The top of efb7fd9 had no whole run, and its slack is that of *Top,
+timing closure*. For 0e6a800 the top's setup is that of the first register
+end, since the scan lockup latches borrow and read 0.0 ps. A run marked
+(clean) started from a clean checkout.
+
+================ ===== ============== ======================== ======== ======== ======================
+Commit           Level Verdict        Failing checks           Setup at Hold at  Static drop
+                                                               SS (ps)  FF (ps)
+================ ===== ============== ======================== ======== ======== ======================
+efb7fd9 (clean)  slice FAIL           mutants, record          +35.0    +3.5     passed
+efb7fd9 (clean)  top   not run        slack, run alone         -0.5     +3.6     not run
+323efa3          top   none, stopped  equiv, rtl, electrical,  met      +12.9    VDD 3.16%, VSS 3.01%,
+                       in drc         clocks, ir                                 slices not counted
+aa87de8          slice PASS           none                     +35.0    +3.5     VDD 0.457%,
+                                                                                 VSS 0.431%
+b62e94a          top   none, stopped  slack, ir (open)         -13.6    met      VDD 3.09%, VSS 2.55%,
+                       in drc                                                    slices not counted
+17cc4f7 (clean)  slice PASS           none                     +35.0    +3.5     0.46%
+17cc4f7 (clean)  top   none, stopped  slack                    -8.0     +13.1    VDD 1.52%, VSS 1.54%
+                       in drc
+0e6a800 (clean)  slice PASS           none                     +35.0    +3.5     0.46%
+0e6a800 (clean)  top   FAIL           drc, clocks              +6.6     +12.5    VDD 1.48%, VSS 1.42%
+================ ===== ============== ======================== ======== ======== ======================
+
+Earlier runs
+------------
+
+Clean checkout, commit efb7fd9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j2 signoff`` ran in a fresh clone with an empty ``build/``. It rebuilt
+the slice from the sources to the GDS and its views, and the top from
+synthesis to the GDS, and ran the slice's whole sign-off alongside the top's
+layout. The slice's run ended::
+
+    FAIL  mutants      1 of 2 items passed, 4324 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for llc_slice: run once with --record, and commit it
+    SIGNOFF FAIL llc_slice (not signed off): 26 passed; failed: mutants, record
+
+Every other check of the slice passed, among them slack, electrical, clocks,
+ir, drc, lvs, equiv, rtl, crossings, gatesim (22 of 22), bench and coverage.
+The seven surviving mutants sat in the SEC-DED decoders, a predictor bank's row
+address, an SRAM data bit that the code corrects unseen, a high bit of a
+queued victim address, and a clock gate's test pin. The generated cases were
+extended for them (commit e91a9db), and the mutants check alone then caught 28
+of 30 over all modules and 17 of 20 in control logic. The sign-off targets now
+pass ``--record``.
+
+The run was stopped before the top's sign-off, because the top it had built
+missed setup by 0.5 ps at two ends (see *Top, timing closure*). ``make
+signoff`` therefore did not end in this run, and the project checks were run
+by hand on the later tops, as listed below.
+
+Top of commit 323efa3
+~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of this top was stopped in its DRC, after every other check
+but mutants and levels had ended. It failed:
+
+========================= ==============================================================
+Check                     Failing item
+========================= ==============================================================
+equiv, rtl                the 16 slice scan inputs, driven by the entry flops in the
+                          stitched netlist and by the ``scan_in`` ports in the RTL
+electrical                ``west_rsp_ready`` met logic with no port buffer
+clocks                    port skew at SS and TT: egress output registers 67 ps after the
+                          mean of the port registers, against 55.6 ps
+ir                        VDD 3.16% and VSS 3.01% at the west end of the spine, against
+                          2%, with the slices' power not counted
+========================= ==============================================================
+
+Slack, hold, gatesim (22 of 22), bench, coverage, lvs, routing, power, grid,
+crossings and the constraint checks passed. The fixes are in *Top, timing
+closure*, except for the static drop.
+
+Slice at commit aa87de8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The same slice database, with the extended cases and the configuration and
+pending list of aa87de8, went through the whole run again
+(``signoff run signoff/llc_slice.toml -j 4 --record``, 62 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3648 s
+    PASS  mutants      2 of 2 items passed, 3744 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS llc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+============================== ======================================
+Figure                         Value
+============================== ======================================
+setup slack, SS                +35.0 ps
+hold slack, FF                 +3.5 ps
+timed endpoints                35,304, none excepted
+cells after synthesis          24,634
+die, core and cell area        43,274, 41,488 and 5,700 um²
+power (workload, TT)           56.6 mW, an estimate on typical SRAM views
+static drop                    VDD 0.457%, VSS 0.431% (limit 1%)
+mutants                        28 of 30 over all modules, 17 of 20 in
+                               control logic
+============================== ======================================
+
+An earlier repeat of this run failed only because the pending list still
+held the slice's mutant row, under which nothing failed. Its figures are in
+``runs/signoff.csv``, written by the run.
+
+Top of commit b62e94a
+~~~~~~~~~~~~~~~~~~~~~
+
+The top of b62e94a (*Top, timing closure*) went through the whole run with
+the configuration of that commit, in which the slices' scan inputs are held
+low in the equivalence checks (f861dde), and the pending list of ba4f5bd. Slack, IR and the
+verdict:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 924 s
+            fail setup/func/SS: -0.013614 ns (at least 0), u_slice_0/rsp_valid to u_east_egress.buffer_data[1][83]$_DFFE_PP_/D; 28 of 20443 endpoints miss, by 0.1617 ns in all
+    OPEN  ir           2 of 4 items passed, 2268 s
+            fail drop/VDD: 3.0939 % (at most 2), 21.7 mV at hold138141 (2.403, 243.81)
+            fail drop/VSS: 2.55 % (at most 2), 17.9 mV at rebuffer299 (6.939, 243.54)
+    PASS  mutants      2 of 2 items passed, 4878 s
+
+Every other check that ended passed: lock, size, structure, design,
+crossings, placement, equiv, rtl, bench (14 of 14), gatesim (22 of 22),
+coverage, mutants, grid, parasitics, electrical, corners, power, macros, lvs,
+routing, clocks and the constraint checks (exceptions, constrained, sdc).
+Slack shows as FAIL, not OPEN, because its pending row was written after
+the check had run. The run was stopped in its DRC after the deck had run on
+268 windows of the die, so drc and levels were not judged and the run has no
+verdict. The DRC of the top of 323efa3 was stopped unfinished too, so no DRC
+result existed yet for the widened sensor rails. The levels check would now
+find the slice's passing run.
+
+The egress output registers now keep within the port skew limit, every port
+has its buffer, and equiv and rtl pass with the slices' scan inputs held low.
+Setup misses at SS by 13.6 ps on 28 ends, all on responses from the west
+slices into the east egress storage. The layout's own timing read 0.0 ps
+there after the routed repair, and the routed repair could not be made to
+keep a margin: with a target of 25 ps it stopped at the same 0.0 ps. These
+registers lost half of their late clock when the late leaves went from two
+buffers to one for the port skew, so the next step is to give the egress
+storage its own two-buffer late leaves and keep the output registers at one.
+
+The static drop of the core rails misses its 2% share at both ends of the
+spine (VDD 3.09%, VSS 2.55%). The slices count with what their Liberty views
+state, which is nothing, because the slice's whole run of the same day had not
+passed when the top's power check ran, so the drop with the slices' current
+(finding R5 of the design review) was not measured in this run. The sensor's
+rails pass, and so does the project check of their sum.
+
+Project checks and flat timing of b62e94a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each ran with ``make`` in the tree of the top of b62e94a, on its final
 database and on the sign-off run's netlist and parasitics.
@@ -294,9 +273,6 @@ Check                    Result
 ``check-slice``          pass: slice utilization 54.3%, 2 chains
 ``flat-timing``          fail, see below
 ======================== ==================================================================
-
-Flat timing
------------
 
 The flat design was timed with the top's netlist and SPEF from the sign-off
 run and the slice's hand-off netlist and SPEF in every copy.
@@ -336,4 +312,64 @@ with the slices' shares cut to what their pin registers need.
 
 The slice's clock tree reaches its registers 256.1 to 259.7 ps after the first
 cell behind its clock pin at SS (161 ps at FF), with 22.3 ps of spread,
-against the plan's 250 ps and 30 ps.
+against the specification's 250 ps and 30 ps.
+
+Clean checkout, commit 17cc4f7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j2 signoff`` ran in a fresh clone of 17cc4f7 with an empty
+``build/``: both levels from the sources to GDS and views, the slice's whole
+run beside the top's layout, then the top's whole run, the project checks and
+the hand-off. The slice's run ended::
+
+    SIGNOFF PASS llc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +35.0 ps at SS, hold +3.5 ps at FF, static drop 0.46% (3.2 mV),
+drc with no marker beyond the stock rules, and 30 of 30 and 19 of 20 mutants,
+the same figures as the run of aa87de8. The top's run did not end: the
+machine was shut down while its drc ran (666 of 928 windows done, about 13
+windows a minute on 14 cores), so it has no verdict, and the project checks
+and the hand-off did not run. Every other check of the top had reported by
+then and passed but one, among them lvs, ir, power, electrical, clocks, equiv,
+rtl, gatesim (24 of 24), mutants, coverage, grid, macros and routing. The
+failed item::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.008038 ns (at least 0), u_slice_3/rsp_data[219] to u_west_egress.rsp_data[219]$_DFFE_PP_/D; 15 of 20443 endpoints miss, by 0.04799 ns in all
+
+The 15 ends are the west slices' responses into the west egress output and
+storage registers (``rsp_data``, ``buffer_data``) and four east request bits
+into ``u_slice_4``. The layout's own timing read +8.9 ps at the worst end after
+the routed repair, which aimed at +40 ps and stopped at -2.4 ps on
+``east_req_ready`` (its log is in ``tools/logs/llc_cluster_spine.txt``). The
+top of c9878de, built the same way but with the earlier grid, met every end at
+sign-off with +6.5 ps, so the resized grid, which takes about 11% of the
+spine's M5 tracks, cost about 15 ps on these paths. A last stage that times
+the open extractor's parasitics of the routed top and resizes cells only was
+tried on this database: it read -20.3 ps on ``east_req_ready`` and changed no
+cell, so it was not kept.
+
+The static drop, with each slice counted at the 56.64 mW of its own run:
+
+=============== ============ ========== =========
+Rail            Drop (mV)    Share      Limit
+=============== ============ ========== =========
+``VDD``         10.6         1.52%      2%
+``VSS``         10.8         1.54%      2%
+``VDD_SENSOR``  2.63         0.38%      2% with its return
+``VSS_SENSOR``  1.69         0.24%
+=============== ============ ========== =========
+
+Times: slice synthesis to GDS and views 03:51 to 03:55, top synthesis to GDS
+(8 threads) 03:52 to 04:11, the slice's whole run (6 jobs) 03:55 to 04:35,
+the top's whole run (14 jobs) from 04:35 until the shutdown after 05:49.
+Memory in use stayed between 14 and 18 GB of 47 GB.
+
+Not checked
+-----------
+
+The fixes made after 0e6a800 (the via arrays' V6 cut pitch, the rebalanced
+routed tree and the routed repair's limits on the test and reset inputs) have
+been checked only by trial runs of single sign-off checks (*Top, timing
+closure*, section Port skew). No whole run from a clean checkout has been made
+with them.
