@@ -254,7 +254,9 @@ and VSS 2.4 um east of (or north of) it. The lines are the bump rows and
 columns and, for the added M9 pairs, the lines a third and two thirds of the
 way to the next column. The slice pairs on M8 have VDD below, 1.0 um from VSS.
 The vias between M5, M7, M8 and M9 have a cut pitch of 0.114 um, as the ASAP7
-deck requires above M6. The M8 straps over a slice cross every M9 strap above
+deck requires above M6. The V6 arrays between the slices' M6 pins and the M7
+pairs have a cut pitch of 0.078 um, which keeps the deck's 45 nm spacing of
+V6 cuts. The M8 straps over a slice cross every M9 strap above
 it, and the M7 pairs join those straps to each of the slice's M6 supply pins
 every 15.12 um along them, so a pin that draws its current evenly drops about
 0.4 mV between two feeds. The core grid's M8 stops at the slices, and no via stack runs

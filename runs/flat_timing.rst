@@ -94,7 +94,7 @@ cell in the slice. The budget expected 50 ps of register and 140 ps of wire.
 The request crossing shows the same. The west ingress reaches ``u_slice_7``,
 about 900 um away, through ten ``BUFx3`` repeaters (one bit is shown below),
 896 ps after the slice's mean clock arrival, against the 520 to 560 ps that
-the plan estimated. The slices absorb most of this, because they register
+*Partition port budgets* estimated then. The slices absorb most of this, because they register
 their inputs at the pins, so the flat slack is far smaller than the overrun of
 the budgets. The top's buses need stronger repeaters or wider wires on the
 long runs before the budgets hold at SS.

@@ -232,7 +232,7 @@ The failing items:
   -1.49 ns. The causes are given under Timing: port paths that lost the port
   regions, the grant and request crossings against the slices' pin budgets,
   and the tree that clocks the top's registers about 230 ps after the slice
-  pins, as the plan asks.
+  pins, as the specification asks (section Clocks).
 * ``clocks``, clock slew at TT in both modes: 101.5 ps at
   ``u_clock_divider.count[2]``, against 60 ps, at one pin of 6,605. The
   divider hangs on a trunk net (see Clock tree).

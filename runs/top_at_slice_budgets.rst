@@ -86,7 +86,7 @@ run from the merge to the egress:
                    -131.37   slack (VIOLATED)
 
 The crossing table of *Top floorplan* (section Spine repeaters) counts only
-wire and repeaters for the responses. With the plan's 440 ps/mm the wire alone
+wire and repeaters for the responses. With the 440 ps/mm of the repeater plan on M5 the wire alone
 takes about 360 ps over 810 um, and with the merge and egress logic the
 crossing comes to about 770 ps against its 667 ps share. The repair also kept
 its short repeater spacing with the budgets in force, so the spacing comes from
