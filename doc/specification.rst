@@ -583,9 +583,21 @@ Clock          Period   Modes Source
 
 ``clk`` enters on the north edge and is carried on M7 to a root at the spine
 centre. The top's tree reaches its own registers and the eight slice clock
-pins. Each slice builds its own tree with an insertion delay of at most 250 ps
+pins. Each slice builds its own tree with an insertion delay of at most 260 ps
 and a skew of at most 30 ps, and the top balances its registers to the slices'
 register arrival.
+
+The insertion delay is a planning budget for the top's tree, measured by flat
+timing from the first cell behind the slice clock pin to the mean of the
+slice's registers. It was planned at 250 ps and is re-derived from the routed
+levels. In flat timing of the clean run at commit 1d3c700 (*Whole sign-off*),
+the slices' trees take 253.3 to 253.7 ps at SS (158.9 to 159.1 ps at FF) with
+22.3 ps of spread. The top's tree reaches the first cell behind each slice
+clock pin 304.7 to 367.9 ps after the ``clk`` port, and its own registers at
+a mean of 622.0 ps, so it would balance a slice tree of up to 317 ps at the
+earliest pin without change. The budget of 260 ps keeps about 6 ps above the measured trees, and
+flat timing, which meets setup and hold across the slice boundary, is the
+judge.
 
 The top's tree has three groups of sinks. Most registers share the common
 arrival. The grant registers of the arbiters and the request bus registers of
