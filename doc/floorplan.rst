@@ -389,6 +389,8 @@ pairs now repeat.
 =========== ======================== ========================================= =========
 Rail        Grid                     Worst place                               Drop (mV)
 =========== ======================== ========================================= =========
+``VDD``     present, clean run       spine east end (959.4, 238.4)             10.34
+``VSS``     present, clean run       spine west end (5.6, 243.5)               9.93
 ``VDD``     present, sign-off        spine east end (958.2, 243.8)             9.85
 ``VDD``     present, sign-off        ``u_slice_4`` middle (123.77, 99.54)      7.1
 ``VSS``     present, sign-off        spine west end (5.2, 241.9)               10.1
@@ -403,11 +405,13 @@ Rail        Grid                     Worst place                               D
 ``VSS``     earlier, estimate        slice middles                             42.5
 =========== ======================== ========================================= =========
 
-The sign-off run on the routed top with the present grid took 480 mW in all.
-Its drop of ``VSS``, the worse rail, is drawn below, from no drop (blue) to
-14 mV (red), with each slice coloured by the drop at its middle.
+The clean run of commit 1d3c700 (*Whole sign-off*) took 480.1 mW in all.
+Its drop of ``VDD``, the worse rail there, is drawn below, from no drop
+(blue) to 14 mV (red), with each slice coloured by the drop at its middle.
+The other rows of the present grid marked sign-off come from an earlier
+sign-off run of it, in which ``VSS`` was the worse rail.
 
-.. image:: images/llc_cluster_ir_vss.png
+.. image:: images/llc_cluster_ir_vdd.png
 
 The grid costs routing in the spine and at the slice middles. The share of
 each signal layer's area taken by supply wires and via pads is given below

@@ -174,6 +174,15 @@ beside this table.
      - not routed
      - not routed
      - 354,044 (placement)
+   * - ``whole_signoff`` (both, 1d3c700, clean clone)
+     - both
+     - whole sign-off: slice PASS, top PASS (28 passed); flat timing fails on six crossing budgets
+     - slice +35.0, top +7.1 (flat, first register end; 0.0 at the latches)
+     - 0
+     - slice +3.5, top +11.5
+     - top 231 tracks over reserve, no edge short
+     - 0 (router); drc passed at both levels
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

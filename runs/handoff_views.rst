@@ -5,7 +5,10 @@ The cluster goes to chip integration as a hard block, with the slice as a
 hard block inside it, and each level is handed over with a Liberty view for
 SS, TT and FF (``make handoff``). Sign-off does not judge these views against
 the layout, so ``make view-arcs`` compares the port arcs of both levels with a
-flat timing of the routed top. The figures below come from commit 8fc27c0
+flat timing of the routed top. The latest comparison, on the signed-off
+levels of the clean run of 1d3c700, is in section `Clean run of 1d3c700`_;
+its figures follow the pattern of the full tables below, which give the
+causes. The full tables come from commit 8fc27c0
 with the hand-off and comparison changes not yet committed, on the slice's
 ``final.odb`` (sha256 62c679f26871...) and the top's ``final.odb`` (sha256
 3b7a585f5bda...). The slice views are those of ``make views-slice`` and the
@@ -152,40 +155,50 @@ plain setup arc 433.7 ps looser than the bound, so the design that uses the
 view must carry the bound over from ``llc_cluster_func.sdc``. ``scan_en``
 and ``test_mode`` have no arcs, as in the slice.
 
-Clean run of 0e6a800
+Clean run of 1d3c700
 --------------------
 
-``make view-arcs`` ran again in the tree of the clean run of 0e6a800, on its
-hand-off views, with the same method. A range is the least and the largest
-difference, view minus flat, over the pins of each group.
+``make view-arcs`` ran again in the tree of the clean run of 1d3c700, on its
+hand-off views, with the same method. Both levels of that run pass the
+sign-off command. A range is the least and the largest difference, view
+minus flat, over the pins of each group.
 
 ====================== ====== ================================ ================================
 Level and arc          Corner View minus flat (ps)             Widest pin group
 ====================== ====== ================================ ================================
-slice, input setup     SS     -0.5 to +0.1 on all groups but   ``west_req_data`` up to +18.3,
+slice, input setup     SS     -0.4 to +0.1 on all groups but   ``west_req_data`` up to +18.3,
                               two                              ``east_req_header`` up to +17.0
-slice, input hold      FF     -16.8 to +0.4                    ``west_req_data`` and
+slice, input hold      FF     -16.7 to +0.4                    ``west_req_data`` and
                                                                ``east_req_header``
 slice, clock to output SS     -4.9 to +23.2                    ``rsp_data``
-slice, clock to output FF     +0.3 to +18.9                    not recorded
-top, input setup       SS     0.0 on all ports but one         ``rst_n``, -520.3
-top, input hold        FF     0.0 on all ports but one         ``west_rsp_ready``, +2.6
+slice, clock to output FF     +0.3 to +18.9                    ``rsp_data``
+top, input setup       SS     0.0 on all ports but one         ``rst_n``, -514.4
+top, input hold        FF     0.0 on all ports but one         ``west_rsp_ready``, +2.7
 top, clock to output   SS     -8.3 to +0.7 on the mesh outputs ``scan_out``, -85.1 to -49.9
 top, clock to output   FF     -3.3 to -0.3 on the mesh outputs ``scan_out``, -71.7 to -36.9
 ====================== ====== ================================ ================================
 
-At FF the view is later than the flat timing on every slice output. The view
-turns the one-period ``set_max_delay`` of ``rst_n`` into a plain setup arc,
-and its tables leave out the wire inside the top on ``scan_out``, as before.
+The figures are those of the clean run of 0e6a800 within 6 ps, and the causes
+given above stand: at FF the view is later than the flat timing on every
+slice output, the view turns the one-period ``set_max_delay`` of ``rst_n``
+into a plain setup arc, and its tables leave out the wire inside the top on
+``scan_out``.
 
-The figures follow the pattern of the earlier comparison, and the causes
-given there stand. The top in this hand-off is the clean run's, which is not
-signed off (drc and clocks failed).
+Clean run of 0e6a800
+~~~~~~~~~~~~~~~~~~~~
+
+The same comparison on the hand-off of 0e6a800, whose top was not signed
+off (drc and clocks failed), read -0.5 to +0.1 ps on the slice's input setup
+but for the same two groups, -16.8 to +0.4 ps on its input hold, -4.9 to
++23.2 ps and +0.3 to +18.9 ps on its clock to output at SS and FF, -520.3 ps
+on ``rst_n`` and +2.6 ps on the hold of ``west_rsp_ready`` at the top, and
+the same ranges on the top's outputs.
 
 Not checked
 -----------
 
 The TT views, the ``shift`` mode (the views are written for ``func`` only)
-and the sensor's own views were not compared. The comparison reads the
-functional constraints, whose port budgets are being moved to one source,
-so it must be rerun once that change is in.
+and the sensor's own views were not compared. The slice's budgets, which the
+comparison reads through the slice's functional constraints, have come from
+one source (``constraints/llc_slice_budgets.tcl``) since before the run of
+1d3c700.

@@ -2,19 +2,19 @@ name,figure,value
 llc_cluster,bench_hit_latency_cycles,12
 llc_cluster,bench_port_beats_per_1000_cycles,1000
 llc_cluster,bench_slice_lookups_per_1000_cycles,500
-llc_cluster,cell_area_um2,8788.94
+llc_cluster,cell_area_um2,8782.45
 llc_cluster,core_area_um2,83145.7
 llc_cluster,die_area_um2,464150
 llc_cluster,excepted_endpoints,2
 llc_cluster,exceptions,6
-llc_cluster,hold_slack_ns,0.012491
+llc_cluster,hold_slack_ns,0.011489
 llc_cluster,max_delays_ns,1.111
 llc_cluster,period_ns,1.111
-llc_cluster,power_mw,480.316
+llc_cluster,power_mw,480.143
 llc_cluster,setup_slack_ns,0
 llc_cluster,synth_cells,25229
 llc_cluster,timed_endpoints,42046
-llc_cluster,wire_length_um,2.05947e+06
+llc_cluster,wire_length_um,2.05952e+06
 llc_slice,bench_hit_latency_cycles,12
 llc_slice,bench_port_beats_per_1000_cycles,1000
 llc_slice,bench_slice_lookups_per_1000_cycles,500
