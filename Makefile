@@ -9,7 +9,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .PHONY: all ci signoff signoff-slice signoff-top synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top ir-map-top \
-        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation FORCE
+        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation clock-groups FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -163,6 +163,16 @@ slack-correlation: $(top_DIR)/final.odb flow/scripts/slack_correlation.tcl flow/
 	    $(call layout,$(TOP_STUDY_DIR)/slack_correlation.log,flow/scripts/slack_correlation.tcl)
 	$(PYTHON) flow/scripts/slack_correlation.py --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
 	    --flow $(TOP_STUDY_DIR)/flow_slack.tsv | tee $(TOP_STUDY_DIR)/slack_correlation.txt
+
+# clock arrival of the top's early, late and common register groups at SS and FF, on the views' extraction
+clock-groups: $(top_VIEWS) flow/scripts/clock_groups.tcl
+	for corner in SS FF; do \
+	    STAGE_DIR=$(top_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$$corner SDC=$(top_VIEWS_SDC) \
+	        CLOCK_GROUPS=$(top_VIEWS_DIR)/clock_groups_$$corner.txt \
+	        $(call layout,$(top_VIEWS_DIR)/clock_groups_$$corner.log,flow/scripts/clock_groups.tcl) && \
+	    $(call layout_log_check,$(top_VIEWS_DIR)/clock_groups_$$corner.log) && \
+	    cat $(top_VIEWS_DIR)/clock_groups_$$corner.txt || exit 1; \
+	done
 
 # picture of a placed level
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/scripts/layout_image.tcl

@@ -614,16 +614,26 @@ further leaf buffer on their leaf nets, because a response crosses up to
 port pins beside them. The early and late leaves are a structure of the clock
 tree (useful skew), not timing exceptions.
 
-On the top of commit b62e94a, timed with the layout's own extraction, the bus
-registers are clocked about 70 ps ahead of their ingress's port registers at
-SS (42 ps at FF), the grant registers about 44 ps ahead of the configuration
-decoder's, and the egress output registers 26 to 31 ps after the egress's
-``head_valid`` at SS (15 to 18 ps at FF), so at each mesh response port the
-data leave that much after the valid. The mesh port delays count from the
-register nearest the mean clock arrival of all top registers, which the late
-group moves a little later than a tree without it. Two late leaf buffers put
-the egress output registers 67 ps after the mean of the port registers at
-SS, over the port skew limit of 55.6 ps, so one is used.
+On the top of the clean run at commit 1d3c700, timed at the extraction of
+its hand-off views (``make clock-groups``), the offsets of the groups are:
+
+=================================================== ============ ============
+Group against its reference (mean arrival)          SS (ps)      FF (ps)
+=================================================== ============ ============
+bus registers before the ingress's port registers   79 to 92     47 to 54
+grant registers before the configuration decoder's  90 to 91     57 to 58
+egress output registers after the egress's          33 to 44     19 to 26
+``head_valid``
+=================================================== ============ ============
+
+So at each mesh response port the data leave that much after the valid. The
+mesh port delays count from the register nearest the mean clock arrival of
+all top registers, which the late group moves a little later than a tree
+without it. In the same run the port registers stay within the port skew
+limit of 55.5 ps from that mean: the latest is 40.4 ps after it at SS
+(50.7 ps at FF). Two late leaf buffers had put the egress output registers
+67 ps after the mean of the port registers at SS, over the limit, so one is
+used.
 
 ``sample_clk`` reaches about 25 registers and the sensor's pin. It is
 synchronous with ``clk``, and paths between the two clocks are timed as
