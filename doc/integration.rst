@@ -404,8 +404,8 @@ The following rest on estimates.
 Open items
 ----------
 
-Both levels pass the sign-off command in the clean run at 1d3c700 (*Whole
-sign-off*). One project check stays
+Both levels pass the sign-off command in the clean run at 1d3c700 and in
+its release runs (*Whole sign-off*, *Release 1.0*). One project check stays
 open, and the design is not signed off as a whole until it passes.
 
 ============= ===================================================================

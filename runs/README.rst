@@ -183,6 +183,15 @@ beside this table.
      - top 231 tracks over reserve, no edge short
      - 0 (router); drc passed at both levels
      - 43,274 and 464,150 die
+   * - ``release_1_0`` (1d3c700, tag v1.0, clean clone)
+     - both
+     - ``signoff run --release``: slice PASS, top PASS
+     - as the whole run
+     - 0
+     - as the whole run
+     - as the whole run
+     - as the whole run
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

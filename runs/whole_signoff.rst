@@ -94,7 +94,8 @@ clock pins 304.7 to 367.9 ps after ``clk``, and its own registers at a mean
 of 622.0 ps, 30.6 ps after the slices' registers, so it balances a slice tree
 of up to 317 ps at its earliest pin. The budget is therefore re-derived as
 260 ps in *LLC cluster specification*, section Clocks, about 6 ps above the
-measured trees. The budgets of the crossings are unchanged.
+measured trees. The budgets of the crossings are unchanged. Flat timing
+at the new limit is recorded in *Release 1.0*.
 
 Runs compared
 -------------
