@@ -50,6 +50,22 @@ def shares(path):
     return found
 
 
+def least_delays(path):
+    """Least (-min) input delay of each budget interface, as the slice constraints set it."""
+    text = Path(path).read_text()
+    groups = dict((variable, interface) for variable, interface in
+                  re.findall(r"^set\s+(\w+)\s+\[get_ports\s+\[dict\s+get\s+\$budget_ports\s+(\w+)\]\]", text, re.M))
+    found = {}
+    for value, variable in re.findall(r"^set_input_delay\s+\{\*\}\$outside\s+-min\s+(\S+)\s+\$(\w+)\s*$", text, re.M):
+        if variable not in groups:
+            sys.exit(f"flat_timing: {path}: the least delay of ${variable} belongs to no budget interface")
+        try:
+            found[groups[variable]] = float(value)
+        except ValueError:
+            sys.exit(f"flat_timing: {path}: cannot read the least delay '{value}' of ${variable}")
+    return found
+
+
 def number(text):
     return float(text) if text not in ("", "none") else None
 
@@ -58,6 +74,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sessions", required=True, help="folder of the session results")
     parser.add_argument("--budgets", default="constraints/llc_slice_budgets.tcl")
+    parser.add_argument("--slice-constraints", default="constraints/llc_slice_{mode}.sdc",
+                        help="slice constraints of each mode, which set the least input delays")
     parser.add_argument("--slice-insertion", type=float, required=True)
     parser.add_argument("--slice-skew", type=float, required=True)
     parser.add_argument("--input", action="append", default=[], help="NAME=PATH, listed in the report")
@@ -113,10 +131,13 @@ def main():
     lines.append("")
 
     # slice port budgets
-    lines.append("Slice port budgets (ps): top share of the period against its budget, and the flat slack")
-    lines.append(f"{'crossing':<17}{'mode':<7}{'corner':<8}{'pins':>6}{'top share':>11}{'budget':>9}{'setup':>9}{'hold':>9}")
+    lines.append("Slice port budgets (ps): top share of the period against its budget, the earliest arrival of")
+    lines.append("an input against its least delay, and the flat slack")
+    lines.append(f"{'crossing':<17}{'mode':<7}{'corner':<8}{'pins':>6}{'top share':>11}{'budget':>9}"
+                 f"{'earliest':>10}{'least':>7}{'setup':>9}{'hold':>9}")
     paths = []
     budget_shares = shares(args.budgets)
+    least = {mode: least_delays(args.slice_constraints.format(mode=mode)) for mode in MODES}
     for name, mode in CROSSINGS:
         if name not in budget_shares:
             fail(f"crossing {name} has no row in {args.budgets}")
@@ -129,23 +150,39 @@ def main():
             period = float(rows["period"][0][0])
             budget = budget_share * period
             found = [row for row in rows.get("crossing", []) if row[0] == name]
-            if not found or len(found[0]) < 5:
+            if not found or len(found[0]) < 6:
                 state = fail(f"crossing {name} {mode} {corner} was not timed ({' '.join(found[0]) if found else 'no line'})")
-                lines.append(f"{name:<17}{mode:<7}{corner:<8}{'':>6}{'':>11}{budget:>9.0f}{'':>9}{'':>9}  {state}")
+                lines.append(f"{name:<17}{mode:<7}{corner:<8}{'':>6}{'':>11}{budget:>9.0f}{'':>10}{'':>7}{'':>9}{'':>9}"
+                             f"  {state}")
                 continue
-            _, pins, share, setup, hold = found[0]
+            _, pins, share, setup, hold, earliest = found[0][:6]
             share, setup, hold = float(share), float(setup), number(hold)
             state = []
             if share > budget:
                 state.append(fail(f"crossing {name} {mode} {corner}: top share {share:.1f} ps over {budget:.0f} ps"))
+            # an input may change no earlier than its least delay after the mean arrival at the slice's registers
+            least_text = "-"
+            if earliest != "-":
+                earliest = number(earliest)
+                if name not in least[mode]:
+                    state.append(fail(f"crossing {name}: constraints/llc_slice_{mode}.sdc sets it no least delay"))
+                else:
+                    least_text = f"{least[mode][name]:.0f}"
+                    if earliest is None:
+                        state.append(fail(f"crossing {name} {mode} {corner}: no earliest arrival"))
+                    elif earliest < least[mode][name]:
+                        state.append(fail(f"crossing {name} {mode} {corner}: earliest arrival {earliest:.1f} ps, "
+                                          f"before its least delay of {least[mode][name]:.0f} ps"))
+            earliest_text = "-" if earliest in ("-", None) else f"{earliest:.1f}"
             if setup < 0 or (hold is not None and hold < 0):
                 state.append(fail(f"crossing {name} {mode} {corner}: slack setup {setup:.1f}, hold {hold}"))
             hold_text = f"{hold:.1f}" if hold is not None else "-"
-            lines.append(f"{name:<17}{mode:<7}{corner:<8}{pins:>6}{share:>11.1f}{budget:>9.0f}{setup:>9.1f}{hold_text:>9}"
-                         f"  {' '.join(sorted(set(state)))}".rstrip())
+            lines.append(f"{name:<17}{mode:<7}{corner:<8}{pins:>6}{share:>11.1f}{budget:>9.0f}{earliest_text:>10}"
+                         f"{least_text:>7}{setup:>9.1f}{hold_text:>9}  {' '.join(sorted(set(state)))}".rstrip())
             for row in rows.get("crossing_path", []):
-                if row[0] == name and corner == "SS":
-                    paths.append(f"{name} {mode} worst {row[1]}: {row[2]} -> {row[3]} -> {row[4]}")
+                # the latest paths at the slow corner, the earliest at the fast one
+                if row[0] == name and (corner == "FF") == (row[1] == "earliest"):
+                    paths.append(f"{name} {mode} {corner} worst {row[1]}: {row[2]} -> {row[3]} -> {row[4]}")
 
     for corner in CORNERS:
         rows = sessions.get(("cluster", "func", corner))
@@ -245,7 +282,7 @@ def main():
     lines.append("")
 
     if paths:
-        lines.append("Worst paths of each crossing at SS (start -> pin behind the slice boundary -> end)")
+        lines.append("Worst paths of each crossing, latest at SS and earliest at FF (start -> pin behind the slice boundary -> end)")
         lines.extend(paths)
         lines.append("")
 

@@ -249,6 +249,7 @@ proc crossing {name patterns direction} {
     set worst_share ""
     set worst_slack ""
     set worst_hold ""
+    set earliest ""
     foreach pin $pins {
         set pin_name [get_full_name $pin]
         set slice [owner $pin_name]
@@ -273,6 +274,11 @@ proc crossing {name patterns direction} {
                 if {$direction eq "input"} {
                     set arrival [timing $load arrival_max_$edge]
                     set share [expr {$arrival eq "" ? "" : $arrival - $mean}]
+                    set early [timing $load arrival_min_$edge]
+                    if {$early ne "" && ($earliest eq "" || $early - $mean < $earliest)} {
+                        set earliest [expr {$early - $mean}]
+                        set earliest_pin $load
+                    }
                 } else {
                     set share [expr {$slack eq "" || $launch eq "" ? "" :
                         $period - $::setup_uncertainty - $slack - ($launch - $mean)}]
@@ -291,13 +297,21 @@ proc crossing {name patterns direction} {
             }
         }
     }
-    if {$worst_share eq "" || $worst_slack eq ""} {
+    if {$worst_share eq "" || $worst_slack eq "" || ($direction eq "input" && $earliest eq "")} {
         result crossing $name untimed [llength $pins]
         return
     }
-    result crossing $name [llength $pins] $worst_share $worst_slack $worst_hold
-    foreach {kind pin} [list share $share_pin slack $slack_pin] {
-        set end [lindex [find_timing_paths -path_delay max -through $pin -group_path_count 1] 0]
+    # the earliest arrival of an input, against the least delay that the slice constraints give it; an
+    # output's earliest change is judged by hold at the top's registers
+    result crossing $name [llength $pins] $worst_share $worst_slack $worst_hold \
+        [expr {$direction eq "input" ? $earliest : "-"}]
+    set kinds [list share $share_pin slack $slack_pin]
+    if {$direction eq "input"} {
+        lappend kinds earliest $earliest_pin
+    }
+    foreach {kind pin} $kinds {
+        set side [expr {$kind eq "earliest" ? "min" : "max"}]
+        set end [lindex [find_timing_paths -path_delay $side -through $pin -group_path_count 1] 0]
         result crossing_path $name $kind [get_full_name [get_property $end startpoint]] \
             [get_full_name $pin] [get_full_name [get_property $end endpoint]]
     }

@@ -97,6 +97,33 @@ of up to 317 ps at its earliest pin. The budget is therefore re-derived as
 measured trees. The budgets of the crossings are unchanged. Flat timing
 at the new limit is recorded in *Release 1.0*.
 
+Least input delays, checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing did not measure the least (``-min``) delays of the slice
+budgets, which are 0 ps for every input. It now measures the earliest
+arrival of each slice input at the first cells behind its pin against them
+(*Design checks*, section Flat timing). ``make -j2 flat-timing`` on the
+same sessions of the clean run, with the check, fails on two more items:
+
+=========== ====== ============= ============= ===========
+Crossing    Corner Earliest (ps) Least (ps)    Flat hold
+=========== ====== ============= ============= ===========
+request     SS     -5.6          0             +94.4
+request     FF     -15.7         0             +32.8
+grant       FF     +80.1         0             +143.6
+reset and   FF     +12.8         0             +67.0
+config
+scan in     FF     +125.9        0             +186.0
+=========== ====== ============= ============= ===========
+
+The earliest request is ``u_west_ingress.bus_data[101]`` into ``u_slice_0``,
+the slice nearest the west ingress, whose bus registers are clocked early
+(*LLC cluster specification*, section Clocks). The flat hold still holds,
+because every slice pads its request inputs for a zero least delay at both
+corners: three to seven hold buffers of about 40 ps at SS on each request
+input, which the far slices then spend on their request setup.
+
 Runs compared
 -------------
 
