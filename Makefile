@@ -33,7 +33,7 @@ endef
 define level_flow
 $(1)_DIR = $(BUILD)/$(2)
 $(1)_SDC = constraints/$(2)_func.sdc
-$(1)_SDC_SOURCES = $$(wildcard constraints/$(2)_budgets.tcl)
+$(1)_SDC_SOURCES = $$(wildcard constraints/$(2)_budgets.tcl) $$($(1)_BUDGET_SOURCES)
 $(1)_COMMON = $$(sort $$(wildcard flow/common/*.tcl)) flow/$(1)/settings.tcl
 $(1)_HELPERS = $$(filter-out $$(addprefix flow/$(1)/,$$(addsuffix .tcl,floorplan $(LAYOUT_STAGES) $(VIEW_SCRIPTS) settings)),$$(wildcard flow/$(1)/*.tcl))
 
@@ -102,7 +102,8 @@ $(slice_DIR)/final.gds: $(slice_DIR)/final.odb flow/scripts/merge_gds.py
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --top llc_slice --allow-empty '^fakeram' --out $@
 
 # hand-off views: abstract, netlist and parasitics, then one timing view a corner, each in a session of its own
-slice_VIEWS = $(addprefix $(slice_DIR)/views/llc_slice,.lef .v .spef _ss.lib _tt.lib _ff.lib)
+slice_VIEWS = $(addprefix $(slice_DIR)/views/llc_slice,.lef .v .spef _ss.lib _tt.lib _ff.lib) \
+    $(addprefix $(slice_DIR)/views/mean_arrival_,ss.txt tt.txt ff.txt)
 slice_VIEWS_SDC = constraints/llc_slice_views.sdc
 slice_timing_view = STAGE_DIR=$(slice_DIR) VIEW_CORNER=$(1) SDC=$(slice_VIEWS_SDC) \
     $(call layout,$(slice_DIR)/views/timing_model_$(1).log,flow/slice/timing_model.tcl) && \
@@ -123,6 +124,8 @@ $(slice_VIEWS) &: $(slice_DIR)/views.stamp
 # top, with the slice as a hardened block and the sensor by its views
 EXTRA_LEFS_top = views/thermal_voltage_sensor.lef
 top_FLOORPLAN_INPUTS = $(slice_VIEWS)
+# the top's layout checks the least delays of the slice budgets
+top_BUDGET_SOURCES = constraints/llc_slice_budgets.tcl
 top_SYNTH_INPUTS = views/thermal_voltage_sensor_ss.lib
 $(eval $(call level_flow,top,llc_cluster,$(TOP_RTL),-blackbox llc_slice $(addprefix -lib ,$(top_SYNTH_INPUTS))))
 $(eval $(call layout_stage,top,pdn,floorplan))

@@ -10,20 +10,6 @@ MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 LEVELS = ("cluster", "slice")
 
-# crossing, and the modes in which it is timed; each has a row of the same name in the slice port budgets
-CROSSINGS = [
-    ("request", "func"),
-    ("credit", "func"),
-    ("response", "func"),
-    ("arbiter_request", "func"),
-    ("grant", "func"),
-    ("configuration", "func"),
-    ("status", "func"),
-    ("scan_in", "shift"),
-    ("scan_out", "shift"),
-]
-
-
 def read_session(path):
     rows = {}
     with open(path) as text:
@@ -33,36 +19,24 @@ def read_session(path):
     return rows
 
 
-def shares(path):
-    """Top share of each interface from the rows of port_budgets in the slice budget file."""
+def budget_rows(path):
+    """Rows of port_budgets in the slice budget file, in order: name, mode, direction, share and least delay."""
     text = Path(path).read_text()
     block = re.search(r"^set\s+port_budgets\s+\{\n(.*?)^\}", text, re.M | re.S)
     if not block:
         sys.exit(f"flat_timing: {path} sets no port_budgets")
-    found = {}
+    found = []
     for line in block.group(1).splitlines():
         if not line.strip():
             continue
-        row = re.fullmatch(r"\s*(\w+)\s+(input|output)\s+(0\.\d+)\s+(\d+|-)\s+\{[^{}]+\}\s*", line)
+        row = re.fullmatch(r"\s*(\w+)\s+(input|output)\s+(0\.\d+)\s+(\d+)\s+(\d+|-)\s+\{[^{}]+\}\s*", line)
         if not row:
             sys.exit(f"flat_timing: {path}: cannot read the budget row '{line.strip()}'")
-        found[row.group(1)] = float(row.group(3))
-    return found
-
-
-def least_delays(path):
-    """Least (-min) input delay of each budget interface, as the slice constraints set it."""
-    text = Path(path).read_text()
-    groups = dict((variable, interface) for variable, interface in
-                  re.findall(r"^set\s+(\w+)\s+\[get_ports\s+\[dict\s+get\s+\$budget_ports\s+(\w+)\]\]", text, re.M))
-    found = {}
-    for value, variable in re.findall(r"^set_input_delay\s+\{\*\}\$outside\s+-min\s+(\S+)\s+\$(\w+)\s*$", text, re.M):
-        if variable not in groups:
-            sys.exit(f"flat_timing: {path}: the least delay of ${variable} belongs to no budget interface")
-        try:
-            found[groups[variable]] = float(value)
-        except ValueError:
-            sys.exit(f"flat_timing: {path}: cannot read the least delay '{value}' of ${variable}")
+        # the scan rows are timed in the shift mode, the others in the functional mode
+        mode = "shift" if row.group(1).startswith("scan_") else "func"
+        found.append((row.group(1), mode, row.group(2), float(row.group(3)), float(row.group(4))))
+    if not found:
+        sys.exit(f"flat_timing: {path} has no budget rows")
     return found
 
 
@@ -74,8 +48,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sessions", required=True, help="folder of the session results")
     parser.add_argument("--budgets", default="constraints/llc_slice_budgets.tcl")
-    parser.add_argument("--slice-constraints", default="constraints/llc_slice_{mode}.sdc",
-                        help="slice constraints of each mode, which set the least input delays")
     parser.add_argument("--slice-insertion", type=float, required=True)
     parser.add_argument("--slice-skew", type=float, required=True)
     parser.add_argument("--input", action="append", default=[], help="NAME=PATH, listed in the report")
@@ -136,13 +108,7 @@ def main():
     lines.append(f"{'crossing':<17}{'mode':<7}{'corner':<8}{'pins':>6}{'top share':>11}{'budget':>9}"
                  f"{'earliest':>10}{'least':>7}{'setup':>9}{'hold':>9}")
     paths = []
-    budget_shares = shares(args.budgets)
-    least = {mode: least_delays(args.slice_constraints.format(mode=mode)) for mode in MODES}
-    for name, mode in CROSSINGS:
-        if name not in budget_shares:
-            fail(f"crossing {name} has no row in {args.budgets}")
-            continue
-        budget_share = budget_shares[name]
+    for name, mode, direction, budget_share, least in budget_rows(args.budgets):
         for corner in CORNERS:
             rows = sessions.get(("cluster", mode, corner))
             if rows is None:
@@ -162,17 +128,14 @@ def main():
                 state.append(fail(f"crossing {name} {mode} {corner}: top share {share:.1f} ps over {budget:.0f} ps"))
             # an input may change no earlier than its least delay after the mean arrival at the slice's registers
             least_text = "-"
-            if earliest != "-":
+            if direction == "input":
                 earliest = number(earliest)
-                if name not in least[mode]:
-                    state.append(fail(f"crossing {name}: constraints/llc_slice_{mode}.sdc sets it no least delay"))
-                else:
-                    least_text = f"{least[mode][name]:.0f}"
-                    if earliest is None:
-                        state.append(fail(f"crossing {name} {mode} {corner}: no earliest arrival"))
-                    elif earliest < least[mode][name]:
-                        state.append(fail(f"crossing {name} {mode} {corner}: earliest arrival {earliest:.1f} ps, "
-                                          f"before its least delay of {least[mode][name]:.0f} ps"))
+                least_text = f"{least:.0f}"
+                if earliest is None:
+                    state.append(fail(f"crossing {name} {mode} {corner}: no earliest arrival"))
+                elif earliest < least:
+                    state.append(fail(f"crossing {name} {mode} {corner}: earliest arrival {earliest:.1f} ps, "
+                                      f"before its least delay of {least:.0f} ps"))
             earliest_text = "-" if earliest in ("-", None) else f"{earliest:.1f}"
             if setup < 0 or (hold is not None and hold < 0):
                 state.append(fail(f"crossing {name} {mode} {corner}: slack setup {setup:.1f}, hold {hold}"))

@@ -236,11 +236,7 @@ proc timing {pin property} {
     return $value
 }
 
-proc crossing {name patterns direction} {
-    set pins {}
-    foreach pattern $patterns {
-        lappend pins {*}[get_pins $pattern -filter "direction == $direction"]
-    }
+proc crossing {name pins direction} {
     if {![llength $pins]} {
         result crossing $name none
         return
@@ -322,17 +318,23 @@ set file [open constraints/llc_cluster_$mode.sdc]
 regexp {set_clock_uncertainty\s+-setup\s+([\d.]+)} [read $file] -> setup_uncertainty
 close $file
 
-if {$mode eq "func"} {
-    crossing request u_slice_*/*_req_* input
-    crossing credit u_slice_*/*_req_credit output
-    crossing response {u_slice_*/rsp_valid u_slice_*/rsp_east u_slice_*/rsp_header* u_slice_*/rsp_data*} output
-    crossing arbiter_request {u_slice_*/rsp_*_request u_slice_*/rsp_beats*} output
-    crossing grant u_slice_*/rsp_*_grant input
-    crossing configuration {u_slice_*/rst_n u_slice_*/cfg_insert_distant u_slice_*/cfg_inject_*} input
-    crossing status {u_slice_*/cfg_init_done u_slice_*/cfg_error_*} output
-} else {
-    crossing scan_in u_slice_*/scan_in* input
-    crossing scan_out u_slice_*/scan_out* output
+# the crossings are the rows of the slice budgets; a slice pin belongs to the first row that names it, and
+# the scan rows are timed in the shift mode, the others in the functional mode
+source constraints/llc_slice_budgets.tcl
+set taken [dict create]
+foreach {interface direction share least planned patterns} $port_budgets {
+    set pins {}
+    foreach pattern $patterns {
+        foreach pin [get_pins -quiet u_slice_*/$pattern -filter "direction == $direction"] {
+            set port [regsub {^u_slice_\d+/} [get_full_name $pin] {}]
+            if {[dict exists $taken $port] && [dict get $taken $port] ne $interface} continue
+            dict set taken $port $interface
+            lappend pins $pin
+        }
+    }
+    if {($mode eq "shift") == [string match scan_* $interface]} {
+        crossing $interface [lsort -unique $pins] $direction
+    }
 }
 
 # arbiter round trip, one cycle each half: slice request to the top's grant register, and that

@@ -30,45 +30,24 @@ source /opt/signoff/sdc.tcl
 source constraints/llc_slice_budgets.tcl
 set outside [at_mean_arrival clk]
 
-# request inputs from the ingress registers
-set request_inputs [get_ports [dict get $budget_ports request]]
-set_input_delay {*}$outside -max [expr {[dict get $top_share request] * $period}] $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
-
-# request credits to the ingress counters
-set credit_outputs [get_ports [dict get $budget_ports credit]]
-set_output_delay {*}$outside -max [expr {[dict get $top_share credit] * $period}] $credit_outputs
-set_output_delay {*}$outside -min 0 $credit_outputs
-
-# response bus to the egress registers
-set response_outputs [get_ports [dict get $budget_ports response]]
-set_output_delay {*}$outside -max [expr {[dict get $top_share response] * $period}] $response_outputs
-set_output_delay {*}$outside -min 0 $response_outputs
-
-# arbiter requests to the grant registers at the spine centre
-set arbiter_outputs [get_ports [dict get $budget_ports arbiter_request]]
-set_output_delay {*}$outside -max [expr {[dict get $top_share arbiter_request] * $period}] $arbiter_outputs
-set_output_delay {*}$outside -min 0 $arbiter_outputs
-
-# the grant pins drive the request register and the wide output register directly, so the slice keeps the larger share
-set grant_inputs [get_ports [dict get $budget_ports grant]]
-set_input_delay {*}$outside -max [expr {[dict get $top_share grant] * $period}] $grant_inputs
-set_input_delay {*}$outside -min 0 $grant_inputs
-
-# configuration and reset from the top
-set control_inputs [get_ports [dict get $budget_ports configuration]]
-set_input_delay {*}$outside -max [expr {[dict get $top_share configuration] * $period}] $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
-
-# status to the configuration decoder
-set status_outputs [get_ports [dict get $budget_ports status]]
-set_output_delay {*}$outside -max [expr {[dict get $top_share status] * $period}] $status_outputs
-set_output_delay {*}$outside -min 0 $status_outputs
-
-# scan and test pins
-set test_inputs [get_ports [dict get $budget_ports scan_in]]
-set_input_delay {*}$outside -max [expr {[dict get $top_share scan_in] * $period}] $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set test_outputs [get_ports [dict get $budget_ports scan_out]]
-set_output_delay {*}$outside -max [expr {[dict get $top_share scan_out] * $period}] $test_outputs
-set_output_delay {*}$outside -min 0 $test_outputs
+# each port takes the delays of the first budget row that names it
+set budgeted {}
+foreach {interface direction share least crossing patterns} $port_budgets {
+    set ports {}
+    foreach port [get_ports $patterns] {
+        if {[get_full_name $port] ni $budgeted} {
+            lappend ports $port
+            lappend budgeted [get_full_name $port]
+        }
+    }
+    if {![llength $ports]} {
+        error "slice budgets: the row $interface names no port that an earlier row has not taken"
+    }
+    if {$direction eq "input"} {
+        set_input_delay {*}$outside -max [expr {$share * $period}] $ports
+        set_input_delay {*}$outside -min $least $ports
+    } else {
+        set_output_delay {*}$outside -max [expr {$share * $period}] $ports
+        set_output_delay {*}$outside -min $least $ports
+    }
+}

@@ -583,19 +583,26 @@ Clock          Period   Modes Source
 
 ``clk`` enters on the north edge and is carried on M7 to a root at the spine
 centre. The top's tree reaches its own registers and the eight slice clock
-pins. Each slice builds its own tree with an insertion delay of at most 260 ps
+pins. Each slice builds its own tree with an insertion delay of at most 340 ps
 and a skew of at most 30 ps, and the top balances its registers to the slices'
 register arrival.
 
 The insertion delay is a planning budget for the top's tree, measured by flat
 timing from the first cell behind the slice clock pin to the mean of the
 slice's registers. It was planned at 250 ps and is re-derived from the routed
-levels. In flat timing of the clean run at commit 1d3c700 (*Whole sign-off*),
-the slices' trees take 253.3 to 253.7 ps at SS (158.9 to 159.1 ps at FF) with
-22.3 ps of spread. The top's tree reaches the first cell behind each slice
-clock pin 304.7 to 367.9 ps after the ``clk`` port, and its own registers at
-a mean of 622.0 ps, so it would balance a slice tree of up to 317 ps at the
-earliest pin without change. The budget of 260 ps keeps about 6 ps above the measured trees, and
+levels. In flat timing of the clean run at commit 1d3c700 (*Whole sign-off*)
+the slices' trees took 253.3 to 253.7 ps at SS, and the budget stood at
+260 ps. The port budgets re-derived from the routed top (*Partition port
+budgets*) give the slice less of the period on its response outputs and
+request data, so its placement pulls those registers to the slice's edges and
+its tree grows by a level under some clock gates. In the trial of those
+budgets (*Slice budgets from the routed top*) the slices' trees take 320.8 to
+327.7 ps at SS (208.6 to 212.4 ps at FF) with 22.6 ps of spread. The top's
+tree reaches the first cell behind each slice clock pin 304.1 to 326.4 ps
+after the ``clk`` port and its own registers at a mean of 641.1 ps, level
+with the slices' registers, so it balances a slice tree of up to 337 ps at the
+earliest pin. The budget of 340 ps keeps about 12 ps above the measured
+trees; the top's tree is rebuilt against the slice's views in every run, and
 flat timing, which meets setup and hold across the slice boundary, is the
 judge.
 

@@ -7,6 +7,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 
 # one scene for each corner that the stage names, slow first; the sram views are typical and serve every corner
 define_corners {*}$layout_corners
+set flow_scenes $layout_corners
 foreach corner $layout_corners {
     foreach lib [concat [cell_libs $corner] $macro_libs] {
         read_liberty -corner $corner $lib
@@ -25,6 +26,10 @@ proc read_flow_constraints {} {
         set_propagated_clock [all_clocks]
     }
     source $::rc_script
+    # constraints that only the layout reads, such as the top's checks of the slice budgets
+    foreach file $::layout_constraints {
+        source $file
+    }
     set_wire_rc -clock -layer $::clock_wire_layer
 }
 

@@ -15,6 +15,10 @@ proc read_flow_constraints {} {
     read_sdc $::env(SDC)
     unset_case_analysis [get_ports {scan_en test_mode}]
     source $::rc_script
+    # constraints that only the layout reads, such as the top's checks of the slice budgets
+    foreach file $::layout_constraints {
+        source $file
+    }
 }
 
 proc write_stage {name} {

@@ -24,11 +24,11 @@ def read_budgets(path):
     for line in block.group(1).splitlines():
         if not line.strip():
             continue
-        row = re.fullmatch(r"\s*(\w+)\s+(input|output)\s+(0\.\d+)\s+(\d+|-)\s+\{([^{}]+)\}\s*", line)
+        row = re.fullmatch(r"\s*(\w+)\s+(input|output)\s+(0\.\d+)\s+(\d+)\s+(\d+|-)\s+\{([^{}]+)\}\s*", line)
         if not row:
             sys.exit(f"port_budgets: {path}: cannot read the row '{line.strip()}'")
-        name, direction, share, crossing, ports = row.groups()
-        rows.append({"name": name, "direction": direction, "share": float(share),
+        name, direction, share, least, crossing, ports = row.groups()
+        rows.append({"name": name, "direction": direction, "share": float(share), "least": int(least),
                      "crossing": None if crossing == "-" else int(crossing), "ports": ports.split()})
     if not rows:
         sys.exit(f"port_budgets: {path} has no budget rows")
@@ -44,8 +44,8 @@ def period(mode):
 
 def table(margin, rows, periods):
     lines = [f".. {NOTE}", "", ".. list-table::", "   :header-rows: 1", ""]
-    heads = ["Interface", "Slice ports", "Planned crossing at SS (ps)", "Top share", "func (ps)", "shift (ps)",
-             "Slice keeps in func (ps)"]
+    heads = ["Interface", "Slice ports", "Routed crossing at SS (ps)", "Top share", "func (ps)", "shift (ps)",
+             "Slice keeps in func (ps)", "Least delay (ps)"]
     lines.append(f"   * - {heads[0]}")
     lines.extend(f"     - {head}" for head in heads[1:])
     for row in rows:
@@ -55,7 +55,7 @@ def table(margin, rows, periods):
         slice_share = periods["func"] - 30 - share * periods["func"]
         cells = [row["name"].replace("_", " ").capitalize(), f"{ports} ({row['direction']}s)", crossing,
                  f"{share * 100:g}%", f"{share * periods['func']:.0f}", f"{share * periods['shift']:.0f}",
-                 f"{slice_share:.0f}"]
+                 f"{slice_share:.0f}", f"{row['least']}"]
         lines.append(f"   * - {cells[0]}")
         lines.extend(f"     - {cell}" for cell in cells[1:])
     lines.append("")
@@ -71,14 +71,16 @@ def limits(rows, periods):
         for mode in MODES:
             budget = math.floor(row["share"] * periods[mode] / 1000 * 10000) / 10000
             names = ", ".join(f'"{port}"' for port in row["ports"])
+            least = row["least"] / 1000
             lines += ["", "[[timing.port]]", f"name = [{names}]", f'modes = ["{mode}"]',
-                      f"{row['direction']}_ns = [0.0, {budget}]"]
+                      f"{row['direction']}_ns = [{least:g}, {budget}]"]
     # the last row holds for every port that no row above names
     last = rows[-1]
     for mode in MODES:
         budget = math.floor(last["share"] * periods[mode] / 1000 * 10000) / 10000
+        least = last["least"] / 1000
         lines += ["", "[[timing.port]]", 'name = ["*"]', f'modes = ["{mode}"]',
-                  f"input_ns = [0.0, {budget}]", f"output_ns = [0.0, {budget}]"]
+                  f"input_ns = [{least:g}, {budget}]", f"output_ns = [{least:g}, {budget}]"]
     lines.append("# end of generated budgets")
     return "\n".join(lines)
 

@@ -30,6 +30,7 @@ set place_density 0.50
 
 # clock tree and repair
 set layout_corners {SS FF}
+set layout_constraints {}
 set clock_wire_layer M5
 set clock_leaf_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_buffer BUFx24_ASAP7_75t_L

@@ -11,6 +11,10 @@ read_spef $views/$design.spef
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_clock_latency > $views/clock_latency_[string tolower $view_corner].txt
+# mean register arrival behind the clock pin, from which the port budgets count
+set file [open $views/mean_arrival_[string tolower $view_corner].txt w]
+puts $file [format %.1f [mean_clock_arrival clk]]
+close $file
 
 write_timing_model -corner $view_corner -library_name ${design}_[string tolower $view_corner] \
     $views/${design}_[string tolower $view_corner].lib

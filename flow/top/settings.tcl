@@ -60,6 +60,8 @@ set signal_estimate_layer M5
 
 # clock tree and repair
 set layout_corners {SS FF}
+# constraints that the layout reads after the top's own: the least delays of the slice budgets
+set layout_constraints {constraints/llc_cluster_budgets.tcl}
 set clock_wire_layer M5
 set clock_leaf_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
@@ -77,5 +79,7 @@ set routing_adjustment 0.25
 
 # repair on extracted routes
 set eco_setup_margin 40
-set eco_hold_margin 5
+# hold margin of the routed repair: with 5 ps, a shift path at FF whose capture clock runs about 100 ps
+# behind its launch read 3.7 ps short in flat timing, as the layout reads the tree about 6% faster
+set eco_hold_margin 15
 set fill_stems {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
