@@ -65,19 +65,30 @@ slice's M6 straps. A budget is the share of the period spent in the top
 between its own register and the slice pin, as derived in *Partition port
 budgets*.
 
-=============== ========================================================= === ======== =========
-Interface       Slice pins                                                Dir ``func`` ``shift``
-=============== ========================================================= === ======== =========
-request         ``*_req_valid``, ``*_req_header``, ``*_req_data``         in  667 ps   6,000 ps
-credit          ``west_req_credit``, ``east_req_credit``                  out 667 ps   6,000 ps
-response        ``rsp_valid``, ``rsp_east``, ``rsp_header``, ``rsp_data`` out 667 ps   6,000 ps
-arbiter request ``rsp_west_request``, ``rsp_east_request``, ``rsp_beats`` out 667 ps   6,000 ps
-grant           ``rsp_west_grant``, ``rsp_east_grant``                    in  333 ps   3,000 ps
-configuration   ``rst_n``, ``cfg_insert_distant``, ``cfg_inject_*``       in  667 ps   6,000 ps
-status          ``cfg_init_done``, ``cfg_error_*``                        out 667 ps   6,000 ps
-scan in         ``scan_in``, ``scan_en``, ``test_mode``                   in  667 ps   6,000 ps
-scan out        ``scan_out``                                              out 667 ps   6,000 ps
-=============== ========================================================= === ======== =========
+=============== ================================================================ === ======== ========= =====
+Interface       Slice pins                                                       Dir ``func`` ``shift`` Least
+=============== ================================================================ === ======== ========= =====
+request control ``*_req_valid``, ``*_req_header[49:46]`` (the opcode)            in  700 ps   6,300 ps  50 ps
+request payload the rest of ``*_req_header``, ``*_req_data``                     in  889 ps   8,000 ps  50 ps
+credit          ``west_req_credit``, ``east_req_credit``                         out 789 ps   7,100 ps  0
+response        ``rsp_valid``, ``rsp_east``, ``rsp_header``, ``rsp_data``        out 879 ps   7,910 ps  0
+arbiter request ``rsp_west_request``, ``rsp_east_request``, ``rsp_beats``        out 889 ps   8,000 ps  0
+grant           ``rsp_west_grant``, ``rsp_east_grant``                           in  400 ps   3,600 ps  0
+reset           ``rst_n``                                                        in  700 ps   6,300 ps  0
+configuration   ``cfg_insert_distant``, ``cfg_inject_*``                         in  733 ps   6,600 ps  50 ps
+status          ``cfg_init_done``, ``cfg_error_*``                               out 800 ps   7,200 ps  0
+scan in         ``scan_in``, ``scan_en``, ``test_mode``                          in  667 ps   6,000 ps  0
+scan out        ``scan_out``                                                     out 667 ps   6,000 ps  0
+=============== ================================================================ === ======== ========= =====
+
+The least delay is the earliest that the top may change an input after the
+slice's mean register arrival; the slice's hold repair counts on nothing
+earlier. The top's layout checks it at the slice pins with
+``constraints/llc_cluster_budgets.tcl``, which sets the hold check of each such
+pin to the least delay plus the slice's mean insertion at that corner (the
+views' ``mean_arrival_ss.txt``, ``_tt`` and ``_ff``). A top built by other
+means must meet it too: the slice's views give only the slice's own hold needs
+behind these pins, which are smaller.
 
 Mesh traffic
 ------------

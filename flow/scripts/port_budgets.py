@@ -20,6 +20,11 @@ def read_budgets(path):
     block = re.search(r"^set\s+port_budgets\s+\{\n(.*?)^\}", text, re.M | re.S)
     if not margin or not block:
         sys.exit(f"port_budgets: {path} sets no budget_margin or port_budgets")
+    found = re.search(r"^set\s+row_margin\s+\{([^{}]*)\}\s*$", text, re.M)
+    words = found.group(1).split() if found else []
+    if len(words) % 2 or not all(word.isdigit() for word in words[1::2]):
+        sys.exit(f"port_budgets: {path}: cannot read row_margin")
+    row_margins = {name: int(value) for name, value in zip(words[::2], words[1::2])}
     rows = []
     for line in block.group(1).splitlines():
         if not line.strip():
@@ -29,9 +34,12 @@ def read_budgets(path):
             sys.exit(f"port_budgets: {path}: cannot read the row '{line.strip()}'")
         name, direction, share, least, crossing, ports = row.groups()
         rows.append({"name": name, "direction": direction, "share": float(share), "least": int(least),
-                     "crossing": None if crossing == "-" else int(crossing), "ports": ports.split()})
+                     "crossing": None if crossing == "-" else int(crossing), "ports": ports.split(),
+                     "margin": row_margins.pop(name, int(margin.group(1)))})
     if not rows:
         sys.exit(f"port_budgets: {path} has no budget rows")
+    if row_margins:
+        sys.exit(f"port_budgets: {path}: row_margin names no row: {' '.join(row_margins)}")
     return int(margin.group(1)), rows
 
 
@@ -50,7 +58,7 @@ def table(margin, rows, periods):
     lines.extend(f"     - {head}" for head in heads[1:])
     for row in rows:
         share = row["share"]
-        crossing = "not measured" if row["crossing"] is None else f"{row['crossing']} + {margin}"
+        crossing = "not measured" if row["crossing"] is None else f"{row['crossing']} + {row['margin']}"
         ports = ", ".join(f"``{port}``" for port in row["ports"])
         slice_share = periods["func"] - 30 - share * periods["func"]
         cells = [row["name"].replace("_", " ").capitalize(), f"{ports} ({row['direction']}s)", crossing,
@@ -103,8 +111,8 @@ def main():
     periods = {mode: period(mode) for mode in MODES}
 
     # every planned crossing with its margin fits the top share
-    short = [f"{row['name']}: {row['share'] * periods['func']:.1f} ps < {row['crossing']} + {margin} ps"
-             for row in rows if row["crossing"] is not None and row["share"] * periods["func"] < row["crossing"] + margin]
+    short = [f"{row['name']}: {row['share'] * periods['func']:.1f} ps < {row['crossing']} + {row['margin']} ps"
+             for row in rows if row["crossing"] is not None and row["share"] * periods["func"] < row["crossing"] + row["margin"]]
     if short:
         sys.exit("port_budgets: shares below the planned crossing and margin: " + "; ".join(short))
 

@@ -12,6 +12,9 @@ file mkdir $reports
 # port buffers, then slew, capacitance and fanout, which builds the scan_en tree
 estimate_parasitics -placement
 buffer_ports
+# sign-off wants a buffer at every port, and the setup repair would take out those of the request inputs
+# that the budgets leave short, so the nets between the input ports and their buffers are kept as they are
+set_dont_touch [get_nets -of_objects [get_ports * -filter "direction == input && name != clk"]]
 repair_design
 report_wns > $reports/wns_before_repair.txt
 report_tns > $reports/tns_before_repair.txt
