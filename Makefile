@@ -337,6 +337,8 @@ HANDOFF_FILES = $(call level_handoff,slice,llc_slice) $(call level_handoff,top,l
     $(foreach corner,$(VIEW_CORNERS),spef-slice:$(slice_DIR)/views/llc_slice_$(corner).spef:llc_slice/llc_slice_$(corner).spef) \
     $(foreach mode,func shift,handoff:constraints/llc_slice_$(mode).sdc:llc_slice/llc_slice_budgets_$(mode).sdc) \
     handoff:constraints/llc_slice_budgets.tcl:llc_slice/llc_slice_budgets.tcl \
+    $(foreach corner,$(VIEW_CORNERS),views-slice:$(slice_DIR)/views/mean_arrival_$(corner).txt:llc_slice/mean_arrival_$(corner).txt) \
+    handoff:constraints/llc_cluster_budgets.tcl:llc_cluster/llc_cluster_budgets.tcl \
     $(foreach view,$(top_VIEWS),views-top:$(view):llc_cluster/$(notdir $(view))) \
     $(foreach file,$(SENSOR_VIEWS) models/thermal_voltage_sensor.sv,handoff:$(file):thermal_voltage_sensor/$(notdir $(file))) \
     $(foreach session,$(FLAT_SESSIONS),flat-timing:$(FLAT_DIR)/$(session).tsv:flat_timing/$(session).tsv \

@@ -51,11 +51,11 @@ $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))): $(FLAT_DIR)/%.tsv:
 
 flat-sessions: $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS)))
 
-# The slice budgets are the specification's (section Clocks): insertion at most 340 ps, skew at most 30 ps.
+# The slice budgets are the specification's (section Clocks): insertion at most 260 ps, skew at most 30 ps.
 flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .tsv,$(FLAT_SESSIONS))) checks/flat_timing.py constraints/llc_slice_budgets.tcl \
         constraints/llc_slice_func.sdc constraints/llc_slice_shift.sdc
 	$(PYTHON) checks/flat_timing.py --sessions $(FLAT_DIR) --budgets constraints/llc_slice_budgets.tcl \
-	    --slice-insertion 340 --slice-skew 30 \
+	    --slice-insertion 260 --slice-skew 30 \
 	    --input "top netlist=$(FLAT_TOP_NETLIST)" --input "top parasitics=$(FLAT_TOP_SPEF)" \
 	    --input "slice netlist=$(FLAT_SLICE_NETLIST)" --input "slice parasitics=$(FLAT_SLICE_SPEF)" \
 	    $(FLAT_NOTES) --out $(FLAT_DIR)/flat_timing.txt

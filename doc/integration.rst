@@ -124,9 +124,9 @@ request bus registers are clocked early and the egress storage and output
 registers late, as described in *LLC cluster specification*, section
 Clocks. Each slice's tree has a budget of at most 260 ps of insertion delay
 and 30 ps of skew, planned at 250 ps and re-derived from the routed levels
-in that section. It reaches its registers 253.3 to 253.7 ps after the first
-cell behind the slice's clock pin at SS (158.9 to 159.1 ps at FF), with
-22.3 ps of spread, as recorded in *Whole sign-off*.
+in that section. It reaches its registers 207.1 to 207.3 ps after the first
+cell behind the slice's clock pin at SS, with 21.4 ps of spread, in the
+clean run at 52d2069 (*Whole sign-off*).
 
 The sensor's sample clock needs nothing from the chip. A 3-bit counter on
 ``clk``, reset by the synchronized reset, drives ``sample_clk`` from its top
@@ -316,11 +316,14 @@ Folder                      Files
 =========================== =================================================================
 ``llc_cluster/``            ``llc_cluster.odb`` and ``.gds`` (routed top with the slices
                             merged in), ``.lef``, ``.v``, ``_ss``, ``_tt`` and ``_ff``
-                            ``.lib`` and ``.spef``, ``_func.sdc`` and ``_shift.sdc``
+                            ``.lib`` and ``.spef``, ``_func.sdc`` and ``_shift.sdc``,
+                            ``llc_cluster_budgets.tcl`` (read by the top's layout only)
 ``llc_slice/``              ``llc_slice.odb`` and ``.gds``, ``.lef``, ``.v``, ``_ss``,
                             ``_tt`` and ``_ff`` ``.lib`` and ``.spef``, ``_func.sdc`` and
                             ``_shift.sdc`` (also copied as ``llc_slice_budgets_func.sdc``
-                            and ``llc_slice_budgets_shift.sdc``), ``llc_slice_budgets.tcl``
+                            and ``llc_slice_budgets_shift.sdc``), ``llc_slice_budgets.tcl``,
+                            ``mean_arrival_ss.txt``, ``_tt`` and ``_ff`` (mean register
+                            arrival behind the clock pin, ps)
 ``thermal_voltage_sensor/`` the sensor's ``.lef``, its ``_ss``, ``_tt`` and ``_ff``
                             ``.lib`` and its behavioural model ``.sv``
 ``flat_timing/``            the flat timing of both levels in both modes at SS and FF
@@ -415,20 +418,19 @@ The following rest on estimates.
 Open items
 ----------
 
-Both levels pass the sign-off command in the clean run at 1d3c700 and in
-its release runs (*Whole sign-off*, *Release 1.0*). One project check stays
-open, and the design is not signed off as a whole until it passes.
+Both levels pass the sign-off command in the clean run at 52d2069, and at
+1d3c700 also with ``--release`` (*Whole sign-off*, *Release 1.0*). One project
+check stays open, and the design is not signed off as a whole until it passes.
 
 ============= ===================================================================
 Item          Figure
 ============= ===================================================================
 slice budgets flat timing meets every path (setup 0.0 ps at SS at the scan lockup
-              latches and +7.1 ps at the first register end, hold +4.7 ps at FF),
-              but six functional crossings are over their share at SS: request
-              823.6 ps, credit 750.3 ps, response 858.3 ps, arbiter request
-              852.4 ps and status 760.7 ps against 667 ps, grant 359.9 ps against
-              333 ps. The slice is signed off against those shares, so the flat
-              slack holds while the slice spends less than the rest of the
-              period; a slice rebuilt up to its budgets would miss by the excess.
-              The cluster's own timing, flat or by its views, meets.
+              latches, hold +10.3 ps at FF) and every input meets its least
+              delay, but two crossings are over their share at SS: the request
+              header and data at 901.3 ps against 889 ps and the credits at
+              789.9 ps against 789 ps (*Slice budgets from the routed top*). The
+              top's layout times the slices by their views, so nothing holds a
+              crossing to its share; the slice is signed off against the shares,
+              and the cluster's own timing, flat or by its views, meets.
 ============= ===================================================================

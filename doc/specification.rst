@@ -583,28 +583,22 @@ Clock          Period   Modes Source
 
 ``clk`` enters on the north edge and is carried on M7 to a root at the spine
 centre. The top's tree reaches its own registers and the eight slice clock
-pins. Each slice builds its own tree with an insertion delay of at most 340 ps
+pins. Each slice builds its own tree with an insertion delay of at most 260 ps
 and a skew of at most 30 ps, and the top balances its registers to the slices'
 register arrival.
 
 The insertion delay is a planning budget for the top's tree, measured by flat
 timing from the first cell behind the slice clock pin to the mean of the
 slice's registers. It was planned at 250 ps and is re-derived from the routed
-levels. In flat timing of the clean run at commit 1d3c700 (*Whole sign-off*)
-the slices' trees took 253.3 to 253.7 ps at SS, and the budget stood at
-260 ps. The port budgets re-derived from the routed top (*Partition port
-budgets*) give the slice less of the period on its response outputs and
-request data, so its placement pulls those registers to the slice's edges and
-its tree grows by a level under some clock gates. In the trial of those
-budgets (*Slice budgets from the routed top*) the slices' trees take 320.8 to
-327.7 ps at SS (208.6 to 212.4 ps at FF) with 22.6 ps of spread. The top's
-tree reaches the first cell behind each slice clock pin 304.1 to 326.4 ps
-after the ``clk`` port and its own registers at a mean of 641.1 ps, level
-with the slices' registers, so it balances a slice tree of up to 337 ps at the
-earliest pin. The budget of 340 ps keeps about 12 ps above the measured
-trees; the top's tree is rebuilt against the slice's views in every run, and
-flat timing, which meets setup and hold across the slice boundary, is the
-judge.
+levels: in flat timing of the clean run at commit 1d3c700 (*Whole sign-off*)
+the slices' trees took 253.3 to 253.7 ps at SS, and the top's tree would have
+balanced up to 317 ps, so the budget is 260 ps. In the clean run at 52d2069
+the slices' trees take 207.1 to 207.3 ps at SS with 21.4 ps of spread. The
+slice's tree follows its placement: in the trial of the port budgets of
+*Partition port budgets* (*Slice budgets from the routed top*) the same rows
+but three gave trees of 320.8 to 327.7 ps, which the top's tree balanced (up
+to 337 ps), but which this budget does not allow. Flat timing, which meets
+setup and hold across the slice boundary, is the judge.
 
 The top's tree has three groups of sinks. Most registers share the common
 arrival. The grant registers of the arbiters and the request bus registers of
@@ -660,15 +654,16 @@ Path                      Derivation                                            
 ========================= ===================================================== ========================
 mesh port inputs, outputs set by the specification, against the register        450 ps external
                           nearest the mean clock arrival of the top registers
-slice inputs              registered at the pins, top uses 60% of the period    667 ps top, 444 ps slice
-slice outputs             from registers, top uses 60% of the period            444 ps slice, 667 ps top
+slice inputs              the routed crossing with a margin, by how the slice   700 to 889 ps top, least
+                          uses each pin (*Partition port budgets*)              delay 0 or 50 ps
+slice outputs             from registers, the routed crossing with a margin     789 to 889 ps top
 request crossing          ingress register to the farthest slice pin, about     one cycle, about 390 ps
                           800 um                                                planned
 response crossing         slice output register to the egress register, about   one cycle
                           800 um through the merge
-arbiter, first cycle      slice request register to the top's grant register,   667 ps top
+arbiter, first cycle      slice request register to the top's grant register,   889 ps top
                           about 340 um and the 9-way round robin
-arbiter, second cycle     top's grant register to the slice pin (about 340 um), 333 ps top, 778 ps slice
+arbiter, second cycle     top's grant register to the slice pin (about 340 um), 400 ps top, 711 ps slice
                           then inside the slice to its request and output
                           registers
 Vt mix                    SLVT share of cells                                   at most 25%
@@ -679,9 +674,9 @@ The arbiter loop takes two cycles. One cycle was not possible, because about
 222 ps that 60% slice budgets leave the top. In the second cycle the slice
 updates its request register from the grant pin directly, which needs more
 than the 444 ps that other inputs get. The grant pins therefore get their
-own split. The top's registered grant and 340 um of wire need about 200 ps of
-the 333 ps (30%) left to the top, and the slice gets 778 ps less the setup
-uncertainty, as *Partition port budgets* derives.
+own split. The top's registered grant and 340 um of wire took up to 360 ps in
+the routed top, within the 400 ps (36%) left to the top, and the slice gets
+711 ps less the setup uncertainty, as *Partition port budgets* derives.
 The wire delays here follow the repeater plan in *Top floorplan*, section Spine repeaters.
 
 Estimates

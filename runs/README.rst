@@ -192,6 +192,24 @@ beside this table.
      - as the whole run
      - as the whole run
      - 43,274 and 464,150 die
+   * - ``slice_budgets`` (trial of the re-derived budgets, scratch checkout)
+     - both
+     - both levels to GDS, top extracted by sign-off and timed flat
+     - slice +17.5 (layout), flat 0.0 at the latches
+     - 0
+     - flat +6.6 (functional), -3.7 (shift, FF)
+     - not recorded
+     - not run
+     - 356,032 top design area
+   * - ``whole_signoff`` (both, 52d2069, clean clone)
+     - both
+     - whole sign-off: slice PASS, top PASS (28 passed); flat timing fails on two crossing budgets
+     - slice +18.3, top 0.0 (at the latches)
+     - 0
+     - slice +9.9, top +15.5
+     - not recorded
+     - 0 (router); drc passed at both levels
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

@@ -18,19 +18,19 @@ flat timing (the worst of the eight slices), and the slice's part from the
 slice alone at its budgets, as the period less the setup uncertainty, the
 share and the slack of the pin's worst path. Figures in ps.
 
-======================== ======== =========== ============= ===========
+======================== ======== ============ ============= ===========
 Pins                     Crossing Slice's part Worst sum of  Flat slack
                                                one pin
-======================== ======== =========== ============= ===========
-request valid and opcode 665      381          1,022         59.6
-request header and data  824      309          1,065         34.3
-credit                   750      233          974           126.4
-response                 858      340          1,083         7.1
-arbiter request          852      229          1,067         16.3
-grant                    360      664          1,024         75.5
-configuration and reset  662      323          946           129.4
-status                   761      283          966           119.4
-======================== ======== =========== ============= ===========
+======================== ======== ============ ============= ===========
+request valid and opcode 665       381          1,022         59.6
+request header and data  824       309          1,065         34.3
+credit                   750       233          974           126.4
+response                 858       340          1,083         7.1
+arbiter request          852       229          1,067         16.3
+grant                    360       664          1,024         75.5
+configuration and reset  662       323          946           129.4
+status                   761       283          966           119.4
+======================== ======== ============ ============= ===========
 
 The sum of a group's two worst figures is over the 1,081 ps of the period
 less the setup uncertainty for the request header and data, the responses
@@ -110,8 +110,9 @@ the functional mode (+6.6 ps at FF). Two items failed:
   top's tree balanced it: its registers' mean arrival moved from 622.0 to
   641.1 ps, level with the slices' (+0.5 ps), and it reaches the first cell
   behind each slice clock pin 304.1 to 326.4 ps after ``clk``, so it would
-  balance a slice tree of up to 337 ps. The budget is re-derived at 340 ps
-  in *LLC cluster specification*, section Clocks.
+  balance a slice tree of up to 337 ps. The budget was re-derived at 340 ps
+  for the clean run, whose slices' trees then took 207.1 to 207.3 ps, and is
+  back at 260 ps (*LLC cluster specification*, section Clocks).
 
 The slice's layout met the trial's shares at SS (+17.5 ps after routing)
 and hold at FF (+6.6 ps); the response outputs, at 80%, were buffered from
@@ -139,8 +140,71 @@ longer tree asks for more on the inputs with a zero least delay (grant and
 reset) and inside; the top's hold buffers pad the branches to the nearest
 slices.
 
+Port buffers
+------------
+
+A first clean run of the committed rows (then with the responses at 80%)
+was stopped when the slice's sign-off failed its electrical check::
+
+    FAIL  electrical   12 of 13 items passed, 606 s
+            fail port_buffers: 42 ports meet logic with no buffer or pad between:
+            east_req_header[12], east_req_header[13], east_req_header[16], ...
+
+The setup repair on global routes had taken out the buffers between these
+request inputs and their entry registers, to gain the buffer's delay on the
+80% share. The slice now keeps the nets between its input ports and their
+buffers (``flow/slice/place.tcl``). Kept on the outputs too, the output
+buffers could no longer be sized and the responses missed by 14.4 ps; kept
+on the inputs only, the responses missed by up to 3.4 ps in the slice's
+routed layout at 80%, and at 79.1% (879 ps, 20 ps over the routed crossing)
+they meet by 0.3 ps, with hold +10.3 ps at FF. The slice's sign-off of the
+stopped run had passed its slack check with the responses at 80%.
+
+Clean run
+---------
+
+The clean run of 52d2069 (*Whole sign-off*) built both levels from these
+rows. The slice's sign-off passed against them (setup +18.3 ps at SS, hold
++9.9 ps at FF), and its tree came back shorter than at 1d3c700: 207.1 to
+207.3 ps from the first cell behind the clock pin at SS in flat timing,
+against 253.3 to 253.7 ps at 1d3c700 and 320.8 to 327.7 ps in the trial. The
+slice alone, timed by the flat script on its views' parasitics, reads -1.9 ps
+at SS (sign-off's own extraction: +18.3 ps). Flat timing of that run, in ps:
+
+===================== ====== ========= =========== ================ ===================
+Crossing              Share  Crossing  Flat slack  Earliest at FF   Crossing at 1d3c700
+                             at SS     at SS       (least delay)
+===================== ====== ========= =========== ================ ===================
+request valid, opcode 700    657.8     118.2       83.5 (50)        823.6 (both rows)
+request header, data  889    901.3     54.9        77.1 (50)
+credit                789    789.9     132.9                        750.3
+response              879    842.3     69.1                         858.3
+arbiter request       889    859.2     59.1                         852.4
+grant                 400    354.1     125.3       8.9 (0)          359.9
+reset                 700    246.5     611.3       22.5 (0)         661.9 (both rows)
+configuration         733    674.9     255.0       86.2 (50)
+status                800    674.7     184.6                        760.7
+===================== ====== ========= =========== ================ ===================
+
+Every least delay is met, and every flat path: setup 0.0 ps at SS at the
+scan lockup latches, hold +10.3 ps at FF in both modes. Two crossings are
+over their shares: the request header and data by 12.5 ps (901.3 ps, from
+``u_east_ingress.bus_data[177]`` into ``u_slice_0``, the far slice of the
+east ingress) and the credits by 1.1 ps (789.9 ps, from ``u_slice_5`` to
+``u_east_ingress``).
+
+Cause: the top's layout times the slices by their views, and the new
+slice takes less of the period on these pins (its request inputs lost their
+hold padding), so the top's repair stops earlier on the spine and its
+crossings grow by the slice's gain: the request data went from 823.6 ps at
+1d3c700 and 851.7 ps in the trial to 901.3 ps, with 54.9 ps of flat slack
+left. Nothing in the top's layout holds a crossing to its share. The next
+step is the top's layout timed at the budgets, as in *Top layout timed at
+the slice budgets*, whose attempt stalled at the old 60% shares and which
+these shares, all above the crossings that the top has reached, would let
+close; it needs a whole run of the top that did not fit this session.
+
 Not checked
 -----------
 
-The trial ran no sign-off check but the extraction; the clean run below is
-the judge of the committed rows.
+The trial ran no sign-off check but the extraction.

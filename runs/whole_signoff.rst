@@ -7,6 +7,75 @@ power, and then through the project checks. The SRAM views are typical only,
 so every slack on a path through an SRAM, and every power and IR figure, is an
 estimate.
 
+Clean checkout, commit 52d2069
+------------------------------
+
+``make -j2 signoff`` ran in a fresh clone of 52d2069 with an empty
+``build/``, on 15 cores and 47 GB, from 19:20:22 to 21:58:36 (2 h 38 min).
+It is the first run of the slice port budgets re-derived from the routed top,
+with least input delays (*Slice budgets from the routed top*). An earlier
+start of the same rows, with the responses at 80% and the slice's input port
+buffers unkept, was stopped when the slice's electrical check failed (that
+record, section Port buffers).
+
+================================== ================ ================
+Part                               Start            End
+================================== ================ ================
+slice, synthesis to GDS and views  19:20:22         19:24:19
+top, synthesis to GDS (8 threads)  19:20:22         19:38:40
+slice whole run (6 jobs)           19:24:36         20:10:52
+top whole run (14 jobs)            20:10:58         21:57:30
+hand-off and flat timing           21:57:30         21:58:36
+================================== ================ ================
+
+Memory in use, sampled every 30 s, peaked at 32.7 GB at 20:21, with the
+slice's drc and the top's first checks side by side. The top's drc took
+6,061 s on 951 of the die's 4,753 windows.
+
+The two runs ended::
+
+    SIGNOFF PASS llc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS llc_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+================ ================================= =================================
+Check            ``llc_slice``                     ``llc_cluster``
+================ ================================= =================================
+setup at SS      +18.3 ps                          0.0 ps at the borrowing scan lockup
+                                                   latches, +70.8 ps at TT
+hold at FF       +9.9 ps                           +15.5 ps (functional), +15.4 ps
+                                                   (shift)
+port skew at SS  9.4 ps                            48.8 ps (at most 55.5 ps)
+electrical       0 pins over, every port buffered  0 pins over
+static drop      VDD 0.723%, VSS 0.648%            VDD 1.412%, VSS 1.404%, sensor
+                                                   2.63 and 1.69 mV
+power at TT      56.42 mW                          478.7 mW, each slice at 56.42 mW
+drc              0 markers beyond the stock rules  0 markers beyond the stock rules,
+                                                   951 of 4,753 windows, 6,061 s
+lvs, equiv       passed                            passed
+mutants          30 of 30, control 19 of 20        30 of 30, control 19 of 20
+coverage         100% lines, 100% branches         100% lines, 100% branches
+die area         43,274 um²                        464,150 um²
+================ ================================= =================================
+
+The project checks passed but flat timing, which fails on two crossings:
+
+* every flat path meets: setup 0.0 ps at the latches at SS, hold +10.3 ps
+  at FF in both modes;
+* every input meets its least delay (request 77.1 ps and 83.5 ps at FF
+  against 50 ps);
+* the request header and data take 901.3 ps against 889 ps, and the credits
+  789.9 ps against 789 ps; the other seven functional crossings meet (*Slice
+  budgets from the routed top*, section Clean run);
+* the slices' insertion is 207.1 to 207.3 ps at SS (at most 260 ps). The run
+  judged it against 340 ps, the figure of its commit, and the check was run
+  again on the same sessions at 260 ps, with the same two failures.
+
+The slice's static drop rose from 0.457% to 0.723% on VDD, at its clock root
+buffer, as its tree and placement changed; the limit is 1%. The hand-off was
+written (49 files, manifest marked ``dirty`` by the run's own record); the
+slice's mean arrival files and the top's layout constraint for the least
+delays were added to the hand-off list after the run.
+
 Clean checkout, commit 1d3c700
 ------------------------------
 
@@ -153,6 +222,8 @@ b62e94a          top   none, stopped  slack, ir (open)         -13.6    met     
 0e6a800 (clean)  top   FAIL           drc, clocks              +6.6     +12.5    VDD 1.48%, VSS 1.42%
 1d3c700 (clean)  slice PASS           none                     +35.0    +3.5     0.46%
 1d3c700 (clean)  top   PASS           none                     +7.1     +11.5    VDD 1.48%, VSS 1.42%
+52d2069 (clean)  slice PASS           none                     +18.3    +9.9     VDD 0.72%, VSS 0.65%
+52d2069 (clean)  top   PASS           none                     0.0      +15.5    VDD 1.41%, VSS 1.40%
 ================ ===== ============== ======================== ======== ======== ======================
 
 Earlier runs
