@@ -615,15 +615,15 @@ further leaf buffer on their leaf nets, because a response crosses up to
 port pins beside them. The early and late leaves are a structure of the clock
 tree (useful skew), not timing exceptions.
 
-On the top of the clean run at commit 1d3c700, timed at the extraction of
+On the top of the clean run at commit 52d2069, timed at the extraction of
 its hand-off views (``make clock-groups``), the offsets of the groups are:
 
 =================================================== ============ ============
 Group against its reference (mean arrival)          SS (ps)      FF (ps)
 =================================================== ============ ============
-bus registers before the ingress's port registers   79 to 92     47 to 54
-grant registers before the configuration decoder's  90 to 91     57 to 58
-egress output registers after the egress's          33 to 44     19 to 26
+bus registers before the ingress's port registers   74 to 80     42 to 48
+grant registers before the configuration decoder's  122          79
+egress output registers after the egress's          35 to 54     21 to 32
 ``head_valid``
 =================================================== ============ ============
 
@@ -631,10 +631,11 @@ So at each mesh response port the data leave that much after the valid. The
 mesh port delays count from the register nearest the mean clock arrival of
 all top registers, which the late group moves a little later than a tree
 without it. In the same run the port registers stay within the port skew
-limit of 55.5 ps from that mean: the latest is 40.4 ps after it at SS
-(50.7 ps at FF). Two late leaf buffers had put the egress output registers
-67 ps after the mean of the port registers at SS, over the limit, so one is
-used.
+limit of 55.5 ps from that mean: the farthest, the east egress's
+``head_valid``, is 48.8 ps before it at SS (31.5 ps at FF); at 1d3c700 the
+farthest was 40.4 ps after it. Two late leaf buffers had put the egress output
+registers 67 ps after the mean of the port registers at SS, over the limit, so
+one is used.
 
 ``sample_clk`` reaches about 25 registers and the sensor's pin. It is
 synchronous with ``clk``, and paths between the two clocks are timed as

@@ -72,9 +72,12 @@ The project checks passed but flat timing, which fails on two crossings:
 
 The slice's static drop rose from 0.457% to 0.723% on VDD, at its clock root
 buffer, as its tree and placement changed; the limit is 1%. The hand-off was
-written (49 files, manifest marked ``dirty`` by the run's own record); the
+written (49 files, manifest marked ``dirty`` by the run's own record). The
 slice's mean arrival files and the top's layout constraint for the least
-delays were added to the hand-off list after the run.
+delays were added to the hand-off list after the run, and ``make handoff``
+ran again on the run's results with that list (53 files). ``make
+clock-groups`` on the same views gave the offsets that *LLC cluster
+specification*, section Clocks, now lists.
 
 Clean checkout, commit 1d3c700
 ------------------------------
