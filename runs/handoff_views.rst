@@ -6,7 +6,7 @@ hard block inside it, and each level is handed over with a Liberty view for
 SS, TT and FF (``make handoff``). Sign-off does not judge these views against
 the layout, so ``make view-arcs`` compares the port arcs of both levels with a
 flat timing of the routed top. The latest comparison, on the signed-off
-levels of the clean run of 1d3c700, is in section `Clean run of 1d3c700`_;
+levels of the clean run of 52d2069, is in section `Clean run of 52d2069`_;
 its figures follow the pattern of the full tables below, which give the
 causes. The full tables come from commit 8fc27c0
 with the hand-off and comparison changes not yet committed, on the slice's
@@ -154,6 +154,38 @@ that ignores clock latency, and has no hold check. The view turns this into a
 plain setup arc 433.7 ps looser than the bound, so the design that uses the
 view must carry the bound over from ``llc_cluster_func.sdc``. ``scan_en``
 and ``test_mode`` have no arcs, as in the slice.
+
+Clean run of 52d2069
+--------------------
+
+``make view-arcs`` ran again in the tree of the clean run of 52d2069, on its
+hand-off views, with the same method. Both levels of that run pass the
+sign-off command; its slice was built to the re-derived port budgets
+(*Slice budgets from the routed top*).
+
+====================== ====== ================================ ================================
+Level and arc          Corner View minus flat (ps)             Widest pin group
+====================== ====== ================================ ================================
+slice, input setup     SS     -10.2 to +5.7                    about -10 on every group;
+                                                               ``west_req_data`` up to +5.7
+slice, input hold      FF     -6.0 to +10.1                    about +10 on every group;
+                                                               ``west_req_data`` from -6.0
+slice, clock to output SS     +5.5 to +39.6                    ``rsp_data``
+slice, clock to output FF     +8.8 to +25.8                    ``rsp_data``
+top, input setup       SS     0.0 on all ports but one         ``rst_n``, -430.3
+top, input hold        FF     0.0 on all ports but one         ``east_rsp_ready``, +3.0
+top, clock to output   SS     -7.1 to +0.4 on the mesh outputs ``scan_out``, -126.0 to -48.5
+top, clock to output   FF     -3.0 to -0.3 on the mesh outputs ``scan_out``, -100.0 to -37.2
+====================== ====== ================================ ================================
+
+The slice's input arcs moved by about 10 ps against the clean run of
+1d3c700, the same on every group: the view asks for about 10 ps less setup
+and 10 ps more hold than flat timing reads. Its cause was not found in this
+session; the top's sign-off, which times the slices by these views, is
+therefore up to about 10 ps optimistic on slice input setup, and flat timing,
+which meets setup across the slice boundary, is the judge. The slice's
+clock-to-output arcs are later in the view than flat, up to 39.6 ps, as the
+lumped load of the view counts more than the routed wire.
 
 Clean run of 1d3c700
 --------------------
