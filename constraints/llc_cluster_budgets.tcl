@@ -1,4 +1,4 @@
-# least delays of the slice port budgets, for the top's layout only
+# slice port budgets, for the top's layout only
 # a slice input whose budget row has a least delay may change no earlier than that delay after the mean
 # register arrival inside the slice. the slice's view knows only its own hold needs, which the slice's
 # layout met with that delay given, so the top's layout checks hold at these pins against the budget: the
@@ -20,6 +20,7 @@ proc slice_insertion {corner} {
 
 set taken [dict create]
 set least_rows {}
+set share_rows {}
 foreach {interface direction share least crossing patterns} $port_budgets {
     set ports {}
     foreach pattern $patterns {
@@ -32,6 +33,10 @@ foreach {interface direction share least crossing patterns} $port_budgets {
     }
     if {$direction eq "input" && $least > 0} {
         lappend least_rows $least $ports
+    }
+    # the scan rows are shift-mode budgets, which the functional constraints of the layout don't time
+    if {$crossing ne "-"} {
+        lappend share_rows $direction $share $ports
     }
 }
 
@@ -50,6 +55,43 @@ foreach {least ports} $least_rows {
             }
         } else {
             set_assigned_check -hold -clock rise -from $clock_pin -to $pins [expr {$least + [slice_insertion SS]}]
+        }
+    }
+}
+
+# Shares of the period, for the routed repair. The top's routed repair times each slice pin as if the
+# slice used all of the period that its budget row leaves it, so that it holds every crossing to the
+# top's share. The slice's views give the slice's own delays, which are shorter than that, and with them
+# alone the repair stopped on the spine once the whole path met: the clean run at the fifth attempt's
+# budgets crossed 901.3 ps on the request payload against 889 ps (Partition port budgets, section Top
+# layout at the budgets). An input's share ends at the slice's mean register arrival plus the share, so
+# its setup from the slice's clock pin is what the slice keeps of the period, less the setup
+# uncertainty, which the layout adds to the check, and less the slice's mean insertion. An output's
+# clock to output is the mean insertion plus what the slice keeps less the uncertainty, which flat
+# timing takes from the top's share, over the late derate, which the layout applies to the set delay
+# too. Hold keeps the views' figures and the least delays above. The stage that wants these checks sets
+# budget_shares before it reads this file; the earlier stages keep the views alone.
+set budget_uncertainty 30.0
+set budget_late_derate 1.05
+if {[info exists ::budget_shares] && $::budget_shares} {
+    set budget_period [get_property [get_clocks clk] period]
+    foreach {direction share ports} $share_rows {
+        set keeps [expr {$budget_period * (1.0 - $share) - $budget_uncertainty}]
+        foreach slice $budget_slices {
+            set name [get_full_name $slice]
+            set pins [get_pins [lmap port $ports { string cat $name / $port }]]
+            set clock_pin [get_pins $name/clk]
+            foreach scene [expr {[llength $budget_scenes] ? $budget_scenes : {SS}}] {
+                set scene_option [expr {[llength $budget_scenes] ? [list -scene $scene] : {}}]
+                set insertion [slice_insertion $scene]
+                if {$direction eq "input"} {
+                    set_assigned_check -setup {*}$scene_option -clock rise -from $clock_pin -to $pins \
+                        [expr {$keeps - $insertion}]
+                } else {
+                    set_assigned_delay -cell -max {*}$scene_option -from $clock_pin -to $pins \
+                        [expr {($insertion + $keeps) / $budget_late_derate}]
+                }
+            }
         }
     }
 }

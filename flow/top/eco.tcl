@@ -8,6 +8,9 @@ read_flow_constraints
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]
 source constraints/llc_cluster_eco.tcl
+# the routed repair also times the slice pins at their shares of the period
+set budget_shares 1
+source constraints/llc_cluster_budgets.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_wire_layer-$max_routing_layer
 
