@@ -103,3 +103,105 @@ Not checked
 
 The trial was judged at placement and at the clock tree. It was not routed,
 and no sign-off check or flat timing ran on it.
+
+Second trial
+============
+
+The fifth attempt re-derived the budgets from the routed crossings (*Slice
+budgets from the routed top*), and its clean run at 52d2069 left two
+crossings over their shares at SS: the request payload at 901.3 ps against
+889 ps and the credits at 789.9 ps against 789 ps, with every flat path met.
+The second trial timed the top's layout at those budgets.
+
+Set-up
+------
+
+The constraint is the committed one (*Partition port budgets*, section Top
+layout at the budgets): from each slice's clock pin, the setup of every input
+is what the slice keeps less the 30 ps setup uncertainty and the slice's mean
+insertion at that corner (208.8 ps at SS from the views), and the clock to
+output of every output is the mean insertion plus what the slice keeps less
+the uncertainty, over the late derate of 1.05. Unlike the first trial it
+counts from the slice's own mean insertion, and only behind the built tree,
+since the ideal clock of the placement stages has no insertion to count from.
+
+Read on the routed top of 52d2069 at SS with the layout's extraction, the
+checks moved the worst request payload pin (``u_slice_0/east_req_data[177]``)
+from +89.6 ps to +9.4 ps and the worst credit
+(``u_east_ingress.slice_credits[5][0]``) from +112.9 ps to -34.5 ps; two ends
+failed (total -59.2 ps). Flat timing read these crossings 12.3 ps and 0.9 ps
+over their shares, so the layout was 22 ps optimistic on the first and 34 ps
+pessimistic on the second.
+
+Two variants were built in scratch copies of that run's build folder, with
+the slice and its views unchanged, and timed flat on sign-off's extraction
+(``signoff run --only parasitics``) with the committed flat timing check.
+
+* Routed repair only: the ECO stage read the checks, from the routed
+  database of 52d2069 (ECO and final stages, 7.7 minutes).
+* From the tree: the clock tree stage (behind the tree), global route, route
+  and ECO read them. Synthesis, floorplan and placement came out identical to
+  52d2069 (the netlist and the placed DEF compared equal); the layout took 17
+  minutes from synthesis.
+
+Results
+-------
+
+Flat timing, top share in ps at SS; earliest arrival at FF against the
+least delay.
+
+===================== ====== ========= ============ ============
+Crossing              Share  52d2069   Routed       From the
+                                       repair only  tree
+===================== ====== ========= ============ ============
+request valid, opcode 700    657.8     652.8        559.9
+request header, data  889    901.3     860.1        773.4
+credit                789    789.9     713.7        570.0
+response              879    842.3     842.4        800.9
+arbiter request       889    859.2     841.6        783.3
+grant                 400    354.1     346.1        283.5
+reset                 700    246.5     246.5        219.0
+configuration         733    674.9     674.9        592.2
+status                800    674.7     674.7        605.3
+request data at FF    50     77.1      77.1         58.7
+grant at FF           0      8.9       8.9          7.5
+===================== ====== ========= ============ ============
+
+===================================== ========== ============ ============
+Item                                  52d2069    Routed       From the
+                                                 repair only  tree
+===================================== ========== ============ ============
+flat timing check                     FAIL (2)   PASS         PASS
+flat setup, func SS / FF (ps)         0.0/174.0  0.0/173.9    0.0/157.7
+flat hold, func FF (ps)               +10.3      +10.3        +10.3
+layout hold after ECO, SS / FF (ps)   54.6/16.4  54.6/16.4    42.0/14.8
+top hold buffers                      14,042     14,049       12,004
+top repeaters (``rebuffer*``)         29,595     29,595       26,094
+top components, fill included         378,435    378,450      364,828
+===================================== ========== ============ ============
+
+Both variants pass every budget. In the first, the routed repair resized
+and rebuffered the two failing groups and left the rest of the layout as it
+was (15 more components). Read from the tree on, the checks changed where
+the hold buffers went: the tree stage's hold repair no longer padded the
+broadcast trunks that feed the far slices (the worst request payload path of
+52d2069 had eight hold buffers, 254 ps at SS in the layout's timing, ahead of
+its repeaters to ``u_slice_0``; in this variant the worst path to that slice
+has none), and every crossing came 78 to 481 ps under its share.
+
+Choice
+------
+
+The flow takes the first variant: it changes the signed-off layout of
+52d2069 least, while the second changes every stage behind the tree and had
+no complete sign-off run in this session. Its smallest flat margin is 28.9 ps
+(request payload), against 78.1 ps (responses) in the second. Reading the checks from
+the tree on is the next step if a later change of the slice or the spine
+eats that margin.
+
+Not checked
+-----------
+
+No whole sign-off ran on either variant. A partial sign-off of the second
+(structure, placement and equivalence passed) was stopped, to leave the
+machine to the clean run of the first.
