@@ -180,12 +180,23 @@ top, clock to output   FF     -3.0 to -0.3 on the mesh outputs ``scan_out``, -10
 
 The slice's input arcs moved by about 10 ps against the clean run of
 1d3c700, the same on every group: the view asks for about 10 ps less setup
-and 10 ps more hold than flat timing reads. Its cause was not found in this
-session; the top's sign-off, which times the slices by these views, is
-therefore up to about 10 ps optimistic on slice input setup, and flat timing,
-which meets setup across the slice boundary, is the judge. The slice's
-clock-to-output arcs are later in the view than flat, up to 39.6 ps, as the
-lumped load of the view counts more than the routed wire.
+and 10 ps more hold than flat timing reads. The cause is where the two are
+counted from. The view's arcs start at the slice's clock pin, and the flat
+figures at the first cell behind it (``checks/view_timing.tcl``), so the
+comparison leaves out the slice's own clock wire from the pin to its root
+buffer, which the view holds. In the slice of 1d3c700 the root buffer
+``clkbuf_0_clk`` stood 3 um from the pin on the south edge; in that of
+52d2069 it stands at (132.8, 62.9) um, 63 um from the pin at
+(128.2, 0.0) um, on about 68 um of M5 and M6. Timed alone on the views'
+parasitics at SS, with an ideal edge at the pin, that wire takes 6.7 ps late
+and 5.6 ps early (derated) and brings the edge to the root with a 20.3 ps
+slew, at which the comparison reads the view's tables. The top's sign-off
+reaches the slice's clock pin through the top's own tree and adds the
+view's arcs from there, so it counts that wire once: that part of the shift
+is the comparison's, not an optimism of the view. The remaining 3 to 4 ps
+were not split further. The slice's clock-to-output arcs are later in the
+view than flat, up to 39.6 ps, as the lumped load of the view counts more
+than the routed wire.
 
 Clean run of 1d3c700
 --------------------

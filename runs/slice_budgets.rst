@@ -169,7 +169,12 @@ rows. The slice's sign-off passed against them (setup +18.3 ps at SS, hold
 207.3 ps from the first cell behind the clock pin at SS in flat timing,
 against 253.3 to 253.7 ps at 1d3c700 and 320.8 to 327.7 ps in the trial. The
 slice alone, timed by the flat script on its views' parasitics, reads -1.9 ps
-at SS (sign-off's own extraction: +18.3 ps). Flat timing of that run, in ps:
+at SS on ``rsp_data[11]`` (sign-off: +18.3 ps worst, on a request entry
+register). The same session on sign-off's own extraction of the slice
+(``parasitics/SS.spef`` of the slice's run) reads +0.3 ps on that output, so
+about 2 ps of the gap is the extraction and the rest lies in the session
+(the views' netlist and the layout tool's timer, against sign-off's database
+and timer), not split further. Flat timing of that run, in ps:
 
 ===================== ====== ========= =========== ================ ===================
 Crossing              Share  Crossing  Flat slack  Earliest at FF   Crossing at 1d3c700
