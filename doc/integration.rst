@@ -126,7 +126,7 @@ Clocks. Each slice's tree has a budget of at most 260 ps of insertion delay
 and 30 ps of skew, planned at 250 ps and re-derived from the routed levels
 in that section. It reaches its registers 207.1 to 207.3 ps after the first
 cell behind the slice's clock pin at SS, with 21.4 ps of spread, in the
-clean run at 52d2069 (*Whole sign-off*).
+clean runs at 52d2069 and 5aa191b (*Whole sign-off*).
 
 The sensor's sample clock needs nothing from the chip. A 3-bit counter on
 ``clk``, reset by the synchronized reset, drives ``sample_clk`` from its top
@@ -418,19 +418,6 @@ The following rest on estimates.
 Open items
 ----------
 
-Both levels pass the sign-off command in the clean run at 52d2069, and at
-1d3c700 also with ``--release`` (*Whole sign-off*, *Release 1.0*). One project
-check stays open, and the design is not signed off as a whole until it passes.
-
-============= ===================================================================
-Item          Figure
-============= ===================================================================
-slice budgets flat timing meets every path (setup 0.0 ps at SS at the scan lockup
-              latches, hold +10.3 ps at FF) and every input meets its least
-              delay, but two crossings are over their share at SS: the request
-              header and data at 901.3 ps against 889 ps and the credits at
-              789.9 ps against 789 ps (*Slice budgets from the routed top*). The
-              top's layout times the slices by their views, so nothing holds a
-              crossing to its share; the slice is signed off against the shares,
-              and the cluster's own timing, flat or by its views, meets.
-============= ===================================================================
+Both levels pass the sign-off command in the clean run at 5aa191b, and every
+project check passes on that run, flat timing and the slice budgets included
+(*Whole sign-off*). No item is open.

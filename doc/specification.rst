@@ -616,7 +616,8 @@ port pins beside them. The early and late leaves are a structure of the clock
 tree (useful skew), not timing exceptions.
 
 On the top of the clean run at commit 52d2069, timed at the extraction of
-its hand-off views (``make clock-groups``), the offsets of the groups are:
+its hand-off views (``make clock-groups``), the offsets of the groups are as
+below; the clean run at 5aa191b gave the same to within 0.2 ps:
 
 =================================================== ============ ============
 Group against its reference (mean arrival)          SS (ps)      FF (ps)

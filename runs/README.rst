@@ -210,6 +210,24 @@ beside this table.
      - not recorded
      - 0 (router); drc passed at both levels
      - 43,274 and 464,150 die
+   * - ``top_at_slice_budgets`` (second trial, scratch copies of the 52d2069 build)
+     - top
+     - ECO (routed repair only) or clock tree (from the tree on) to GDS, extracted by sign-off and timed flat
+     - flat 0.0 at the latches in both; every crossing within its share
+     - 0
+     - flat +10.3 in both
+     - not recorded
+     - not run
+     - 378,450 and 364,828 top components
+   * - ``whole_signoff`` (both, 5aa191b, clean clone)
+     - both
+     - whole sign-off: slice PASS, top PASS (28 passed); every project check passes, flat timing included
+     - slice +18.3, top 0.0 (at the latches)
+     - 0
+     - slice +9.9, top +15.5
+     - not recorded
+     - 0 (router); drc passed at both levels
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

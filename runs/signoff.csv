@@ -2,15 +2,15 @@ name,figure,value
 llc_cluster,bench_hit_latency_cycles,12
 llc_cluster,bench_port_beats_per_1000_cycles,1000
 llc_cluster,bench_slice_lookups_per_1000_cycles,500
-llc_cluster,cell_area_um2,9054.98
+llc_cluster,cell_area_um2,9055.51
 llc_cluster,core_area_um2,83145.7
 llc_cluster,die_area_um2,464150
 llc_cluster,excepted_endpoints,2
 llc_cluster,exceptions,6
-llc_cluster,hold_slack_ns,0.015434
+llc_cluster,hold_slack_ns,0.01543
 llc_cluster,max_delays_ns,1.111
 llc_cluster,period_ns,1.111
-llc_cluster,power_mw,478.675
+llc_cluster,power_mw,478.676
 llc_cluster,setup_slack_ns,0
 llc_cluster,synth_cells,25229
 llc_cluster,timed_endpoints,42046

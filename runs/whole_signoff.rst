@@ -7,6 +7,77 @@ power, and then through the project checks. The SRAM views are typical only,
 so every slack on a path through an SRAM, and every power and IR figure, is an
 estimate.
 
+Clean checkout, commit 5aa191b
+------------------------------
+
+``make -j2 signoff`` ran in a fresh clone of 5aa191b with an empty
+``build/``, on 15 cores and 47 GB, from 23:13:27 on 2026-12-21 to 01:42:11
+on 2026-12-22 (2 h 29 min). It is the first run in which the top's routed
+repair times the slice pins at their budget shares (*Partition port
+budgets*, section Top layout at the budgets); the slice and everything
+before the top's ECO stage are built from the same files as at 52d2069,
+and came out identical (the slice's database and views, and the top's
+routed DEF, compared equal). The top's ECO stage came out identical to the
+trial of *Top layout timed at the slice budgets* (section Second trial).
+
+================================== ================ ================
+Part                               Start            End
+================================== ================ ================
+slice, synthesis to GDS and views  23:13:27         23:17:29
+top, synthesis to GDS (8 threads)  23:13:27         23:36:37
+slice whole run (6 jobs)           23:17:30         00:00:41
+top whole run (14 jobs)            00:00:41         01:36:03
+hand-off and flat timing           01:36:03         01:42:11
+================================== ================ ================
+
+Memory in use, sampled every 30 s, peaked at 33.9 GB at 00:10:59, with the
+top's first checks and a release run of the slice (``signoff run
+--release``, 4 jobs, from 00:01:02 to 01:00:00) side by side. The top's drc took 5,714 s on 951
+of the die's 4,753 windows.
+
+The two runs ended::
+
+    SIGNOFF PASS llc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS llc_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+================ ================================= =================================
+Check            ``llc_slice``                     ``llc_cluster``
+================ ================================= =================================
+setup at SS      +18.3 ps                          0.0 ps at the borrowing scan lockup
+                                                   latches, +72.6 ps at TT
+hold at FF       +9.9 ps                           +15.5 ps (functional), +15.4 ps
+                                                   (shift)
+port skew at SS  9.4 ps                            48.8 ps (at most 55.5 ps)
+electrical       0 pins over, every port buffered  0 pins over
+static drop      VDD 0.723%, VSS 0.648%            VDD 1.412%, VSS 1.405%, sensor
+                                                   2.63 and 1.69 mV
+power at TT      56.42 mW                          478.7 mW, each slice at 56.42 mW
+drc              0 markers beyond the stock rules  0 markers beyond the stock rules,
+                                                   951 of 4,753 windows, 5,714 s
+lvs, equiv       passed                            passed
+mutants          30 of 30, control 19 of 20        30 of 30, control 19 of 20
+coverage         100% lines, 100% branches         100% lines, 100% branches
+die area         43,274 um²                        464,150 um²
+================ ================================= =================================
+
+Every project check passed, flat timing included (``FLAT TIMING PASS``):
+
+* every flat path meets: setup 0.0 ps at the latches at SS, hold +10.3 ps
+  at FF in both modes;
+* every crossing meets its share at SS, the closest the request header and
+  data at 860.1 ps against 889 ps (901.3 ps at 52d2069) and the responses
+  at 842.4 ps against 879 ps; the credits take 713.7 ps against 789 ps
+  (789.9 ps at 52d2069);
+* every input meets its least delay (request data 77.1 ps at FF against
+  50 ps);
+* the slices' insertion is 207.1 to 207.3 ps at SS (at most 260 ps).
+
+The hand-off was written (53 files, manifest marked ``dirty`` by the run's
+own record in ``runs/signoff.csv``). ``make clock-groups`` on the run's views
+gave offsets within 0.2 ps of those at 52d2069, which *LLC cluster
+specification*, section Clocks, lists. ``make view-arcs`` was not run again on this hand-off; the slice's
+views are those of 52d2069.
+
 Clean checkout, commit 52d2069
 ------------------------------
 
