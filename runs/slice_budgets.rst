@@ -203,11 +203,12 @@ slice takes less of the period on these pins (its request inputs lost their
 hold padding), so the top's repair stops earlier on the spine and its
 crossings grow by the slice's gain: the request data went from 823.6 ps at
 1d3c700 and 851.7 ps in the trial to 901.3 ps, with 54.9 ps of flat slack
-left. Nothing in the top's layout holds a crossing to its share. The next
-step is the top's layout timed at the budgets, as in *Top layout timed at
-the slice budgets*, whose attempt stalled at the old 60% shares and which
-these shares, all above the crossings that the top has reached, would let
-close; it needs a whole run of the top that did not fit this session.
+left. Nothing in the top's layout held a crossing to its share.
+
+The top's routed repair now times the slice pins at these shares (*Top
+layout timed at the slice budgets*, section Second trial), and the clean run
+at 5aa191b, with these rows unchanged, passes every budget: request header
+and data 860.1 ps, credits 713.7 ps (*Whole sign-off*).
 
 Not checked
 -----------
