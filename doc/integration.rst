@@ -418,6 +418,7 @@ The following rest on estimates.
 Open items
 ----------
 
-Both levels pass the sign-off command in the clean run at 5aa191b, and every
-project check passes on that run, flat timing and the slice budgets included
-(*Whole sign-off*). No item is open.
+Both levels pass the sign-off command in the clean run at 5aa191b, also with
+``--release``, and every project check passes on that run, flat timing and
+the slice budgets included (*Whole sign-off*, *Release 1.1*). No item is
+open.

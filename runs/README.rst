@@ -228,6 +228,15 @@ beside this table.
      - not recorded
      - 0 (router); drc passed at both levels
      - 43,274 and 464,150 die
+   * - ``release_1_1`` (5aa191b, tag v1.1, clean clone)
+     - both
+     - ``signoff run --release``: slice PASS (28 passed), top PASS (29 passed)
+     - as the whole run
+     - 0
+     - as the whole run
+     - as the whole run
+     - as the whole run
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

@@ -31,8 +31,8 @@ hand-off and flat timing           01:36:03         01:42:11
 ================================== ================ ================
 
 Memory in use, sampled every 30 s, peaked at 33.9 GB at 00:10:59, with the
-top's first checks and a release run of the slice (``signoff run
---release``, 4 jobs, from 00:01:02 to 01:00:00) side by side. The top's drc took 5,714 s on 951
+top's first checks and the slice's release run (4 jobs, from 00:01:02 to
+01:00:00, *Release 1.1*) side by side. The top's drc took 5,714 s on 951
 of the die's 4,753 windows.
 
 The two runs ended::
