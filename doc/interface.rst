@@ -239,7 +239,7 @@ Address Register         Access Reset value Contents
 0x00    IDENTIFICATION   RO     0x4C4C_4338 "LLC8"
 0x04    CONTROL          RW     0x0000_0000 insertion mode
 0x08    SENSOR_CONTROL   RW     0x0000_0000 channel, start, sensor reset
-0x0C    SENSOR_STATUS    RO     0x0004_0000 code, done, busy, flush pending
+0x0C    SENSOR_STATUS    RO     0x0004_0000 code, channel, done, busy, flush pending
 0x10    ERROR_COUNTS     RO/WC  0x0000_0000 error counters, any write clears all four
 0x14    INJECT_CONTROL   RW     0x0000_0000 arm, target, index, slice
 0x18    INJECT_MASK_LOW  RW     0x0000_0000 flip mask [31:0]
@@ -257,6 +257,7 @@ SENSOR_CONTROL [8]      W1S    start              write 1 to request a conversio
 SENSOR_CONTROL [16]     W1S    sensor_reset       write 1 for a 16-cycle sensor-domain reset, reads 1
                                                   during it
 SENSOR_STATUS [11:0]    RO     code               code of the last conversion captured
+SENSOR_STATUS [15:12]   RO     code_channel       channel of the conversion whose code is in [11:0]
 SENSOR_STATUS [16]      RO     done               code captured, and no start taken since
 SENSOR_STATUS [17]      RO     busy               a start was taken and its code is not yet captured
 SENSOR_STATUS [18]      RO     flush_pending      1 from any reset until the flush conversion ends
@@ -312,10 +313,16 @@ A write of 1 to SENSOR_CONTROL [8] sets the start request, which reads 1
 until the interface takes it. The interface takes a start request only when
 no reset or flush is in progress and the sensor is idle, with the channel
 that SENSOR_CONTROL [3:0] holds at that time. On the edge at which the start
-is taken, done falls and busy rises. When the code of that conversion is
-captured, code, done and busy change on one edge, with done rising and busy
-falling. The code belongs to the last start written when SENSOR_CONTROL [8]
-reads 0 and done reads 1.
+is taken, done falls and busy rises, while code and code_channel keep the
+values of the previous conversion. When the code of that conversion is
+captured, code, code_channel, done and busy change on one edge, with done
+rising and busy falling. The code_channel field then gives the channel taken
+with the start, whatever SENSOR_CONTROL [3:0] holds by then. The code belongs
+to the last start written when SENSOR_CONTROL [8] reads 0 and done reads 1.
+
+Any reset clears code and code_channel to 0. The flush conversion that follows
+a reset changes neither, so both read 0 until the first conversion after the
+flush is captured.
 
 Sensor macro
 ------------
@@ -396,15 +403,22 @@ ERROR_COUNTS clear vs errors   Errors counted on the edge of the clear are kept,
                                reads their number after the clear.
 errors in several slices       Each counter adds every pulse of one edge, up to its saturation.
 SENSOR start while busy        The start request waits. The conversion in progress ends as
-                               usual (done rises with its code), and the waiting start is then
-                               taken. Further starts while it waits add nothing.
+                               usual (done rises with its code and the channel it was started
+                               with, not the one rewritten), and the waiting start is then taken
+                               with the channel that SENSOR_CONTROL [3:0] holds at that time.
+                               Until its code is captured, code_channel keeps the channel of the
+                               conversion before it. Further starts while it waits add nothing.
 SENSOR start in reset or flush The start request waits through the reset and the flush and is
                                then taken.
-sensor reset vs conversion     The sensor finishes its conversion. Its done and code never reach
-                               SENSOR_STATUS, because the interface waits, then flushes and
-                               discards the flush code.
+sensor reset vs conversion     The sensor finishes its conversion. Its done, code and channel never
+                               reach SENSOR_STATUS, because the interface waits, then flushes and
+                               discards the flush code. Code and code_channel read 0 from the reset
+                               on.
 sensor reset vs pending start  The start request is kept and taken after the flush. Busy and
                                done read 0 until then.
+first conversion after reset   After a main or a sensor reset, code and code_channel read 0
+                               through the flush and while the first conversion after it is busy.
+                               They change on the edge on which its code is captured.
 sensor reset vs mesh traffic   No effect on lookups or on other configuration requests.
 main reset vs traffic          Requests accepted before the reset are never answered, and
                                response beats not yet sent are dropped. No request beat is

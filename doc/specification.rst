@@ -409,7 +409,9 @@ reset, and it ignores ``start`` while converting. The interface runs on
   idle.
 * The data sheet gives no output hold time, so ``code`` is captured one sample
   cycle after ``done`` is seen high, while the sensor holds it.
-* Code, done and busy change in SENSOR_STATUS on one ``clk`` edge.
+* Code, code channel, done and busy change in SENSOR_STATUS on one ``clk``
+  edge. The code channel is the channel that the interface took with the
+  start of that conversion, and the flush loads neither code nor channel.
 
 Configuration registers
 -----------------------

@@ -188,6 +188,8 @@ class Cluster:
         self.slices = [Slice(number) for number in range(SLICES)]
         self.insert_distant = False
         self.sensor_channel = 0
+        self.sensor_started_channel = None
+        self.sensor_code_channel = 0
         self.tag_corrected = 0
         self.tag_uncorrectable = 0
         self.data_corrected = 0
@@ -226,7 +228,7 @@ class Cluster:
             IDENTIFICATION: IDENTIFICATION_VALUE,
             CONTROL: int(self.insert_distant),
             SENSOR_CONTROL: self.sensor_channel,
-            SENSOR_STATUS: 0,
+            SENSOR_STATUS: self.sensor_code_channel << 12,
             ERROR_COUNTS: self.error_counts(),
             INJECT_CONTROL: self.inject_control,
             INJECT_MASK_LOW: self.inject_mask_low,
@@ -238,6 +240,8 @@ class Cluster:
 
         if opcode == CONFIG_READ:
             value_mask = 0xFFFFFFFF
+            # Code, done and busy depend on conversion timing, which is not modelled, so no bit of
+            # SENSOR_STATUS is compared. The testbench checks the register itself.
             if register == SENSOR_STATUS:
                 value_mask = 0
             if register == SENSOR_CONTROL:
@@ -264,6 +268,21 @@ class Cluster:
         elif register == INJECT_MASK_HIGH:
             self.inject_mask_high = value
         return Response([Beat(CONFIG, 0, 0, value)])
+
+    # sensor conversions
+
+    def sensor_start(self):
+        self.sensor_started_channel = self.sensor_channel
+
+    def sensor_capture(self):
+        assert self.sensor_started_channel is not None, "capture without a start"
+        self.sensor_code_channel = self.sensor_started_channel
+        self.sensor_started_channel = None
+
+    def sensor_reset(self):
+        # a conversion in flight is lost, and the flush after the reset loads nothing
+        self.sensor_started_channel = None
+        self.sensor_code_channel = 0
 
     # error counting
 

@@ -180,6 +180,8 @@ class CaseFile:
         self.model.reset()
         if channel is not None:
             self.model.sensor_channel = channel
+            self.model.sensor_start()
+            self.model.sensor_capture()
 
     def wait(self, cycles):
         self.records.append(WAIT << 124 | cycles)
@@ -195,7 +197,32 @@ class CaseFile:
         # one conversion at a time, whichever port runs it
         self.wait(1)
         self.records.append(record)
-        self.model.sensor_channel = channel if busy_channel is None else busy_channel
+        self.sensor_conversions(channel, busy_channel, reset, in_flight, start_only)
+
+    def sensor_conversions(self, channel, busy_channel, reset, in_flight, start_only):
+        # A start-only conversion is left busy for the next main reset to drop, and one in flight
+        # before a sensor reset is dropped by it.
+        model = self.model
+        if start_only:
+            model.sensor_channel = channel
+            model.sensor_start()
+            return
+        if in_flight is not None:
+            model.sensor_channel = in_flight
+            model.sensor_start()
+            if not reset:
+                model.sensor_capture()
+        if reset:
+            model.sensor_channel = 0
+            model.sensor_reset()
+        model.sensor_channel = channel
+        model.sensor_start()
+        if busy_channel is not None:
+            model.sensor_channel = busy_channel
+        model.sensor_capture()
+        if busy_channel is not None:
+            model.sensor_start()
+            model.sensor_capture()
 
     def report(self, kind, phase=0, slice_number=0, responses=False):
         self.records.append(REPORT << 124 | int(responses) << 11 | slice_number << 8 | kind << 4 | phase)

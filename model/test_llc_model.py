@@ -354,6 +354,47 @@ def test_register_reads_and_writes():
     assert cluster.request(m.CONFIG_READ, m.SENSOR_STATUS).value_mask == 0
 
 
+def sensor_status(cluster):
+    return cluster.request(m.CONFIG_READ, m.SENSOR_STATUS).beats[0].data
+
+
+def test_sensor_channel_is_taken_with_the_start():
+    cluster = m.Cluster()
+    assert sensor_status(cluster) == 0
+    cluster.request(m.CONFIG_WRITE, m.SENSOR_CONTROL, 0, 0x103)
+    cluster.sensor_start()
+    cluster.request(m.CONFIG_WRITE, m.SENSOR_CONTROL, 0, 0x10C)
+    assert sensor_status(cluster) == 0
+    cluster.sensor_capture()
+    assert sensor_status(cluster) == 0x3000
+    cluster.sensor_start()
+    assert sensor_status(cluster) == 0x3000
+    cluster.sensor_capture()
+    assert sensor_status(cluster) == 0xC000
+
+
+def test_sensor_reset_drops_the_conversion_in_flight():
+    cluster = m.Cluster()
+    cluster.request(m.CONFIG_WRITE, m.SENSOR_CONTROL, 0, 0x107)
+    cluster.sensor_start()
+    cluster.sensor_capture()
+    cluster.sensor_start()
+    cluster.sensor_reset()
+    assert sensor_status(cluster) == 0
+    with pytest.raises(AssertionError):
+        cluster.sensor_capture()
+
+
+def test_main_reset_clears_the_sensor_channel():
+    cluster = m.Cluster()
+    cluster.request(m.CONFIG_WRITE, m.SENSOR_CONTROL, 0, 0x109)
+    cluster.sensor_start()
+    cluster.sensor_capture()
+    cluster.reset()
+    assert sensor_status(cluster) == 0
+    assert cluster.request(m.CONFIG_READ, m.SENSOR_CONTROL).beats[0].data == 0
+
+
 def test_reset_restores_everything():
     cluster = m.Cluster()
     target = address(1, 1, 0x1400)
