@@ -9,7 +9,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .PHONY: all ci signoff signoff-slice signoff-top synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top ir-map-top \
-        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation clock-groups FORCE
+        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation clock-groups \
+        eco-source eco-synth eco-top signoff-eco setup-margin FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -61,11 +62,14 @@ $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.stamp
 	$$(call layout_log_check,$$(@D)/floorplan.log)
 endef
 
-# The layout tools' results depend on their thread count, so each level has its own, fixed.
-SLICE_THREADS ?= 4
-TOP_THREADS ?= 8
-$(BUILD)/llc_slice/%: THREADS = $(SLICE_THREADS)
-$(BUILD)/llc_cluster/%: THREADS = $(TOP_THREADS)
+# The layout tools' results depend on their thread count, so each level has its own, fixed. A THREADS
+# given on make's command line reaches only the pictures and studies, never a stage, whose stamp would
+# then change and rebuild the level.
+override SLICE_THREADS = 4
+override TOP_THREADS = 8
+override VIEW_THREADS = 4
+$(BUILD)/llc_slice/%: override THREADS = $(SLICE_THREADS)
+$(BUILD)/llc_cluster/%: override THREADS = $(TOP_THREADS)
 
 LAYOUT_STAGES = pdn global_place scan place cts global_route route eco final
 VIEW_SCRIPTS = abstract timing_model
@@ -142,6 +146,9 @@ $(top_DIR)/cts.stamp: $(TOP_CTS_HOOK)
 $(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_REPAIR_HOOK)
 $(top_DIR)/eco.stamp: $(TOP_ECO_HOOK) constraints/llc_cluster_eco.tcl
 
+# the top of this release: the routed top of release 1.1 changed by a functional ECO (eco/eco.mk)
+ECO_TOP_DIR = $(BUILD)/llc_cluster_eco
+
 # stream of the routed top, with the routed slice as a cell; the sensor has no layout and stays an empty abstract
 $(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/merge_gds.py
 	$(PYTHON) flow/scripts/merge_gds.py --def $(top_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -151,26 +158,31 @@ $(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/m
 # spine crossings and flow-to-sign-off slack of the routed top, read against a sign-off run's parasitics
 # and timing (SIGNOFF_OUT)
 TOP_STUDY_DIR = $(BUILD)/top_study
-spine-delay: $(top_DIR)/final.odb flow/scripts/spine_delay.tcl flow/scripts/spine_delay.py
+spine-delay: $(ECO_TOP_DIR)/final.odb flow/scripts/spine_delay.tcl flow/scripts/spine_delay.py
 	mkdir -p $(TOP_STUDY_DIR)
-	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(top_DIR)/final.odb LAYOUT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(ECO_TOP_DIR)/final.odb LAYOUT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	    SPINE_DELAY=$(TOP_STUDY_DIR)/spine_runs.tsv $(call layout,$(TOP_STUDY_DIR)/spine_delay.log,flow/scripts/spine_delay.tcl)
 	$(PYTHON) flow/scripts/spine_delay.py $(TOP_STUDY_DIR)/spine_runs.tsv | tee $(TOP_STUDY_DIR)/spine_delay.txt
 
-slack-correlation: $(top_DIR)/final.odb flow/scripts/slack_correlation.tcl flow/scripts/slack_correlation.py
+slack-correlation: $(ECO_TOP_DIR)/final.odb flow/scripts/slack_correlation.tcl flow/scripts/slack_correlation.py
 	mkdir -p $(TOP_STUDY_DIR)
 	$(PYTHON) flow/scripts/slack_correlation.py --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
 	    --ends $(TOP_STUDY_DIR)/ends.txt
-	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(top_DIR)/final.odb ENDPOINTS=$(TOP_STUDY_DIR)/ends.txt \
+	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(ECO_TOP_DIR)/final.odb ENDPOINTS=$(TOP_STUDY_DIR)/ends.txt \
 	    CORRELATION=$(TOP_STUDY_DIR)/flow_slack.tsv \
 	    $(call layout,$(TOP_STUDY_DIR)/slack_correlation.log,flow/scripts/slack_correlation.tcl)
 	$(PYTHON) flow/scripts/slack_correlation.py --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
 	    --flow $(TOP_STUDY_DIR)/flow_slack.tsv | tee $(TOP_STUDY_DIR)/slack_correlation.txt
 
+# setup margin of a sign-off run at SS: the worst end of each kind, and the borrow at the latches
+MARGIN_RUN ?= $(SIGNOFF_OUT)
+setup-margin:
+	$(PYTHON) flow/scripts/setup_margin.py --run $(MARGIN_RUN) --corner SS
+
 # clock arrival of the top's early, late and common register groups at SS and FF, on the views' extraction
 clock-groups: $(top_VIEWS) flow/scripts/clock_groups.tcl
 	for corner in SS FF; do \
-	    STAGE_DIR=$(top_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$$corner SDC=$(top_VIEWS_SDC) \
+	    STAGE_DIR=$(ECO_TOP_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$$corner SDC=$(top_VIEWS_SDC) \
 	        CLOCK_GROUPS=$(top_VIEWS_DIR)/clock_groups_$$corner.txt \
 	        $(call layout,$(top_VIEWS_DIR)/clock_groups_$$corner.log,flow/scripts/clock_groups.tcl) && \
 	    $(call layout_log_check,$(top_VIEWS_DIR)/clock_groups_$$corner.log) && \
@@ -204,23 +216,25 @@ place-top: $(top_DIR)/place.odb
 cts-top: $(top_DIR)/cts.odb
 global-route-top: $(top_DIR)/global_route.odb
 route-top: $(top_DIR)/route.odb
-final-top: $(top_DIR)/final.odb $(top_DIR)/final.gds keepout-top
+final-top: $(top_DIR)/final.odb $(top_DIR)/final.gds
 
-# signal wires clear of the sensor keep-out but for the sensor's own nets in their corridor
-keepout-top: $(top_DIR)/final.odb flow/top/check_keepout.py
-	$(PYTHON) flow/top/check_keepout.py --def $(top_DIR)/final.def --lef $(EXTRA_LEFS_top)
+# signal wires clear of the sensor keep-out but for the sensor's own nets in their corridor, on the
+# handed-over top
+KEEPOUT_TOP_DIR ?= $(ECO_TOP_DIR)
+keepout-top: $(KEEPOUT_TOP_DIR)/final.odb flow/top/check_keepout.py
+	$(PYTHON) flow/top/check_keepout.py --def $(KEEPOUT_TOP_DIR)/final.def --lef $(EXTRA_LEFS_top)
 
 # picture of the routed top for the documents, about 800 pixels wide
-image-top: $(top_DIR)/final.odb flow/scripts/layout_image.tcl
+image-top: $(ECO_TOP_DIR)/final.odb flow/scripts/layout_image.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(top_DIR)/final.def LAYOUT_IMAGE=doc/images/llc_cluster.png LAYOUT_RESOLUTION=1.2 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_TOP_DIR)/final.def LAYOUT_IMAGE=doc/images/llc_cluster.png LAYOUT_RESOLUTION=1.2 \
 	    LAYOUT_LEFS="$(slice_DIR)/views/llc_slice.lef $(EXTRA_LEFS_top)" \
-	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(top_DIR)/final_image.log 2>&1
+	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(ECO_TOP_DIR)/final_image.log 2>&1
 
 # drop map of one core rail of the top, from the IR report of a sign-off run
 IR_MAP_NET ?= VDD
 ir-map-top:
-	$(PYTHON) flow/scripts/ir_map.py --voltage $(SIGNOFF_OUT)/ir/$(IR_MAP_NET).voltage.csv --def $(top_DIR)/final.def \
+	$(PYTHON) flow/scripts/ir_map.py --voltage $(SIGNOFF_OUT)/ir/$(IR_MAP_NET).voltage.csv --def $(ECO_TOP_DIR)/final.def \
 	    --lef $(slice_DIR)/views/llc_slice.lef $(EXTRA_LEFS_top) --supply $(if $(filter VSS,$(IR_MAP_NET)),0,0.7) \
 	    --scale-mv 14 --out doc/images/llc_cluster_ir_$(shell echo $(IR_MAP_NET) | tr A-Z a-z).png
 
@@ -260,16 +274,18 @@ ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 
 # whole sign-off: every level from the sources to GDS, the command at each level, then the project's own
 # checks. Each run writes its figures to runs/signoff.csv, which is committed, and the next whole run
-# is held to them. With make -j2 the slice's run goes alongside the top's layout, and the top's run follows it,
-# since the top takes its power and its verdict from it. Every step runs, and the target fails at the
-# end if any step failed.
+# is held to them. With make -j2 the slice's run goes alongside the top's layout and the ECO, and the
+# runs of the frozen top and the ECO top follow it side by side, since each top takes its power and its
+# verdict from it. The project's own checks judge the ECO top, which is the one handed over. Every step
+# runs, and the target fails at the end if any step failed.
 OWN_CHECKS = flat-timing check-top sensor-drop keepout-top scan-shift-slice scan-shift-top four-state \
     four-state-netlist slvt-slice slvt-top outline-top equiv-top check-slice
 SIGNOFF_JOBS ?= 4
-# The slice's run goes beside the top's layout. The top's DRC deck runs on about 930 windows of about
-# 75 s each, so its run takes as many cores as the machine spares.
+# The slice's run goes beside the top's layout. Each top's DRC deck runs on about 950 windows of about
+# 80 s each, so the two top runs share the machine's cores.
 SLICE_SIGNOFF_JOBS ?= 6
-TOP_SIGNOFF_JOBS ?= 14
+TOP_SIGNOFF_JOBS ?= 7
+ECO_SIGNOFF_JOBS ?= 7
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 
 signoff-slice: final-slice views-slice
@@ -282,7 +298,11 @@ signoff-top: final-top signoff-slice
 	$(SIGNOFF) run signoff/llc_cluster.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_cluster || \
 	    echo "sign-off llc_cluster" >> $(SIGNOFF_FAILED)
 
-signoff: signoff-top
+signoff-eco: eco-top signoff-slice
+	$(SIGNOFF) run signoff/llc_cluster_eco.toml -j $(ECO_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_cluster_eco || \
+	    echo "sign-off llc_cluster_eco" >> $(SIGNOFF_FAILED)
+
+signoff: signoff-top signoff-eco
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || echo "own check $$check" >> $(SIGNOFF_FAILED); done
 	$(MAKE) handoff || echo "handoff" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
@@ -304,24 +324,26 @@ $(slice_DIR)/views/llc_slice_%.spef: $(slice_DIR)/final.odb flow/scripts/extract
 slice_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(slice_DIR)/views/llc_slice_$(corner).spef)
 spef-slice: $(slice_SPEFS)
 
-# top views: abstract and netlist, then the parasitics and the timing view of each corner, one session each
-top_VIEWS_DIR = $(BUILD)/llc_cluster_views
+# top views: abstract and netlist, then the parasitics and the timing view of each corner, one session each,
+# of the handed-over top
+top_VIEWS_DIR = $(BUILD)/llc_cluster_eco_views
+$(top_VIEWS_DIR)/%: override THREADS = $(VIEW_THREADS)
 top_VIEWS_SDC = constraints/llc_cluster_views.sdc
 top_VIEWS = $(addprefix $(top_VIEWS_DIR)/llc_cluster,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
 SENSOR_VIEWS = views/thermal_voltage_sensor.lef $(foreach corner,$(VIEW_CORNERS),views/thermal_voltage_sensor_$(corner).lib)
-top_view_corner = LAYOUT_DB=$(top_DIR)/final.odb SPEF_CORNER=$(1) SPEF=$(top_VIEWS_DIR)/llc_cluster_$(2).spef \
+top_view_corner = LAYOUT_DB=$(ECO_TOP_DIR)/final.odb SPEF_CORNER=$(1) SPEF=$(top_VIEWS_DIR)/llc_cluster_$(2).spef \
     $(call layout,$(top_VIEWS_DIR)/extract_$(2).log,flow/scripts/extract_corner.tcl) && \
     $(call layout_log_check,$(top_VIEWS_DIR)/extract_$(2).log) && \
-    STAGE_DIR=$(top_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$(1) SDC=$(top_VIEWS_SDC) \
+    STAGE_DIR=$(ECO_TOP_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$(1) SDC=$(top_VIEWS_SDC) \
     $(call layout,$(top_VIEWS_DIR)/timing_model_$(1).log,flow/top/timing_model.tcl) && \
     $(call layout_log_check,$(top_VIEWS_DIR)/timing_model_$(1).log)
 
 $(top_VIEWS_DIR)/views.stamp: flow/top/abstract.tcl flow/top/timing_model.tcl flow/top/views.tcl flow/scripts/extract_corner.tcl \
-        $(top_COMMON) $(top_SDC) $(top_VIEWS_SDC) $(top_DIR)/final.odb $(slice_VIEWS) $(SENSOR_VIEWS) FORCE
+        $(top_COMMON) $(top_SDC) $(top_VIEWS_SDC) $(ECO_TOP_DIR)/final.odb $(slice_VIEWS) $(SENSOR_VIEWS) FORCE
 	$(call stamp,$(PNR) $(THREADS))
 
 $(top_VIEWS) &: $(top_VIEWS_DIR)/views.stamp
-	STAGE_DIR=$(top_DIR) VIEWS_DIR=$(top_VIEWS_DIR) $(call layout,$(top_VIEWS_DIR)/abstract.log,flow/top/abstract.tcl)
+	STAGE_DIR=$(ECO_TOP_DIR) VIEWS_DIR=$(top_VIEWS_DIR) $(call layout,$(top_VIEWS_DIR)/abstract.log,flow/top/abstract.tcl)
 	$(call layout_log_check,$(top_VIEWS_DIR)/abstract.log)
 	$(call top_view_corner,SS,ss)
 	$(call top_view_corner,TT,tt)
@@ -332,7 +354,9 @@ views-top: $(top_VIEWS)
 # TARGET:SOURCE:NAME of each hand-off file; the manifest names the target that wrote the source
 level_handoff = final-$(1):$($(1)_DIR)/final.odb:$(2)/$(2).odb final-$(1):$($(1)_DIR)/final.gds:$(2)/$(2).gds \
     $(foreach mode,func shift,handoff:constraints/$(2)_$(mode).sdc:$(2)/$(2)_$(mode).sdc)
-HANDOFF_FILES = $(call level_handoff,slice,llc_slice) $(call level_handoff,top,llc_cluster) \
+HANDOFF_FILES = $(call level_handoff,slice,llc_slice) \
+    eco-top:$(ECO_TOP_DIR)/final.odb:llc_cluster/llc_cluster.odb eco-top:$(ECO_TOP_DIR)/final.gds:llc_cluster/llc_cluster.gds \
+    $(foreach mode,func shift,handoff:constraints/llc_cluster_$(mode).sdc:llc_cluster/llc_cluster_$(mode).sdc) \
     $(foreach view,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib),views-slice:$(slice_DIR)/views/llc_slice$(view):llc_slice/llc_slice$(view)) \
     $(foreach corner,$(VIEW_CORNERS),spef-slice:$(slice_DIR)/views/llc_slice_$(corner).spef:llc_slice/llc_slice_$(corner).spef) \
     $(foreach mode,func shift,handoff:constraints/llc_slice_$(mode).sdc:llc_slice/llc_slice_budgets_$(mode).sdc) \
@@ -347,7 +371,7 @@ HANDOFF_FILES = $(call level_handoff,slice,llc_slice) $(call level_handoff,top,l
 
 # The flat timing report goes with the views whatever its verdict, which the manifest repeats; its own
 # target fails the sign-off where it misses.
-handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(top_DIR)/final.odb $(top_DIR)/final.gds $(slice_VIEWS) \
+handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(slice_VIEWS) \
         $(slice_SPEFS) $(top_VIEWS) flat-sessions flow/scripts/handoff.py
 	rm -f $(FLAT_DIR)/flat_timing.txt
 	-$(MAKE) flat-timing
@@ -355,5 +379,6 @@ handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(top_DIR)/final.odb $(to
 	$(PYTHON) flow/scripts/handoff.py --out $(HANDOFF_DIR) --verdict $(FLAT_DIR)/flat_timing.txt \
 	    $(addprefix --entry ,$(HANDOFF_FILES))
 
+include eco/eco.mk
 include checks/checks.mk
 include tools/equiv.mk
