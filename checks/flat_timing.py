@@ -95,7 +95,7 @@ def main():
     lines.append(f"{'level':<10}{'mode':<7}{'corner':<8}{'setup WNS':>11}{'setup TNS':>13}{'hold WNS':>11}{'hold TNS':>11}")
     for (level, mode, corner), rows in sessions.items():
         figures = {(side, kind): float(value) for kind in ("wns", "tns") for side, value in rows[kind]}
-        state = ""
+        state = "not judged" if level == "slice" else ""
         if level == "cluster" and (figures["max", "wns"] < 0 or figures["min", "wns"] < 0):
             state = fail(f"flat slack {mode} {corner}: setup {figures['max', 'wns']:.1f}, hold {figures['min', 'wns']:.1f}")
         lines.append(f"{level:<10}{mode:<7}{corner:<8}{figures['max', 'wns']:>11.1f}{figures['max', 'tns']:>13.1f}"
@@ -248,6 +248,34 @@ def main():
         lines.append("Worst paths of each crossing, latest at SS and earliest at FF (start -> pin behind the slice boundary -> end)")
         lines.extend(paths)
         lines.append("")
+
+    # the slice alone, for comparison with its own sign-off
+    lines.append("Slice alone, not judged (ps): the reference register of its port delays, clocked early and late,")
+    lines.append("and the worst setup slack at an output port and at any other end")
+    lines.append(f"{'mode':<7}{'corner':<8}{'early':>8}{'late':>8}{'output':>9}{'other':>9}  reference, worst output, worst other end")
+    for mode in MODES:
+        for corner in CORNERS:
+            rows = sessions.get(("slice", mode, corner))
+            if rows is None:
+                continue
+            reference = rows.get("port_reference", [])
+            ends = {row[0]: row[1:] for row in rows.get("worst_end", [])}
+            if not reference or len(reference[0]) < 3 or any(len(ends.get(kind, [])) < 3 for kind in ("output", "inner")):
+                lines.append(f"{mode:<7}{corner:<8}  {fail(f'slice session {mode} {corner} gave no port reference or worst ends')}")
+                continue
+            name, early, late = reference[0][0], float(reference[0][1]), float(reference[0][2])
+            output, inner = ends["output"], ends["inner"]
+            lines.append(f"{mode:<7}{corner:<8}{early:>8.1f}{late:>8.1f}{float(output[0]):>9.1f}{float(inner[0]):>9.1f}"
+                         f"  {name}, {output[2]}, {inner[2]}")
+    lines.append("")
+    lines.append("The slice-alone rows are not judged, because the slice's own sign-off judges the slice and")
+    lines.append("this session constrains its output ports differently. An output delay counts from the clock")
+    lines.append("arrival at the reference register. At the capture edge this timer takes that register's early")
+    lines.append("arrival and credits the clock path that it shares with the launch, where sign-off takes the")
+    lines.append("late arrival and gives no credit. Every output therefore reads less slack here than in")
+    lines.append("sign-off, by about the gap between late and early, less the credit. Inputs and register ends are")
+    lines.append("timed alike in both, with the hand-off parasitics here against sign-off's own extraction.")
+    lines.append("")
 
     if failures:
         lines.append(f"{len(failures)} failures:")

@@ -28,12 +28,15 @@ if {$level eq "cluster"} {
     set slices {}
 }
 
-# The port budgets in the constraints count from the mean register arrival of the built tree, so the
-# tree flag must be set before they are read.
+# The port budgets in the constraints count from the register nearest the mean arrival of the built tree,
+# so the tree flag must be set before they are read. The slice alone reads its parasitics first, as
+# sign-off does, because that register is chosen when the constraints are read. Read after them, the
+# register was chosen on unloaded nets and came out 4.3 ps from the mean at SS.
 set clock_tree_built 1
 if {$level eq "cluster"} {
     read_sdc constraints/llc_cluster_$mode.sdc
 } else {
+    read_spef $::env(SLICE_SPEF)
     read_sdc constraints/llc_slice_$mode.sdc
 }
 set_propagated_clock [all_clocks]
@@ -55,7 +58,7 @@ if {$level eq "cluster"} {
     close $file
 }
 
-# parasitics
+# parasitics; the slice alone reads its file again, so that the output loads of its constraints are timed
 if {$level eq "cluster"} {
     read_spef $::env(TOP_SPEF)
     foreach slice $slices {
@@ -214,7 +217,32 @@ foreach group $inner {
         result inner_hold $group none
     }
 }
+# The slice alone is not judged here. Its output delays count from the reference register's early
+# arrival at the capture edge, with credit for the clock path shared with the launch, where sign-off takes
+# the late arrival without credit, so the report gives the reference and the worst ends of both kinds.
 if {$level ne "cluster"} {
+    set reference [lindex $outside [expr {[lsearch -exact $outside -reference_pin] + 1}]]
+    if {[lsearch -exact $outside -reference_pin] < 0 || $reference eq ""} {
+        error "flat timing: the slice constraints set their port delays without a reference register"
+    }
+    result port_reference [get_full_name $reference] [get_property $reference arrival_min_rise] \
+        [get_property $reference arrival_max_rise]
+    set worst [dict create]
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set kind [expr {[string first / [get_full_name [get_property $end endpoint]]] < 0 ? "output" : "inner"}]
+        if {![dict exists $worst $kind] || [get_property $end slack] < [get_property [dict get $worst $kind] slack]} {
+            dict set worst $kind $end
+        }
+    }
+    foreach kind {output inner} {
+        if {![dict exists $worst $kind]} {
+            result worst_end $kind none
+            continue
+        }
+        set end [dict get $worst $kind]
+        result worst_end $kind [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+            [get_full_name [get_property $end endpoint]]
+    }
     close $results
     exit
 }
