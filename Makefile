@@ -10,7 +10,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top ir-map-top \
         model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation clock-groups \
-        eco-source eco-synth eco-top signoff-eco setup-margin FORCE
+        eco-source eco-synth eco-top signoff-eco setup-margin handoff-views-slice FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -124,6 +124,27 @@ $(slice_VIEWS) &: $(slice_DIR)/views.stamp
 	$(call slice_timing_view,SS)
 	$(call slice_timing_view,TT)
 	$(call slice_timing_view,FF)
+
+# hand-off timing views of the slice, one a mode and corner, each in a session of its own, adjusted so that
+# no arc is earlier than flat timing (flow/scripts/timing_view.tcl). The top's layout and sign-off read the
+# views above, which stay as the slice was signed off.
+VIEW_MODES = func shift
+# view_suffix MODE CORNER: functional views are named by the corner alone
+view_suffix = $(if $(filter func,$(1)),,_$(1))_$(2)
+slice_HANDOFF_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,ss tt ff,$(slice_DIR)/views/handoff/llc_slice$(call view_suffix,$(mode),$(corner)).lib))
+slice_handoff_view = STAGE_DIR=$(slice_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) SDC=constraints/llc_slice_handoff_views.sdc \
+    $(call layout,$(slice_DIR)/views/handoff/timing_model_$(2)_$(1).log,flow/scripts/slice_handoff_view.tcl) && \
+    $(call layout_log_check,$(slice_DIR)/views/handoff/timing_model_$(2)_$(1).log)
+
+$(slice_DIR)/handoff_views.stamp: flow/scripts/slice_handoff_view.tcl flow/scripts/timing_view.tcl constraints/llc_slice_handoff_views.sdc \
+        $(slice_COMMON) $(slice_SDC) $(slice_SDC_SOURCES) constraints/llc_slice_shift.sdc $(slice_DIR)/final.odb $(slice_VIEWS) FORCE
+	$(call stamp,$(PNR) $(THREADS))
+
+$(slice_HANDOFF_VIEWS) &: $(slice_DIR)/handoff_views.stamp
+	mkdir -p $(slice_DIR)/views/handoff
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,SS TT FF,$(call slice_handoff_view,$(corner),$(mode)) && )) true
+
+handoff-views-slice: $(slice_HANDOFF_VIEWS)
 
 # top, with the slice as a hardened block and the sensor by its views
 EXTRA_LEFS_top = views/thermal_voltage_sensor.lef
@@ -264,6 +285,8 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_slice_function
 	$(SIGNOFF) run signoff/llc_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster_function
+	$(MAKE) eco-source
+	$(SIGNOFF) run signoff/llc_cluster_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_function
 
 ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 	$(PYTHON) flow/scripts/port_budgets.py --check
@@ -329,17 +352,19 @@ spef-slice: $(slice_SPEFS)
 top_VIEWS_DIR = $(BUILD)/llc_cluster_eco_views
 $(top_VIEWS_DIR)/%: override THREADS = $(VIEW_THREADS)
 top_VIEWS_SDC = constraints/llc_cluster_views.sdc
-top_VIEWS = $(addprefix $(top_VIEWS_DIR)/llc_cluster,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+top_VIEWS = $(addprefix $(top_VIEWS_DIR)/llc_cluster,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib _shift_$(corner).lib))
 SENSOR_VIEWS = views/thermal_voltage_sensor.lef $(foreach corner,$(VIEW_CORNERS),views/thermal_voltage_sensor_$(corner).lib)
 top_view_corner = LAYOUT_DB=$(ECO_TOP_DIR)/final.odb SPEF_CORNER=$(1) SPEF=$(top_VIEWS_DIR)/llc_cluster_$(2).spef \
     $(call layout,$(top_VIEWS_DIR)/extract_$(2).log,flow/scripts/extract_corner.tcl) && \
     $(call layout_log_check,$(top_VIEWS_DIR)/extract_$(2).log) && \
-    STAGE_DIR=$(ECO_TOP_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$(1) SDC=$(top_VIEWS_SDC) \
-    $(call layout,$(top_VIEWS_DIR)/timing_model_$(1).log,flow/top/timing_model.tcl) && \
-    $(call layout_log_check,$(top_VIEWS_DIR)/timing_model_$(1).log)
+    $(call top_timing_view,$(1),func) && $(call top_timing_view,$(1),shift)
+top_timing_view = STAGE_DIR=$(ECO_TOP_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) SDC=$(top_VIEWS_SDC) \
+    $(call layout,$(top_VIEWS_DIR)/timing_model_$(2)_$(1).log,flow/top/timing_model.tcl) && \
+    $(call layout_log_check,$(top_VIEWS_DIR)/timing_model_$(2)_$(1).log)
 
 $(top_VIEWS_DIR)/views.stamp: flow/top/abstract.tcl flow/top/timing_model.tcl flow/top/views.tcl flow/scripts/extract_corner.tcl \
-        $(top_COMMON) $(top_SDC) $(top_VIEWS_SDC) $(ECO_TOP_DIR)/final.odb $(slice_VIEWS) $(SENSOR_VIEWS) FORCE
+        flow/scripts/timing_view.tcl $(top_COMMON) $(top_SDC) constraints/llc_cluster_shift.sdc $(top_VIEWS_SDC) $(ECO_TOP_DIR)/final.odb \
+        $(slice_VIEWS) $(SENSOR_VIEWS) FORCE
 	$(call stamp,$(PNR) $(THREADS))
 
 $(top_VIEWS) &: $(top_VIEWS_DIR)/views.stamp
@@ -357,7 +382,8 @@ level_handoff = final-$(1):$($(1)_DIR)/final.odb:$(2)/$(2).odb final-$(1):$($(1)
 HANDOFF_FILES = $(call level_handoff,slice,llc_slice) \
     eco-top:$(ECO_TOP_DIR)/final.odb:llc_cluster/llc_cluster.odb eco-top:$(ECO_TOP_DIR)/final.gds:llc_cluster/llc_cluster.gds \
     $(foreach mode,func shift,handoff:constraints/llc_cluster_$(mode).sdc:llc_cluster/llc_cluster_$(mode).sdc) \
-    $(foreach view,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib),views-slice:$(slice_DIR)/views/llc_slice$(view):llc_slice/llc_slice$(view)) \
+    $(foreach view,.lef .v,views-slice:$(slice_DIR)/views/llc_slice$(view):llc_slice/llc_slice$(view)) \
+    $(foreach view,$(slice_HANDOFF_VIEWS),handoff-views-slice:$(view):llc_slice/$(notdir $(view))) \
     $(foreach corner,$(VIEW_CORNERS),spef-slice:$(slice_DIR)/views/llc_slice_$(corner).spef:llc_slice/llc_slice_$(corner).spef) \
     $(foreach mode,func shift,handoff:constraints/llc_slice_$(mode).sdc:llc_slice/llc_slice_budgets_$(mode).sdc) \
     handoff:constraints/llc_slice_budgets.tcl:llc_slice/llc_slice_budgets.tcl \
@@ -371,7 +397,7 @@ HANDOFF_FILES = $(call level_handoff,slice,llc_slice) \
 
 # The flat timing report goes with the views whatever its verdict, which the manifest repeats; its own
 # target fails the sign-off where it misses.
-handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(slice_VIEWS) \
+handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(slice_VIEWS) $(slice_HANDOFF_VIEWS) \
         $(slice_SPEFS) $(top_VIEWS) flat-sessions flow/scripts/handoff.py
 	rm -f $(FLAT_DIR)/flat_timing.txt
 	-$(MAKE) flat-timing

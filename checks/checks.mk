@@ -94,28 +94,42 @@ check-top: $(CHECK_TOP_DB) $(CHECK_SLICE_DB) $(CHECK_TOP_LEFS) checks/top_floorp
 sensor-drop:
 	$(PYTHON) checks/sensor_drop.py --ir $(SIGNOFF_OUT)/ir --instance u_sensor --volts 0.7 --limit-pct 2
 
-# port arcs of the timing views of both levels against the flat timing of the routed top, latest at SS
-# and earliest at FF; the flat sessions read the hand-off netlists and the parasitics of their own corner
+# Port arcs of the timing views of both levels against flat timing of the routed top, in every mode and
+# corner. Each session times one form: the top with its slices from their netlists (flat), the top with the
+# slices by their views (slice), or the top's view in a chip that only connects its pins (top). A view may
+# be pessimistic by any amount and optimistic by at most VIEW_ARCS_TOLERANCE ps.
+# The tolerance is 3 ps because the timer models a slice view's output as a driver of its own. On the top's
+# long response nets (24 to 36 fF of wire) that model arrives up to 2.8 ps ahead of the slice's own buffer
+# at FF, and every other edge of the views is pessimistic or within 1 ps.
 VIEW_ARCS_DIR = $(BUILD)/view_arcs
-$(VIEW_ARCS_DIR)/%.tsv: checks/view_timing.tcl flow/common/platform.tcl constraints/llc_cluster_func.sdc \
-        constraints/llc_slice_func.sdc $(top_VIEWS_DIR)/llc_cluster.v $(top_VIEWS_DIR)/llc_cluster_%.spef \
-        $(slice_DIR)/views/llc_slice.v $(slice_DIR)/views/llc_slice_%.spef
+VIEW_ARCS_TOLERANCE = 3
+VIEW_ARCS_SESSIONS = $(foreach form,flat slice top,$(foreach mode,$(VIEW_MODES),$(foreach corner,SS TT FF,$(form)_$(mode)_$(corner))))
+lower_corner = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+view_field = $(word $(2),$(subst _, ,$(1)))
+
+# session FORM_MODE_CORNER
+$(addprefix $(VIEW_ARCS_DIR)/,$(addsuffix .tsv,$(VIEW_ARCS_SESSIONS))): $(VIEW_ARCS_DIR)/%.tsv: checks/view_timing.tcl \
+        flow/common/platform.tcl $(wildcard constraints/llc_*_func.sdc constraints/llc_*_shift.sdc) \
+        $(top_VIEWS) $(slice_DIR)/views/llc_slice.v $(slice_SPEFS) $(slice_HANDOFF_VIEWS)
 	mkdir -p $(@D)
-	VIEW_CORNER=$(call upper_corner,$*) VIEW_RESULTS=$@.new \
-	    TOP_NETLIST=$(top_VIEWS_DIR)/llc_cluster.v TOP_SPEF=$(top_VIEWS_DIR)/llc_cluster_$*.spef \
-	    SLICE_NETLIST=$(slice_DIR)/views/llc_slice.v SLICE_SPEF=$(slice_DIR)/views/llc_slice_$*.spef \
+	VIEW_FORM=$(call view_field,$*,1) VIEW_MODE=$(call view_field,$*,2) VIEW_CORNER=$(call view_field,$*,3) \
+	    VIEW_RESULTS=$@.new TOP_NETLIST=$(top_VIEWS_DIR)/llc_cluster.v \
+	    TOP_SPEF=$(top_VIEWS_DIR)/llc_cluster_$(call lower_corner,$(call view_field,$*,3)).spef \
+	    SLICE_NETLIST=$(slice_DIR)/views/llc_slice.v SLICE_SPEF=$(slice_DIR)/views/llc_slice_$(call lower_corner,$(call view_field,$*,3)).spef \
+	    SLICE_VIEW=$(slice_DIR)/views/handoff/llc_slice$(call view_suffix,$(call view_field,$*,2),$(call lower_corner,$(call view_field,$*,3))).lib \
+	    TOP_VIEW=$(top_VIEWS_DIR)/llc_cluster$(call view_suffix,$(call view_field,$*,2),$(call lower_corner,$(call view_field,$*,3))).lib \
 	    $(call layout,$(VIEW_ARCS_DIR)/$*.log,checks/view_timing.tcl)
 	$(call layout_log_check,$(VIEW_ARCS_DIR)/$*.log)
 	mv $@.new $@
 
-# view_arcs LEVEL VIEW_STEM
-view_arcs = $(PYTHON) checks/view_arcs.py --level $(1) --view SS=$(2)_ss.lib --view FF=$(2)_ff.lib \
-    --timing SS=$(VIEW_ARCS_DIR)/ss.tsv --timing FF=$(VIEW_ARCS_DIR)/ff.tsv --out $(VIEW_ARCS_DIR)/$(1).txt
+# view_arcs LEVEL
+view_arcs = $(PYTHON) checks/view_arcs.py --level $(1) --sessions $(VIEW_ARCS_DIR) --modes $(VIEW_MODES) --corners SS TT FF \
+    --tolerance $(VIEW_ARCS_TOLERANCE) --out $(VIEW_ARCS_DIR)/$(1).txt
 
-view-arcs-slice: $(VIEW_ARCS_DIR)/ss.tsv $(VIEW_ARCS_DIR)/ff.tsv checks/view_arcs.py $(slice_VIEWS)
-	$(call view_arcs,slice,$(slice_DIR)/views/llc_slice)
+view-arcs-slice: $(addprefix $(VIEW_ARCS_DIR)/,$(addsuffix .tsv,$(filter flat_% slice_%,$(VIEW_ARCS_SESSIONS)))) checks/view_arcs.py
+	$(call view_arcs,slice)
 
-view-arcs-top: $(VIEW_ARCS_DIR)/ss.tsv $(VIEW_ARCS_DIR)/ff.tsv checks/view_arcs.py $(top_VIEWS)
-	$(call view_arcs,top,$(top_VIEWS_DIR)/llc_cluster)
+view-arcs-top: $(addprefix $(VIEW_ARCS_DIR)/,$(addsuffix .tsv,$(filter flat_% top_%,$(VIEW_ARCS_SESSIONS)))) checks/view_arcs.py
+	$(call view_arcs,top)
 
 view-arcs: view-arcs-slice view-arcs-top

@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""Hold the port arcs of a level's Liberty views against the flat timing at the same ports."""
+"""Judge a level's timing views against flat timing of the routed top: a view may be pessimistic, never optimistic."""
 
 import argparse
-import bisect
 import re
 import sys
 from collections import defaultdict
@@ -12,8 +11,10 @@ from pathlib import Path
 COMPARED = {"rising_edge", "setup_rising", "hold_rising"}
 KNOWN = COMPARED | {"min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path"}
 
+EDGES = ("rise", "fall")
 
-class LibertyError(Exception):
+
+class Problem(Exception):
     pass
 
 
@@ -26,7 +27,7 @@ def tokens(text):
     while position < len(text):
         match = TOKEN.match(text, position)
         if not match:
-            raise LibertyError(f"line {line}: cannot read '{text[position:position + 20]}'")
+            raise Problem(f"line {line}: cannot read '{text[position:position + 20]}'")
         word = match.group()
         if not (word.isspace() or word.startswith("/*") or word.startswith("//") or word == "\\\n"):
             yield word, line
@@ -53,12 +54,21 @@ def parse(text):
     def take(expected=None):
         nonlocal position
         if position >= len(stream):
-            raise LibertyError("file ends inside a group")
+            raise Problem("file ends inside a group")
         word, line = stream[position]
         if expected and word != expected:
-            raise LibertyError(f"line {line}: '{expected}' expected, '{word}' found")
+            raise Problem(f"line {line}: '{expected}' expected, '{word}' found")
         position += 1
         return word, line
+
+    def arguments():
+        args = []
+        while stream[position][0] != ")":
+            word, _ = take()
+            if word != ",":
+                args.append(word.strip('"'))
+        take(")")
+        return args
 
     def body(group):
         while True:
@@ -74,306 +84,248 @@ def parse(text):
                 take(";")
                 group.attributes[name] = " ".join(value).strip('"')
             elif word == "(":
-                args = []
-                while stream[position][0] != ")":
-                    word, _ = take()
-                    if word != ",":
-                        args.append(word.strip('"'))
-                take(")")
+                args = arguments()
                 if stream[position][0] == "{":
                     take("{")
                     group.groups.append(body(Group(name, args, line)))
-                else:
-                    if stream[position][0] == ";":
-                        take(";")
-                    group.attributes.setdefault(name, args)
+                elif stream[position][0] == ";":
+                    take(";")
             else:
-                raise LibertyError(f"line {line}: '{name}' is followed by '{word}'")
+                raise Problem(f"line {line}: '{name}' is followed by '{word}'")
 
     kind, line = take()
     take("(")
-    args = []
-    while stream[position][0] != ")":
-        word, _ = take()
-        if word != ",":
-            args.append(word.strip('"'))
-    take(")")
+    args = arguments()
     take("{")
     library = body(Group(kind, args, line))
     if position != len(stream):
-        raise LibertyError(f"line {stream[position][1]}: text after the library")
+        raise Problem(f"line {stream[position][1]}: text after the library")
     return library
 
 
-def numbers(values, line):
-    try:
-        return [[float(item) for item in row.replace("\\", "").split(",") if item.strip()] for row in values]
-    except ValueError as error:
-        raise LibertyError(f"line {line}: {error}") from None
-
-
-class Table:
-    def __init__(self, group, templates):
-        template = templates.get(group.args[0] if group.args else "", {})
-        self.variables = [template.get(f"variable_{index}") for index in (1, 2)]
-        self.indices = []
-        for index in (1, 2):
-            key = f"index_{index}"
-            source = group.attributes.get(key, template.get(key))
-            if source is not None:
-                self.indices.append(numbers(source, group.line)[0])
-        self.variables = self.variables[:len(self.indices)]
-        if "values" not in group.attributes:
-            raise LibertyError(f"line {group.line}: table without values")
-        self.values = numbers(group.attributes["values"], group.line)
-        rows = len(self.indices[0]) if self.indices else 1
-        columns = len(self.indices[1]) if len(self.indices) > 1 else None
-        if columns is None and len(self.indices) == 1:
-            self.values = [[value] for value in self.values[0]] if len(self.values) == 1 else self.values
-        shape = (len(self.values), {len(row) for row in self.values})
-        if shape != (rows, {columns or 1}):
-            raise LibertyError(f"line {group.line}: table of {shape[0]} rows does not fit its indices")
-        if None in self.variables:
-            raise LibertyError(f"line {group.line}: table without variables")
-
-    def __call__(self, **point):
-        try:
-            coordinates = [point[variable] for variable in self.variables]
-        except KeyError as error:
-            raise LibertyError(f"no figure for table variable {error}") from None
-        if not self.indices:
-            return self.values[0][0]
-        if len(self.indices) == 1:
-            return interpolate(self.indices[0], [row[0] for row in self.values], coordinates[0])
-        column = [interpolate(self.indices[1], row, coordinates[1]) for row in self.values]
-        return interpolate(self.indices[0], column, coordinates[0])
-
-
-def interpolate(index, values, x):
-    if len(index) == 1:
-        return values[0]
-    at = min(max(bisect.bisect_right(index, x) - 1, 0), len(index) - 2)
-    x0, x1 = index[at], index[at + 1]
-    return values[at] + (values[at + 1] - values[at]) * (x - x0) / (x1 - x0)
-
-
-def arcs(path):
-    """{pin: {timing_type: [(table kind, Table)]}} of the one cell of a view, and the timing types not compared"""
+def view_pins(path):
+    """{pin: (direction, set of compared timing types)} of the one cell of a view, and {arc: count} not compared"""
     try:
         text = Path(path).read_text()
     except OSError as error:
-        raise LibertyError(str(error)) from None
-    library = parse(text)
-    templates = {}
-    for group in library.find("lu_table_template"):
-        template = {name: value for name, value in group.attributes.items()}
-        templates[group.args[0]] = template
-    cells = library.find("cell")
+        raise Problem(str(error)) from None
+    cells = parse(text).find("cell")
     if len(cells) != 1:
-        raise LibertyError(f"{len(cells)} cells, one expected")
+        raise Problem(f"{len(cells)} cells, one expected")
+    groups = list(cells[0].find("pin"))
+    for bus in cells[0].find("bus"):
+        groups.extend(bus.find("pin"))
     pins = {}
     skipped = defaultdict(int)
-    pin_groups = list(cells[0].find("pin"))
-    for bus in cells[0].find("bus"):
-        pin_groups.extend(bus.find("pin"))
-    for pin in pin_groups:
-        entry = pins.setdefault(pin.args[0], {"direction": pin.attributes.get("direction"), "arcs": defaultdict(list)})
+    for pin in groups:
+        kinds = set()
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             related = timing.attributes.get("related_pin")
             if kind not in KNOWN:
-                raise LibertyError(f"line {timing.line}: pin {pin.args[0]} has an arc of type {kind}")
-            if kind not in COMPARED or related != "clk":
-                skipped[f"{kind} from {related}"] += 1
-                continue
-            wanted = ("cell_rise", "cell_fall") if kind == "rising_edge" else ("rise_constraint", "fall_constraint")
-            tables = {group.kind: group for group in timing.groups if group.kind in wanted}
-            if set(tables) != set(wanted):
-                raise LibertyError(f"line {timing.line}: {kind} arc of {pin.args[0]} lacks {set(wanted) - set(tables)}")
-            entry["arcs"][kind].append({name: Table(group, templates) for name, group in tables.items()})
+                raise Problem(f"line {timing.line}: pin {pin.args[0]} has an arc of type {kind}")
+            if kind in COMPARED and related == "clk":
+                kinds.add(kind)
+            else:
+                skipped[f"{kind} of {pin.args[0]}" if related is None else f"{kind} from {related}"] += 1
+        pins[pin.args[0]] = (pin.attributes.get("direction"), kinds)
     return pins, dict(skipped)
 
 
-def read_timing(path):
-    """flat figures of one corner from the view timing session"""
-    figures = {"clock": {}, "input": {}, "output": {}}
-    header = {}
+def number(field):
+    return None if field == "none" else float(field)
+
+
+def read_session(path, form):
+    """header and figures of one view timing session"""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
-        sys.exit(f"view arcs: {error}")
-    for number, line in enumerate(lines, 1):
+        raise Problem(str(error)) from None
+    header = {}
+    figures = {}
+    for count, line in enumerate(lines, 1):
         fields = line.split("\t")
         kind = fields[0]
         try:
-            if kind in ("corner", "period") and len(fields) == 2:
-                header[kind] = fields[1] if kind == "corner" else float(fields[1])
-            elif kind in ("uncertainty", "derate") and len(fields) == 3:
-                header[fields[1]] = float(fields[2])
-            elif kind == "clock" and len(fields) == 11:
-                figures["clock"][fields[1]] = values(fields[3:])
-            elif kind in ("input", "output") and len(fields) == 4 and fields[3] in ("unloaded", "undriven"):
-                figures[kind][(fields[1], fields[2])] = None
-            elif kind == "input" and len(fields) == 11:
-                figures["input"][(fields[1], fields[2])] = values(fields[3:])
-            elif kind == "output" and len(fields) == 8:
-                figures["output"][(fields[1], fields[2])] = values(fields[3:])
+            if kind in ("corner", "mode", "form", "view") and len(fields) == 2:
+                header[kind] = fields[1]
+            elif kind == "period" and len(fields) == 2:
+                header[kind] = float(fields[1])
+            elif kind == "clock" and len(fields) == 10:
+                header["clock"] = [number(field) for field in fields[2:]]
+            elif kind in ("input", "output") and len(fields) == 4 and fields[3] in ("unconnected", "unloaded"):
+                figures[(kind, fields[1], fields[2], "")] = None
+            elif kind in ("input", "output") and fields[1] == "top" and len(fields) == 11:
+                figures[(kind, "top", fields[2], "")] = [number(field) for field in fields[3:]]
+            elif kind == "input" and len(fields) == 10:
+                # slack of the paths through a slice input, taken from the arrival at its driver's inputs
+                slacks = [number(field) for field in fields[6:]]
+                latest, earliest = number(fields[4]), number(fields[5])
+                figures[(kind, fields[1], fields[2], "")] = \
+                    [None if value is None or latest is None else value + latest for value in slacks[:2]] \
+                    + [None if value is None or earliest is None else value - earliest for value in slacks[2:]] \
+                    + [fields[3], latest, earliest]
+            elif kind == "output" and len(fields) == 12:
+                figures[(kind, fields[1], fields[2], fields[3])] = [number(field) for field in fields[4:]]
             else:
                 raise ValueError("unknown line")
         except ValueError as error:
-            sys.exit(f"view arcs: {path}:{number}: cannot read '{line}' ({error})")
-    for key in ("corner", "period", "setup", "hold", "early", "late"):
+            raise Problem(f"line {count}: {error}") from None
+    for key in ("corner", "mode", "form", "period", "clock"):
         if key not in header:
-            sys.exit(f"view arcs: {path}: no {key} line")
+            raise Problem(f"no {key} line")
+    if header["form"] != form:
+        raise Problem(f"written by the {header['form']} form, not {form}")
+    if form != "flat" and "view" not in header:
+        raise Problem("no view line")
     return header, figures
-
-
-def values(fields):
-    return [None if field == "none" else float(field) for field in fields]
-
-
-EDGES = ("max_rise", "max_fall", "min_rise", "min_fall")
-
-
-def by_edge(values):
-    return dict(zip(EDGES, values))
 
 
 def group_name(pin):
     return re.sub(r"\[\d+\]$", "", pin)
 
 
-def compare(level, lib_pins, header, figures, late):
-    """rows of (group, arc, pins, liberty, flat, least difference, largest difference); problems"""
-    period = header["period"]
-    side = "max" if late else "min"
-    owners = ["top"] if level == "top" else sorted(owner for owner in figures["clock"] if owner != "top")
-    results = defaultdict(list)
-    unmatched = defaultdict(int)
+SIDES = (("max", "rise"), ("max", "fall"), ("min", "rise"), ("min", "fall"))
+
+
+def margins(key, view, flat):
+    """(arc, edge, view figure, flat figure, margin) of one pin, the margin positive where the view is pessimistic"""
+    found = []
+    for index, (side, edge) in enumerate(SIDES):
+        a, b = view[index], flat[index]
+        if key[0] == "output":
+            # arrival at the top's load or port
+            arc = "clock to output, latest" if side == "max" else "clock to output, earliest"
+            margin = None if a is None or b is None else (a - b if side == "max" else b - a)
+        else:
+            # slack of the paths through the input
+            arc = "setup" if side == "max" else "hold"
+            margin = None if a is None or b is None else b - a
+        found.append((arc, edge, a, b, margin))
+    return found
+
+
+def judge(level, mode, corner, view_path, view_header, view_figures, flat_header, flat_figures, tolerance):
+    lines = []
     problems = []
-    for owner in owners:
-        if owner not in figures["clock"]:
-            problems.append(f"{owner}: no clock line")
-            continue
-        clock = figures["clock"][owner]
-        arrival = by_edge(clock[:4])
-        slew = by_edge(clock[4:])
-        clock_slew = slew[f"{side}_rise"]
-        for direction in ("input", "output"):
-            for other, pin in figures[direction]:
-                if other == owner and pin not in lib_pins:
-                    problems.append(f"{owner}/{pin}: not in the view")
-        for pin, entry in sorted(lib_pins.items()):
-            if pin == "clk":
-                continue
-            direction = entry["direction"]
-            if direction not in ("input", "output"):
-                problems.append(f"{pin}: direction {direction}")
-                continue
-            key = (owner, pin)
-            if key not in figures[direction]:
-                problems.append(f"{owner}/{pin}: not in the flat timing")
-                continue
-            kind = "rising_edge" if direction == "output" else "setup_rising" if late else "hold_rising"
-            if not entry["arcs"].get(kind):
-                unmatched[kind] += 1
-                continue
-            flat = figures[direction][key]
-            if flat is None:
-                problems.append(f"{owner}/{pin}: no driver or load in the flat timing")
-                continue
-            tables = entry["arcs"][kind]
-            if direction == "output":
-                edges = by_edge(flat[:4])
-                load = flat[4]
-                times = [edges[f"{side}_{edge}"] for edge in ("rise", "fall")]
-                launch = arrival[f"{side}_rise"]
-                if None in times or launch is None:
-                    problems.append(f"{owner}/{pin}: clock-to-output untimed in the flat timing")
-                    continue
-                flat_value = (max if late else min)(times) - launch
-                derate = header["late" if late else "early"]
-                lib_values = [derate * table[name](input_net_transition=clock_slew, total_output_net_capacitance=load)
-                              for table in tables for name in ("cell_rise", "cell_fall")]
-                arc = "clock to output, latest" if late else "clock to output, earliest"
+    for header, name in ((view_header, "view"), (flat_header, "flat")):
+        if header["corner"] != corner or header["mode"] != mode:
+            problems.append(f"the {name} session is timed in {header['mode']} at {header['corner']}")
+    if view_header["period"] != flat_header["period"]:
+        problems.append(f"periods differ: {view_header['period']} and {flat_header['period']}")
+    try:
+        pins, skipped = view_pins(view_path)
+    except Problem as error:
+        return [f"  problem: {view_path}: {error}"], [f"{view_path}: {error}"], 0
+
+    owners = {"top"} if level == "top" else {key[1] for key in flat_figures if key[1] != "top"}
+    flat_keys = {key for key in flat_figures if key[1] in owners}
+    view_keys = set(view_figures)
+    for key in sorted(flat_keys - view_keys):
+        problems.append(f"{key[1]}/{key[2]} {key[3]}: in the flat timing only")
+    for key in sorted(view_keys - flat_keys):
+        problems.append(f"{key[1]}/{key[2]} {key[3]}: in the view timing only")
+    timed_pins = {key[2] for key in view_keys}
+    for pin in sorted(pins):
+        if pin != "clk" and pin not in timed_pins:
+            problems.append(f"view pin {pin}: not timed in the design")
+
+    rows = defaultdict(list)
+    upstream = 0.0
+    untimed = defaultdict(set)
+    view_only = defaultdict(set)
+    for key in sorted(flat_keys & view_keys):
+        view, flat = view_figures[key], flat_figures[key]
+        pin = key[2]
+        if view is None or flat is None:
+            # a slice input that drives no cell in the slice has no arc in the view
+            if view is None and flat is None or flat is None and key[0] == "input" and view[:4] == [None] * 4:
+                untimed["no cell behind the pin or no arc"].add(pin)
             else:
-                required = by_edge(flat[:4])
-                data_slew = by_edge(flat[4:])
-                flat_values = []
-                for edge in ("rise", "fall"):
-                    value = required[f"{side}_{edge}"]
-                    if value is None:
-                        continue
-                    if late:
-                        flat_values.append(arrival["min_rise"] + period - header["setup"] - value)
-                    else:
-                        flat_values.append(value - arrival["max_rise"] - header["hold"])
-                if not flat_values:
-                    problems.append(f"{owner}/{pin}: {kind.split('_')[0]} untimed in the flat timing")
-                    continue
-                flat_value = max(flat_values)
-                lib_values = []
-                for table in tables:
-                    for name, edge in (("rise_constraint", "rise"), ("fall_constraint", "fall")):
-                        point = {"related_pin_transition": clock_slew,
-                                 "constrained_pin_transition": data_slew[f"{side}_{edge}"]}
-                        lib_values.append(table[name](**point))
-                arc = "setup" if late else "hold"
-            lib_value = (max if late or direction == "input" else min)(lib_values)
-            results[(group_name(pin), arc)].append((lib_value, flat_value))
-    rows = []
-    for (group, arc), pairs in sorted(results.items(), key=lambda item: (item[0][1], item[0][0])):
-        worst = max if arc != "clock to output, earliest" else min
-        differences = [lib - flat for lib, flat in pairs]
-        rows.append((group, arc, len(pairs), worst(lib for lib, _ in pairs), worst(flat for _, flat in pairs),
-                     min(differences), max(differences)))
-    return rows, problems, dict(unmatched)
+                problems.append(f"{key[1]}/{pin}: unconnected or unloaded in one form only")
+            continue
+        if level == "slice" and key[0] == "input":
+            if view[4] != flat[4]:
+                problems.append(f"{key[1]}/{pin}: driven by {view[4]} in the view timing, {flat[4]} flat")
+            shifts = [abs(a - b) for a, b in zip(view[5:7], flat[5:7]) if a is not None and b is not None]
+            upstream = max([upstream] + shifts)
+        for arc, edge, view_value, flat_value, margin in margins(key, view, flat):
+            if flat_value is None and view_value is None:
+                untimed[arc].add(pin)
+            elif flat_value is None:
+                view_only[arc].add(pin)
+            elif view_value is None:
+                problems.append(f"{key[1]}/{pin}: {arc} ({edge}) timed flat at {flat_value:.1f} ps, not through the view")
+            else:
+                rows[(group_name(pin), arc)].append((margin, f"{key[1]}/{pin}" + (f" to {key[3]}" if key[3] else "") + f" ({edge})",
+                                                     view_value, flat_value))
+
+    compared = sum(len(items) for items in rows.values())
+    failures = [item for items in rows.values() for item in items if item[0] < -tolerance]
+    lines.append(f"{level} {mode} {corner}: {view_path}, {compared} edges compared, {len(failures)} optimistic beyond {tolerance:g} ps")
+    if level == "slice":
+        lines.append(f"  arrivals at the top's drivers of slice inputs differ between the forms by up to {upstream:.2f} ps, "
+                     "which the setup and hold figures take out")
+    lines.append("  not compared: " + (", ".join(f"{count} {kind}" for kind, count in sorted(skipped.items())) or "none"))
+    for label, table in (("untimed in both", untimed), ("timed through the view only", view_only)):
+        if table:
+            lines.append(f"  {label}: " + "; ".join(f"{arc} of {len(names)} pins ({', '.join(sorted({group_name(name) for name in names}))})"
+                                                     for arc, names in sorted(table.items())))
+    lines.append(f"  {'group':28} {'arc':26} {'edges':>5} {'least':>7} {'largest':>7}  least at")
+    for (group, arc), items in sorted(rows.items(), key=lambda item: (item[0][1], item[0][0])):
+        least = min(items)
+        lines.append(f"  {group:28} {arc:26} {len(items):5d} {least[0]:7.1f} {max(items)[0]:7.1f}  {least[1]}")
+    for margin, where, view_value, flat_value in sorted(failures)[:20]:
+        lines.append(f"  optimistic: {where}, view {view_value:.1f} ps, flat {flat_value:.1f} ps, margin {margin:.1f} ps")
+    if len(failures) > 20:
+        lines.append(f"  optimistic: {len(failures) - 20} more")
+    for problem in problems[:40]:
+        lines.append(f"  problem: {problem}")
+    if len(problems) > 40:
+        lines.append(f"  problem: {len(problems) - 40} more")
+    if not compared:
+        problems.append("nothing compared")
+    return lines, problems + [f"{len(failures)} optimistic edges"] * bool(failures), compared
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=("slice", "top"))
-    parser.add_argument("--view", action="append", default=[], metavar="CORNER=LIBERTY", required=True)
-    parser.add_argument("--timing", action="append", default=[], metavar="CORNER=TSV", required=True)
-    parser.add_argument("--late", default="SS", help="corner of the setup and latest clock-to-output figures")
-    parser.add_argument("--early", default="FF", help="corner of the hold and earliest clock-to-output figures")
+    parser.add_argument("--sessions", required=True, type=Path, help="folder of the view timing sessions FORM_MODE_CORNER.tsv")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--tolerance", required=True, type=float, help="ps a view may be optimistic by")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
-    views = dict(item.split("=", 1) for item in args.view)
-    timings = dict(item.split("=", 1) for item in args.timing)
-    for corner in (args.late, args.early):
-        if corner not in views or corner not in timings:
-            sys.exit(f"view arcs: no view or flat timing for {corner}")
-    lines = []
+    lines = [f"margin, ps: the view's latest arrival less the flat one, the flat earliest arrival less the view's, the flat "
+             f"setup or hold slack less the view's; a view fails below -{args.tolerance:g} ps"]
     failed = []
-    for corner, late in ((args.late, True), (args.early, False)):
-        try:
-            lib_pins, skipped = arcs(views[corner])
-        except LibertyError as error:
-            sys.exit(f"view arcs: {views[corner]}: {error}")
-        header, figures = read_timing(timings[corner])
-        if header["corner"] != corner:
-            sys.exit(f"view arcs: {timings[corner]} is timed at {header['corner']}, not {corner}")
-        rows, problems, unmatched = compare(args.level, lib_pins, header, figures, late)
-        compared = sum(row[2] for row in rows)
-        lines.append(f"{args.level} {corner}: {views[corner]} against {timings[corner]}")
-        lines.append(f"  {compared} pin arcs compared; not compared: "
-                     + (", ".join(f"{count} {kind}" for kind, count in sorted(skipped.items())) or "none")
-                     + "; pins without the arc: "
-                     + (", ".join(f"{count} {kind}" for kind, count in sorted(unmatched.items())) or "none"))
-        lines.append(f"  {'group':24} {'arc':26} {'pins':>5} {'view':>8} {'flat':>8} {'view-flat':>17}")
-        for group, arc, count, lib, flat, low, high in rows:
-            lines.append(f"  {group:24} {arc:26} {count:5d} {lib:8.1f} {flat:8.1f} {low:8.1f} {high:8.1f}")
-        for problem in problems:
-            lines.append(f"  problem: {problem}")
-        if problems or not rows:
-            failed.append(f"{corner}: {len(problems)} problems, {len(rows)} groups")
+    total = 0
+    for mode in args.modes:
+        for corner in args.corners:
+            name = f"{mode}_{corner}"
+            try:
+                flat_header, flat_figures = read_session(args.sessions / f"flat_{name}.tsv", "flat")
+                view_header, view_figures = read_session(args.sessions / f"{args.level}_{name}.tsv", args.level)
+            except Problem as error:
+                lines.append(f"{args.level} {mode} {corner}: {error}")
+                failed.append(f"{name}: {error}")
+                continue
+            found, problems, compared = judge(args.level, mode, corner, view_header["view"], view_header, view_figures,
+                                              flat_header, flat_figures, args.tolerance)
+            lines.extend(found)
+            total += compared
+            failed.extend(f"{name}: {problem}" for problem in problems)
+    verdict = "FAIL" if failed else "PASS"
+    lines.append(f"view arcs {args.level}: {verdict}, {total} edges in {len(args.modes) * len(args.corners)} sessions, "
+                 f"tolerance {args.tolerance:g} ps")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if failed:
-        sys.exit("view arcs: " + "; ".join(failed))
+        sys.exit(f"view arcs {args.level}: " + "; ".join(failed[:10]) + ("; ..." if len(failed) > 10 else ""))
 
 
 if __name__ == "__main__":
