@@ -93,7 +93,8 @@ foreach entry $eco_registers {
     if {$sibling eq "NULL"} {
         error "eco: no scan register of the frozen top shares the clock of $name"
     }
-    set inst [odb::dbInst_create $block [$db findMaster $scan_flop_master] $name]
+    # the database keeps the netlist's escaped brackets in register names, as the frozen ones have them
+    set inst [odb::dbInst_create $block [$db findMaster $scan_flop_master] [regsub -all {[][]} $name {\\&}]]
     foreach pin {CLK SE} {
         set net [[find_iterm $sibling $pin] getNet]
         [find_iterm $inst $pin] connect $net
