@@ -10,7 +10,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top ir-map-top \
         model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation clock-groups \
-        eco-source eco-synth eco-top signoff-eco setup-margin handoff-views-slice FORCE
+        eco-source eco-synth eco-top signoff-eco setup-margin handoff-views-slice handoff-sdc handoff-sdc-check FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -376,16 +376,76 @@ $(top_VIEWS) &: $(top_VIEWS_DIR)/views.stamp
 
 views-top: $(top_VIEWS)
 
+# hand-off constraints: the committed constraints of each mode as sign-off reads them on the handed-over
+# database at SS, TT and FF, with the budget rows and the reference register written out, so that they
+# load with the hand-off's files alone
+HANDOFF_SDC_DIR = $(BUILD)/handoff_sdc
+HANDOFF_CHECK_DIR = $(HANDOFF_SDC_DIR)/check
+HANDOFF_CHECK_CORNERS = SS FF
+slice_HANDOFF_DB = $(slice_DIR)/final.odb
+slice_HANDOFF_RUN = $(BUILD)/signoff/llc_slice
+slice_HANDOFF_MODES = func shift
+slice_HANDOFF_INPUTS =
+top_HANDOFF_DB = $(ECO_TOP_DIR)/final.odb
+top_HANDOFF_RUN = $(BUILD)/signoff/llc_cluster_eco
+top_HANDOFF_MODES = func shift capture
+top_HANDOFF_INPUTS = $(slice_VIEWS) $(SENSOR_VIEWS)
+level_design = $(if $(filter top,$(1)),llc_cluster,llc_slice)
+
+# handoff_sdc LEVEL DESIGN MODE
+define handoff_sdc
+$(HANDOFF_SDC_DIR)/$(2)_$(3).sdc: constraints/$(2)_$(3).sdc $$($(1)_SDC_SOURCES) flow/scripts/handoff_sdc.tcl $$($(1)_COMMON) \
+        $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_RUN)/parasitics/SS.spef $$($(1)_HANDOFF_INPUTS)
+	mkdir -p $$(@D)
+	HANDOFF_LEVEL=$(1) STAGE_DIR=$$(patsubst %/,%,$$(dir $$($(1)_HANDOFF_DB))) LAYOUT_DB=$$($(1)_HANDOFF_DB) \
+	    HANDOFF_PARASITICS=$$($(1)_HANDOFF_RUN)/parasitics SDC=$$< HANDOFF_SDC=$$@.new \
+	    $$(call layout,$$(@D)/$(2)_$(3).log,flow/scripts/handoff_sdc.tcl)
+	$$(call layout_log_check,$$(@D)/$(2)_$(3).log)
+	mv $$@.new $$@
+endef
+
+# handoff_session LEVEL CORNER READ SDC STEM: one corner, the committed constraints read as sign-off reads
+# them (signoff) or the hand-off's read plainly (plain)
+handoff_session = mkdir -p $(HANDOFF_CHECK_DIR) && HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) LAYOUT_DB=$($(1)_HANDOFF_DB) \
+    HANDOFF_PARASITICS=$($(1)_HANDOFF_RUN)/parasitics CHECK_READ=$(3) CHECK_SDC=$(4) CHECK_CONSTRAINTS=$(5).sdc \
+    CHECK_RESULTS=$(5).tsv.new $(call layout,$(5).log,checks/handoff_sdc.tcl) && \
+    $(call layout_log_check,$(5).log) && mv $(5).tsv.new $(5).tsv
+
+# handoff_check LEVEL DESIGN MODE CORNER
+define handoff_check
+$(HANDOFF_CHECK_DIR)/$(1)_$(3)_$(4)_committed.tsv: constraints/$(2)_$(3).sdc $$($(1)_SDC_SOURCES) checks/handoff_sdc.tcl \
+        $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_RUN)/parasitics/$(4).spef $$($(1)_HANDOFF_INPUTS)
+	$$(call handoff_session,$(1),$(4),signoff,$$<,$$(@:.tsv=))
+
+$(HANDOFF_CHECK_DIR)/$(1)_$(3)_$(4)_handoff.tsv: $(HANDOFF_SDC_DIR)/$(2)_$(3).sdc checks/handoff_sdc.tcl \
+        $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_RUN)/parasitics/$(4).spef $$($(1)_HANDOFF_INPUTS)
+	$$(call handoff_session,$(1),$(4),plain,$$<,$$(@:.tsv=))
+endef
+
+$(foreach level,slice top,$(foreach mode,$($(level)_HANDOFF_MODES), \
+    $(eval $(call handoff_sdc,$(level),$(call level_design,$(level)),$(mode))) \
+    $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_check,$(level),$(call level_design,$(level)),$(mode),$(corner))))))
+
+HANDOFF_SDC_FILES = $(foreach level,slice top,$(foreach mode,$($(level)_HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(call level_design,$(level))_$(mode).sdc))
+HANDOFF_CHECK_SESSIONS = $(foreach level,slice top,$(foreach mode,$($(level)_HANDOFF_MODES),$(addprefix $(level)_$(mode)_,$(HANDOFF_CHECK_CORNERS))))
+
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# worst slack through every port with the committed and the hand-off constraints, within 1 ps
+handoff-sdc-check: $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK_DIR)/$(session)_committed.tsv \
+        $(HANDOFF_CHECK_DIR)/$(session)_handoff.tsv) checks/handoff_sdc.py
+	$(PYTHON) checks/handoff_sdc.py --sessions $(HANDOFF_CHECK_DIR) $(addprefix --session ,$(HANDOFF_CHECK_SESSIONS)) \
+	    --tolerance 1 --out $(HANDOFF_CHECK_DIR)/handoff_sdc.txt
+
 # TARGET:SOURCE:NAME of each hand-off file; the manifest names the target that wrote the source
 level_handoff = final-$(1):$($(1)_DIR)/final.odb:$(2)/$(2).odb final-$(1):$($(1)_DIR)/final.gds:$(2)/$(2).gds \
-    $(foreach mode,func shift,handoff:constraints/$(2)_$(mode).sdc:$(2)/$(2)_$(mode).sdc)
+    $(foreach mode,$($(1)_HANDOFF_MODES),handoff-sdc:$(HANDOFF_SDC_DIR)/$(2)_$(mode).sdc:$(2)/$(2)_$(mode).sdc)
 HANDOFF_FILES = $(call level_handoff,slice,llc_slice) \
     eco-top:$(ECO_TOP_DIR)/final.odb:llc_cluster/llc_cluster.odb eco-top:$(ECO_TOP_DIR)/final.gds:llc_cluster/llc_cluster.gds \
-    $(foreach mode,func shift,handoff:constraints/llc_cluster_$(mode).sdc:llc_cluster/llc_cluster_$(mode).sdc) \
+    $(foreach mode,$(top_HANDOFF_MODES),handoff-sdc:$(HANDOFF_SDC_DIR)/llc_cluster_$(mode).sdc:llc_cluster/llc_cluster_$(mode).sdc) \
     $(foreach view,.lef .v,views-slice:$(slice_DIR)/views/llc_slice$(view):llc_slice/llc_slice$(view)) \
     $(foreach view,$(slice_HANDOFF_VIEWS),handoff-views-slice:$(view):llc_slice/$(notdir $(view))) \
     $(foreach corner,$(VIEW_CORNERS),spef-slice:$(slice_DIR)/views/llc_slice_$(corner).spef:llc_slice/llc_slice_$(corner).spef) \
-    $(foreach mode,func shift,handoff:constraints/llc_slice_$(mode).sdc:llc_slice/llc_slice_budgets_$(mode).sdc) \
     handoff:constraints/llc_slice_budgets.tcl:llc_slice/llc_slice_budgets.tcl \
     $(foreach corner,$(VIEW_CORNERS),views-slice:$(slice_DIR)/views/mean_arrival_$(corner).txt:llc_slice/mean_arrival_$(corner).txt) \
     handoff:constraints/llc_cluster_budgets.tcl:llc_cluster/llc_cluster_budgets.tcl \
@@ -398,7 +458,7 @@ HANDOFF_FILES = $(call level_handoff,slice,llc_slice) \
 # The flat timing report goes with the views whatever its verdict, which the manifest repeats; its own
 # target fails the sign-off where it misses.
 handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(slice_VIEWS) $(slice_HANDOFF_VIEWS) \
-        $(slice_SPEFS) $(top_VIEWS) flat-sessions flow/scripts/handoff.py
+        $(slice_SPEFS) $(top_VIEWS) $(HANDOFF_SDC_FILES) handoff-sdc-check flat-sessions flow/scripts/handoff.py
 	rm -f $(FLAT_DIR)/flat_timing.txt
 	-$(MAKE) flat-timing
 	rm -rf $(HANDOFF_DIR)
