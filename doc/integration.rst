@@ -109,6 +109,7 @@ Clock          Period   Mode      Source
 ============== ======== ========= ======================================
 ``clk``        1.111 ns ``func``  ``clk`` pin
 ``clk``        10 ns    ``shift`` ``clk`` pin
+``clk``        10 ns    capture   ``clk`` pin (top only)
 ``sample_clk`` 8.889 ns ``func``  ``clk`` divided by 8 inside the block
 ============== ======== ========= ======================================
 
@@ -314,14 +315,15 @@ timing target fails the sign-off by itself where it misses.
 =========================== =================================================================
 Folder                      Files
 =========================== =================================================================
-``llc_cluster/``            ``llc_cluster.odb`` and ``.gds`` (routed top with the slices
-                            merged in), ``.lef``, ``.v``, ``_ss``, ``_tt`` and ``_ff``
-                            ``.lib`` and ``.spef``, ``_func.sdc`` and ``_shift.sdc``,
+``llc_cluster/``            ``llc_cluster.odb`` and ``.gds`` (routed top after the ECO of
+                            release 1.2, with the slices merged in), ``.lef``, ``.v``,
+                            ``_ss``, ``_tt`` and ``_ff`` ``.lib`` of both modes and
+                            ``.spef``, ``_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``,
                             ``llc_cluster_budgets.tcl`` (read by the top's layout only)
 ``llc_slice/``              ``llc_slice.odb`` and ``.gds``, ``.lef``, ``.v``, ``_ss``,
-                            ``_tt`` and ``_ff`` ``.lib`` and ``.spef``, ``_func.sdc`` and
-                            ``_shift.sdc`` (also copied as ``llc_slice_budgets_func.sdc``
-                            and ``llc_slice_budgets_shift.sdc``), ``llc_slice_budgets.tcl``,
+                            ``_tt`` and ``_ff`` ``.lib`` of both modes (``_shift_ss`` and
+                            so on for ``shift``) and ``.spef``, ``_func.sdc`` and
+                            ``_shift.sdc``, ``llc_slice_budgets.tcl``,
                             ``mean_arrival_ss.txt``, ``_tt`` and ``_ff`` (mean register
                             arrival behind the clock pin, ps)
 ``thermal_voltage_sensor/`` the sensor's ``.lef``, its ``_ss``, ``_tt`` and ``_ff``
@@ -347,10 +349,11 @@ LEF
 netlist         any                                    both, with the scan chains stitched
 SPEF            SS, TT and FF, from one RC model, so   both
                 the three files are the same
-Liberty         SS, TT and FF                          ``func`` only, written from the functional
-                                                       constraints without driving cells
+Liberty         SS, TT and FF                          ``func`` and ``shift`` (``_shift_`` in the
+                                                       name), written from each mode's constraints
+                                                       without driving cells
 SDC             any                                    one file for each of ``func`` and
-                                                       ``shift``
+                                                       ``shift``, and ``capture`` at the top
 sensor Liberty  SS, TT and FF, with the data sheet's   any
                 figures unchanged at every corner
 flat timing     SS and FF                              ``func`` and ``shift``
@@ -362,41 +365,63 @@ at SS, TT and FF (*Top, timing closure*).
 View limits
 ~~~~~~~~~~~
 
-The run record *Timing views against the flat timing* compares the port arcs
-of both levels' Liberty views with a flat timing of the routed top. It found
-these limits, which the chip's timing must allow for.
+The run record *Timing views as the design reads them* times both levels'
+Liberty views as a design does, in both modes at SS, TT and FF, and compares
+them with a flat timing of the routed top. ``make view-arcs`` repeats the
+comparison on the hand-off and fails an edge that is more than 3 ps
+optimistic. The chip's timing must allow for the following.
 
 * The Liberty views hold their delay arcs without on-chip variation and their
   setup and hold arcs with it. The chip must derate the delay arcs of a view
   (1.05 late, 0.95 early), and not its checks. Without the derate a view's
   clock-to-output is 5% short.
-* The top view's clock-to-output tables count the block's wire to the
-  output pin as load, while the chip's timing sees only the load beyond the
-  pin. At the 10 fF port load the top view's ``scan_out`` arcs are 38 to
-  80 ps early at SS and 34 to 59 ps early at FF, and its mesh outputs up to
-  8.3 ps early. The slice view is hardly touched, because no slice output has
-  more than 0.9 fF of wire inside the slice.
+* An output pin's capacitance is the block's own wire to the pin, and the
+  clock-to-output tables are indexed by the whole net with it. The chip's
+  timer must count the pin's capacitance in the net load. Read at the load
+  beyond the pin alone, the ``scan_out`` arcs are up to 126 ps early at SS.
+* An input pin's capacitance range runs from the cells behind the pin, for
+  early paths, to the whole net with the block's wire, for late paths. The
+  early side is pessimistic. With ``BUFx4_ASAP7_75t_R`` on ``clk`` the top
+  view's earliest outputs and setup checks are 39 ps pessimistic at SS, and
+  5 ps with ``BUFx24_ASAP7_75t_L``.
 * ``rst_n`` is bounded in the functional constraints by a ``set_max_delay
-  -ignore_clock_latency`` of one period (1,111 ps) with no hold check. The top
-  view turns this into a plain setup arc 433.7 ps looser than the bound, so
-  the chip's constraints must repeat the bound from its reset source to the
-  ``rst_n`` pin.
+  -ignore_clock_latency`` of one period (1,111 ps) with no hold check. The
+  functional top view's setup arc of ``rst_n`` takes no credit for the block's
+  clock latency, so the chip's constraints must repeat the bound from its
+  reset source to the ``rst_n`` pin. Timed as a clocked input, the arc is
+  pessimistic by that latency (460 ps at SS).
+* Inside the cluster, a slice output that drives a long response net (24 to
+  36 fF of wire) arrives up to 2.8 ps earlier through the slice view than in
+  the flat design at FF, and 1.7 ps at TT.
 * ``scan_en`` and ``test_mode`` have no arcs in either view, because the
-  functional constraints hold them at 0. The slice view also has no setup or
-  hold arc for bits 0 to 5 of both request headers, which drive no cell.
-* The TT views, the ``shift`` mode and the sensor's views were not compared.
-  The comparison ran before the slice's port budgets were moved to one
-  source, so it must be run again on the handed-over views.
+  constraints hold them constant. The slice view also has no setup or hold
+  arc for bits 0 to 5 of both request headers, which drive no cell.
+* The top view was compared with ideal wires beyond its pins, so long
+  chip-level nets on its outputs were not measured. The sensor's views were
+  not compared.
 
-The SDC files depend on files outside themselves. The constraints of both
-levels source ``/opt/signoff/sdc.tcl``, an installed file of the sign-off
-tool, for ``at_mean_arrival``, which gives the port delays their reference
-at the mean clock arrival. The chip's timing must provide that procedure or
-replace its calls. The slice's constraints also source
-``constraints/llc_slice_budgets.tcl`` by its path in the repository, while the
-hand-off carries it as ``llc_slice/llc_slice_budgets.tcl``, so that path must
-be adjusted where the files are read. No constraints are given for capture
-with ``test_mode`` high and ``scan_en`` low.
+The SDC files load with the hand-off's files alone. They are written from the
+committed constraints of each mode on each level's routed database, with the
+sign-off run's parasitics at SS, TT and FF. Every budget share, port list and
+reference register in them is written out. Each port delay counts from one
+register clock pin (``-reference_pin``), the register whose early and late
+clock arrivals lie within 0.7 ps of the register nearest the mean arrival at
+each corner, which sign-off takes one corner at a time. The chip's timer must
+give these port paths no credit for the part of the clock tree that the
+reference register shares with the port register. With that credit a port's
+slack follows the register chosen, by up to 35 ps at the top in shift.
+``make handoff-sdc-check`` compares the worst slack through every port with
+the committed and the handed-over constraints at SS and FF, and the two agree
+within 1 ps.
+
+The top's ``capture`` constraints time the capture cycle of a stuck-at
+pattern, with ``test_mode`` high, ``scan_en`` low and ``clk`` at 10 ns. The
+clock mux then clocks the ``sample_clk`` registers and the sensor from
+``clk``, so their paths to and from the ``clk`` registers are single-cycle
+paths on ``clk``. Every port has the shift budget of 4 ns. The slice has no
+capture constraints, because ``test_mode`` reaches only the test enables of
+its clock gates, which are held open as in shift, so capture times the
+slice's ``func`` paths at a longer period.
 
 Estimates
 ---------

@@ -172,9 +172,19 @@ slice alone, timed by the flat script on its views' parasitics, reads -1.9 ps
 at SS on ``rsp_data[11]`` (sign-off: +18.3 ps worst, on a request entry
 register). The same session on sign-off's own extraction of the slice
 (``parasitics/SS.spef`` of the slice's run) reads +0.3 ps on that output, so
-about 2 ps of the gap is the extraction and the rest lies in the session
-(the views' netlist and the layout tool's timer, against sign-off's database
-and timer), not split further. Flat timing of that run, in ps:
+about 2 ps of the gap is the extraction. The whole gap was later split by
+timing the slice in both timers with one input changed at a time (clean run
+of 5aa191b). On ``rsp_data[11]`` sign-off reads +24.3 ps. The netlist, the
+library copies and sign-off's extra checks change nothing. Reading the
+constraints before the parasitics picks another reference register for the
+port delays, 5.3 ps later (+29.6 ps). The hand-off parasitics take 2.4 ps
+(+27.2 ps). The flat timer takes the rest, 29.1 ps: it captures an output
+delay at the reference register's early arrival, 37.9 ps before the late one
+that sign-off uses, and credits 8.8 ps of shared clock path. Inputs and
+register ends differ by 0.1 ps between the timers. The flat session now reads
+the slice's parasitics first, which gives -4.4 ps on ``rsp_data[11]`` and
++22.1 ps at the worst other end, and its slice-alone rows are reported and not
+judged. Flat timing of that run, in ps:
 
 ===================== ====== ========= =========== ================ ===================
 Crossing              Share  Crossing  Flat slack  Earliest at FF   Crossing at 1d3c700
