@@ -108,3 +108,52 @@ hold at FF, layout              +16.4 ps, as frozen
 The frozen check's other kinds are left out: netlist and logic change where
 the cones are replaced, placement counts the 39 swept gates, and the base
 layers change where the new cells take the place of fillers and decaps.
+
+Result
+------
+
+The ECO stage of the clean run of 075b2d0 (*Whole sign-off*) took 2 min
+05 s at 8 threads (07:20:09 to 07:22:14) and matched the plan in every
+figure; its DEF compared equal to that of the trial, and the frozen top it
+started from compared equal to that of release 1.1. From its log::
+
+    eco: cones: 316 gates, 0 tie cells, 187 leaves, 16 registers rewired, 4 new registers
+    eco: dead gates removed: 39, nets removed: 39
+    eco: scan: 4 flops stitched ahead of u_sensor_interface.busy$_DFFE_PP_, from net106348
+    eco: fillers and decaps removed for room: 5773, put back: 5398
+    eco: patch: nets rerouted: 555
+    eco: hold repair: 19 cells
+    eco: fillers and decaps removed for room: 13086, put back: 13059
+    eco: hold: nets rerouted: 37
+    eco: frozen cells moved: 0, resized: 0
+
+The router left no marker in either round. The layout's own timing, at SS
+and FF with the frozen top's routed-repair constraints (ps):
+
+=================== ======== =============== ===========
+Figure              Frozen   After the patch After hold
+                                             repair
+=================== ======== =============== ===========
+setup, SS           -0.0     -0.0            -0.0
+hold, SS            +54.6    +50.6           +52.5
+setup, FF           +184.7   +184.7          +184.7
+hold, FF            +16.4    +1.8            +16.4
+=================== ======== =============== ===========
+
+The setup figure is the borrowing lockup latches', as in the frozen top. The
+patch cost hold at FF on the paths from the early-clocked west arbiter grant
+into the response value registers, whose old cones carried hold buffers; the
+repair added 19 buffers there and no frozen cell was resized. Setup lost
+nothing at either corner, so the script runs no setup repair.
+
+Not done
+--------
+
+* The cones are copied whole, so logic that the frozen cones share with them
+  is duplicated (316 gates where a hand edit of the read multiplexer would
+  take a few dozen). The copy was chosen because it follows the resynthesized
+  netlist gate for gate, which the sign-off equivalence check proves.
+* A mutant that copies the code's bits [11:8] into [15:12] is equivalent
+  under the sensor model, whose code carries its channel there, and survives
+  the bench. The two planted faults of the field (loaded at the start, loaded
+  by the flush) fail the bench.
