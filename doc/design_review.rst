@@ -341,3 +341,90 @@ Grid and repeater review
      - note
      - Left to the run records of the routed top.
      - open
+
+Review of release 1.1
+---------------------
+
+These findings were raised on the hand-off of release 1.1 and are fixed in
+release 1.2, beside its ECO (*ECO: channel of the captured sensor code*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 29 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - The hand-off SDCs source an installed file of the sign-off tool and the
+       slice's budget file by its repository path, so chip integration can't
+       load them in its own timer.
+     - high
+     - Each level's and mode's SDC is written from the committed constraints
+       on the handed-over database with every budget row, port list and
+       reference register written out (``flow/scripts/handoff_sdc.tcl``).
+     - ``make handoff-sdc-check``: worst slack through every port equal
+       within 1 ps at SS and FF in each mode; fails on a hand-off SDC with
+       one input delay 5 ps off
+     - fixed; 10 of 10 sessions within 0.65 ps on the release 1.1 databases
+   * - F2
+     - The top view's clock-to-output arcs read early against flat timing
+       (``scan_out`` 38 to 80 ps at SS).
+     - high
+     - The comparison read the tables without the pin's own capacitance,
+       which the views carry; timed as a design reads them they were early
+       only on the clock pin's lumped net (11 ps), slice inputs with long
+       wires (4.1 ps) and ``rst_n``'s bound (461 ps). The hand-off views cut
+       each input's early capacitance to the cells behind the pin, carry
+       ``rst_n``'s latency credit and come in both modes.
+     - ``make view-arcs`` on the hand-off, both levels, both modes, SS, TT
+       and FF, fails an edge over 3 ps optimistic (*Timing views as the
+       design reads them*)
+     - fixed; top 0 and slice 0 of 30,546 and 203,064 edges over 3 ps on the ECO trial's hand-off
+   * - F3
+     - The top's setup at SS reads 0.0 ps at the borrowing lockup latches,
+       which says nothing about margin.
+     - medium
+     - ``make setup-margin`` gives the worst end of each kind and the
+       latches' borrow; the README and the whole-run record give them.
+     - *Whole sign-off*
+     - fixed; +63.8 ps at a register end at 5aa191b, borrow up to 103.0 ps
+   * - F4
+     - Scan capture (``test_mode`` high, ``scan_en`` low, ``clk`` at
+       100 MHz) is timed in no mode, though the clock mux then clocks the
+       ``sample_clk`` registers and the sensor from ``clk``.
+     - high
+     - The ECO top's sign-off times a ``capture`` mode at SS and FF
+       (``constraints/llc_cluster_capture.sdc``). The slice's clock structure
+       in capture equals that of ``func``: ``test_mode`` reaches only the test
+       enables of its 16 clock gates, held open as in shift, and it has no
+       clock mux.
+     - sign-off of ``llc_cluster_eco`` (slack, clocks, sdc, crossings in
+       ``capture``)
+     - fixed; capture passes at SS and FF in the ECO trial (slack 48 of 48)
+   * - F5
+     - The flat report lists the slice alone at -1.9 ps at SS, unjudged,
+       above a passing verdict, while the slice's sign-off reads +18.3 ps.
+     - medium
+     - The gap is split in full (*Slice budgets from the routed top*): 5.3 ps
+       from the reference register chosen before the parasitics were read,
+       2.4 ps of extraction, 29.1 ps from the flat timer's capture of output
+       delays at the reference's early arrival with shared-path credit. The
+       session reads the parasitics first, and the report says why its rows
+       are not judged.
+     - ``make flat-timing``; fails when a slice session gives no reference
+       or worst ends
+     - fixed
+   * - F6
+     - A picture target given ``THREADS`` on make's command line rebuilt the
+       slice's layout stages in a release build folder.
+     - medium
+     - Each level's thread count is an ``override`` in the Makefile, so a
+       command-line ``THREADS`` reaches pictures and studies only and never a
+       stage stamp.
+     - ``make build/llc_slice/place.stamp THREADS=2`` leaves the stamp
+       unchanged
+     - fixed
