@@ -10,7 +10,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top ir-map-top \
         model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation clock-groups \
-        eco-source eco-synth eco-top signoff-eco setup-margin handoff-views-slice handoff-sdc handoff-sdc-check FORCE
+        eco-source eco-synth eco-top signoff-eco signoff-tops setup-margin handoff-views-slice handoff-sdc handoff-sdc-check FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -297,18 +297,19 @@ ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 
 # whole sign-off: every level from the sources to GDS, the command at each level, then the project's own
 # checks. Each run writes its figures to runs/signoff.csv, which is committed, and the next whole run
-# is held to them. With make -j2 the slice's run goes alongside the top's layout and the ECO, and the
-# runs of the frozen top and the ECO top follow it side by side, since each top takes its power and its
-# verdict from it. The project's own checks judge the ECO top, which is the one handed over. Every step
-# runs, and the target fails at the end if any step failed.
+# is held to them. With make -j2 the slice's run goes alongside the top's layout and the ECO. The runs of
+# the ECO top and the frozen top follow it one after the other, since each top takes its power and its
+# verdict from it: side by side at 7 jobs each, their first checks took 46 of the machine's 47 GB and one
+# run was killed for memory. The project's own checks judge the ECO top, which is the one handed over.
+# Every step runs, and the target fails at the end if any step failed.
 OWN_CHECKS = flat-timing check-top sensor-drop keepout-top scan-shift-slice scan-shift-top four-state \
     four-state-netlist slvt-slice slvt-top outline-top equiv-top check-slice
 SIGNOFF_JOBS ?= 4
 # The slice's run goes beside the top's layout. Each top's DRC deck runs on about 950 windows of about
-# 80 s each, so the two top runs share the machine's cores.
-SLICE_SIGNOFF_JOBS ?= 6
-TOP_SIGNOFF_JOBS ?= 7
-ECO_SIGNOFF_JOBS ?= 7
+# 80 s each, so a top run alone takes 14 of the 15 cores.
+SLICE_SIGNOFF_JOBS ?= 8
+TOP_SIGNOFF_JOBS ?= 14
+ECO_SIGNOFF_JOBS ?= 14
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 
 signoff-slice: final-slice views-slice
@@ -317,15 +318,28 @@ signoff-slice: final-slice views-slice
 	$(SIGNOFF) run signoff/llc_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_slice || \
 	    echo "sign-off llc_slice" >> $(SIGNOFF_FAILED)
 
-signoff-top: final-top signoff-slice
+define signoff_top_run
 	$(SIGNOFF) run signoff/llc_cluster.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_cluster || \
 	    echo "sign-off llc_cluster" >> $(SIGNOFF_FAILED)
+endef
 
-signoff-eco: eco-top signoff-slice
+define signoff_eco_run
 	$(SIGNOFF) run signoff/llc_cluster_eco.toml -j $(ECO_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_cluster_eco || \
 	    echo "sign-off llc_cluster_eco" >> $(SIGNOFF_FAILED)
+endef
 
-signoff: signoff-top signoff-eco
+signoff-top: final-top signoff-slice
+	$(signoff_top_run)
+
+signoff-eco: eco-top signoff-slice
+	$(signoff_eco_run)
+
+# both tops, one run after the other in one recipe, the handed-over ECO top first
+signoff-tops: final-top eco-top signoff-slice
+	$(signoff_eco_run)
+	$(signoff_top_run)
+
+signoff: signoff-tops
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || echo "own check $$check" >> $(SIGNOFF_FAILED); done
 	$(MAKE) handoff || echo "handoff" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
