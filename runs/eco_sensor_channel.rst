@@ -112,10 +112,14 @@ layers change where the new cells take the place of fillers and decaps.
 Result
 ------
 
-The ECO stage of the clean run of 075b2d0 (*Whole sign-off*) took 2 min
-05 s at 8 threads (07:20:09 to 07:22:14) and matched the plan in every
-figure; its DEF compared equal to that of the trial, and the frozen top it
-started from compared equal to that of release 1.1. From its log::
+The ECO stage of the clean run of eb70978 (*Whole sign-off*, section Clean
+checkout, commit eb70978) took 2 min 32 s at 8 threads (11:59:48 to
+12:02:20) and matched the plan in every figure, as it had in the clean run
+of 075b2d0 (2 min 05 s), whose DEF compared equal to that of the trial. The
+frozen top it started from is release 1.1's, rebuilt from the same files.
+The ECO top's whole run passed with every frozen-check figure at its goal:
+cells added 339, removed 39, resized 0, moved 0, nets rerouted 992, and no
+change to ports, pins, pin order, outline or the clock tree. From its log::
 
     eco: cones: 316 gates, 0 tie cells, 187 leaves, 16 registers rewired, 4 new registers
     eco: dead gates removed: 39, nets removed: 39

@@ -7,6 +7,96 @@ power, and then through the project checks. The SRAM views are typical only,
 so every slack on a path through an SRAM, and every power and IR figure, is an
 estimate.
 
+Clean checkout, commit eb70978
+------------------------------
+
+``make -j2 signoff`` ran in a fresh clone of eb70978 with an empty
+``build/``, on 15 cores and 47 GB, from 11:40:21 to 15:22:29 on 2026-12-22
+(3 h 42 min), and exited 0: SIGNOFF PASS at ``llc_slice``,
+``llc_cluster_eco`` and ``llc_cluster``, every own check passed and the
+hand-off was written (58 files). It is the whole run of release 1.2: the
+slice and the frozen top of release 1.1, rebuilt from the same files, and
+the ECO top on the frozen top (*ECO: channel of the captured sensor code*).
+
+================================== ================ ================
+Part                               Start            End
+================================== ================ ================
+slice, synthesis to GDS and views  11:40:21         11:44:22
+top, synthesis to GDS (8 threads)  11:40:21         11:59:46
+ECO synthesis and patch            11:40:21         11:41:14
+ECO stage and GDS (8 threads)      11:59:48         12:04:19
+slice whole run (8 jobs)           11:44:34         12:13:38
+ECO top whole run (14 jobs)        12:13:38         13:31:25
+frozen top whole run (14 jobs)     13:31:25         15:12:56
+own checks and hand-off            15:12:56         15:22:29
+================================== ================ ================
+
+Memory in use, sampled every 20 s, peaked at 30.2 GB at 12:21:23, in the
+ECO top's first checks with nothing else running. The two top runs went one
+after the other (eb70978): in the run of 075b2d0 below they went side by
+side at 7 jobs each and their first checks took 46 of the 47 GB, and one
+was killed for memory. The ECO top's drc took 4,479 s on 951 of the die's
+4,753 windows.
+
+The runs ended::
+
+    SIGNOFF PASS llc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS llc_cluster_eco: 30 passed; not applicable: lock, antenna, rebuilt, record
+    SIGNOFF PASS llc_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The slice's and the frozen top's figures in ``runs/signoff.csv`` came out
+unchanged against release 1.1's; the ECO top's were written for the first
+time. MD5 of the final DEFs, for comparison with a later rebuild:
+slice 8f45c49e9e1304ae1c9d8a2457443831, frozen top
+2f74f84ff485795b01f40a39de21575f, ECO top a39f7f287f7f594ef7b607e4241934d0.
+
+================ ================================= =================================
+Check            ``llc_cluster_eco``               ``llc_cluster`` (frozen)
+================ ================================= =================================
+setup at SS      0.0 ps at the borrowing lockup    as at 5aa191b (figures in
+                 latches; worst flip-flop end      ``runs/signoff.csv`` unchanged)
+                 +36.0 ps, macro end +97.9 ps,
+                 output +148.3 ps; 7 of 16
+                 latches borrow, at most 104.3 ps
+hold at FF       +15.4 ps (func), +15.3 ps (shift  +15.5 ps (functional), +15.4 ps
+                 and capture)                      (shift)
+capture mode     setup +4,340.2 ps at SS, hold     not configured (frozen scripts)
+                 +15.3 ps at FF
+port skew at SS  48.9 ps (at most 55.5 ps)         48.8 ps
+static drop      VDD 1.412%, VSS 1.405%, sensor    as at 5aa191b
+                 2.63 and 1.69 mV
+power at TT      478.7 mW                          478.7 mW
+frozen check     added 339, removed 39, resized    not configured
+                 0, moved 0, nets rerouted 992
+faults           2 of 2 planted faults caught      none configured
+drc              0 markers beyond the stock rules  0 markers beyond the stock rules
+================ ================================= =================================
+
+Every project check passed on the ECO top: ``FLAT TIMING PASS`` (every flat
+path meets, setup 0.0 ps at the latches at SS and hold +10.3 ps at FF;
+closest crossing the request data at 860.3 ps against 889 ps; request data
+77.1 ps at FF against its least delay of 50 ps; slice insertion 207.1 to
+207.3 ps), the top floorplan, sensor drop, keep-out, scan shift (16 chains,
+8,628 cycles at the top; 2 chains, 7,714 cycles in the slice), four-state on
+RTL and netlist, SLVT 0%, outline and top equivalence. The hand-off's
+``HANDOFF SDC PASS``: 10 of 10 sessions within 1.0 ps. ``make view-arcs``
+was not run on this hand-off for lack of time; its last figures are those of
+the trial hand-off in *Timing views against flat timing as read*.
+
+Clean checkout, commit 075b2d0
+------------------------------
+
+``make -j2 signoff`` of 075b2d0 built every level from 07:01:50 and passed
+the slice's run (27 checks, 07:28:48 to 08:03:37, after a restart: a
+sign-off process of an aborted start had outlived it and emptied the
+slice's output folder). The frozen top's and the ECO top's runs then went
+side by side at 7 jobs each; their first checks took 46 of the 47 GB and
+the ECO top's run was killed for memory at about 08:35. The frozen top's run
+was stopped at 09:16 and the ECO top's run started again alone at 09:17; it
+had passed 25 checks and was in drc when the machine was shut down at about
+10:30. No verdict of the tops came of this run; eb70978 makes the top runs
+go one after the other.
+
 Clean checkout, commit 5aa191b
 ------------------------------
 
