@@ -237,6 +237,24 @@ beside this table.
      - as the whole run
      - as the whole run
      - 43,274 and 464,150 die
+   * - ``whole_signoff`` (all three, eb70978, clean clone)
+     - slice, frozen top, ECO top
+     - whole sign-off: slice PASS (27), ECO top PASS (30), frozen top PASS (28); every project check passes on the ECO top, hand-off SDC check 10 of 10
+     - slice +18.3, tops 0.0 (at the latches); ECO top's worst flip-flop end +36.0
+     - 0
+     - slice +9.9, ECO top +15.3, frozen top +15.5
+     - not recorded
+     - 0 (router); drc passed at every level
+     - 43,274 and 464,150 die
+   * - ``release_1_2`` (eb70978, clean clone, not tagged)
+     - slice, ECO top
+     - ``signoff run --release``: slice PASS (28 passed); ECO top and frozen top as in the record
+     - as the whole run
+     - 0
+     - as the whole run
+     - as the whole run
+     - as the whole run
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level
