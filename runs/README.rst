@@ -248,7 +248,7 @@ beside this table.
      - 43,274 and 464,150 die
    * - ``release_1_2`` (eb70978, clean clone, not tagged)
      - slice, ECO top
-     - ``signoff run --release``: slice PASS (28 passed); ECO top and frozen top as in the record
+     - ``signoff run --release``: slice PASS (28 passed), ECO top PASS (31 passed); frozen top not run
      - as the whole run
      - 0
      - as the whole run

@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 is to be the ECO top of *ECO: channel of the captured sensor
 code* with the slice and the frozen top of release 1.1. It is not tagged:
-the release runs of the two tops have not all run.
+the frozen top's release run has not run.
 
 Runs
 ----
@@ -18,7 +18,7 @@ Run                                          Start    End      Verdict
 ============================================ ======== ======== ===========================
 ``make -j2 signoff`` with the hand-off       11:40:21 15:22:29 exit 0, every check passed
 ``signoff run --release``, slice (6 jobs)    14:16:38 14:57:16 SIGNOFF PASS, 28 passed
-``signoff run --release``, ECO top (14 jobs) 15:30:20 see below
+``signoff run --release``, ECO top (14 jobs) 15:30:20 16:59:08 SIGNOFF PASS, 31 passed
 ``signoff run --release``, frozen top        not run
 ============================================ ======== ======== ===========================
 
@@ -33,10 +33,17 @@ by side ran out of memory. The four top runs of a release therefore take six
 to seven hours of the machine, and the frozen top's release run did not fit
 in the time left.
 
+The ECO top's release run ended::
+
+    SIGNOFF PASS llc_cluster_eco: 31 passed; not applicable: lock, antenna, rebuilt
+
+Against its whole run it adds the record check (18 of 18 items within 2% of
+``runs/signoff.csv``); its drc took 5,157 s on the same 951 windows, and its
+2 planted faults were caught again. Memory peaked at 30.6 GB.
+
 Left to do
 ----------
 
-* ``signoff run --release`` on ``llc_cluster`` (and on ``llc_cluster_eco``
-  if its run below did not end with SIGNOFF PASS);
+* ``signoff run --release`` on ``llc_cluster``;
 * ``make view-arcs`` on the release hand-off;
 * the release lines of the README and the integration notes, and the tag.
