@@ -25,10 +25,10 @@ EQUIV_SLICE_NETLIST ?= $(slice_DIR)/scan.v
 equiv-slice: $(EQUIV_SLICE_NETLIST)
 	$(call equivalence,llc_slice,$(slice_DIR),$<,$(SLICE_RTL),$(EQUIV_CELL_LIBS) $(EQUIV_MACRO_LIBS))
 
-# the synthesized top of the ECO's patched RTL, with the slices compared at their pins
-EQUIV_TOP_NETLIST ?= $(ECO_DIR)/synth.v
+# the synthesized top, with the slices compared at their pins
+EQUIV_TOP_NETLIST ?= $(top_DIR)/synth.v
 equiv-top: $(EQUIV_TOP_NETLIST)
-	$(call equivalence,llc_cluster,$(ECO_DIR),$<,$(ECO_RTL),$(EQUIV_CELL_LIBS) $(top_SYNTH_INPUTS),--blackbox llc_slice,--several-clocks)
+	$(call equivalence,llc_cluster,$(top_DIR),$<,$(TOP_RTL),$(EQUIV_CELL_LIBS) $(top_SYNTH_INPUTS),--blackbox llc_slice,--several-clocks)
 
 # four-state simulation from an unknown start
 .PHONY: four-state four-state-netlist
@@ -37,7 +37,7 @@ KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS = $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
     asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 MACRO_MODELS = $(sort $(wildcard models/*.v models/*.sv))
-FOUR_STATE_RTL ?= $(ECO_RTL)
+FOUR_STATE_RTL ?= $(TOP_RTL)
 FOUR_STATE_DIR = $(BUILD)/four_state
 SIM_WORDS = --timescale 1ns/1ps -nospecify
 
@@ -61,18 +61,18 @@ $(call simulate,$(FOUR_STATE_DIR)/$(1).f,four_state_tb,$(SIM_WORDS)) > $(FOUR_ST
     grep -q '^FOUR-STATE PASS' $(FOUR_STATE_DIR)/$(1).log && exit $$status || exit 1
 endef
 
-four-state: $(ECO_SRC)/patched $(MACRO_MODELS) checks/four_state_tb.sv
+four-state: $(FOUR_STATE_RTL) $(MACRO_MODELS) checks/four_state_tb.sv
 	$(call run_four_state,rtl,$(FOUR_STATE_RTL) $(MACRO_MODELS) $(KIT_MODELS))
 
-four-state-netlist: $(ECO_DIR)/synth.v $(slice_DIR)/synth.v $(MACRO_MODELS) $(OTHER_VT_MODELS) checks/four_state_tb.sv
-	$(call run_four_state,netlist,$(ECO_DIR)/synth.v $(slice_DIR)/synth.v $(MACRO_MODELS) $(KIT_MODELS) $(OTHER_VT_MODELS))
+four-state-netlist: $(top_DIR)/synth.v $(slice_DIR)/synth.v $(MACRO_MODELS) $(OTHER_VT_MODELS) checks/four_state_tb.sv
+	$(call run_four_state,netlist,$(top_DIR)/synth.v $(slice_DIR)/synth.v $(MACRO_MODELS) $(KIT_MODELS) $(OTHER_VT_MODELS))
 
 # scan shift through every chain of a placed netlist
 .PHONY: scan-shift-slice scan-shift-top
 
 SCAN_SHIFT_DIR = $(BUILD)/scan_shift
 SCAN_SLICE_NETLISTS ?= $(slice_DIR)/place.v
-SCAN_TOP_NETLISTS ?= $(ECO_TOP_DIR)/final.v $(slice_DIR)/views/llc_slice.v
+SCAN_TOP_NETLISTS ?= $(top_DIR)/final.v $(slice_DIR)/views/llc_slice.v
 
 # scan_shift NAME TOP NETLISTS: the chains are traced in the netlist, then shifted in the simulator
 define scan_shift
