@@ -9,8 +9,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 .PHONY: all ci signoff signoff-slice signoff-top synth-slice floorplan-slice place-slice synth-top floorplan-top place-top \
         global-place-slice check-slice early-slice cts-slice global-route-slice route-slice final-slice \
         views-slice image-slice cts-top global-route-top route-top final-top keepout-top image-top ir-map-top \
-        model bench ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation clock-groups \
-        eco-source eco-synth eco-top signoff-eco signoff-tops setup-margin handoff-views-slice handoff-sdc handoff-sdc-check FORCE
+        model bench unit ci-function ci-flow views-top spef-slice handoff flat-sessions budgets spine-delay slack-correlation clock-groups \
+        setup-margin handoff-views-slice handoff-sdc handoff-sdc-check FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -167,9 +167,6 @@ $(top_DIR)/cts.stamp: $(TOP_CTS_HOOK)
 $(top_DIR)/place.stamp $(top_DIR)/cts.stamp $(top_DIR)/global_route.stamp: $(TOP_REPAIR_HOOK)
 $(top_DIR)/eco.stamp: $(TOP_ECO_HOOK) constraints/llc_cluster_eco.tcl
 
-# the top of this release: the routed top of release 1.1 changed by a functional ECO (eco/eco.mk)
-ECO_TOP_DIR = $(BUILD)/llc_cluster_eco
-
 # stream of the routed top, with the routed slice as a cell; the sensor has no layout and stays an empty abstract
 $(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/merge_gds.py
 	$(PYTHON) flow/scripts/merge_gds.py --def $(top_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -179,17 +176,17 @@ $(top_DIR)/final.gds: $(top_DIR)/final.odb $(slice_DIR)/final.gds flow/scripts/m
 # spine crossings and flow-to-sign-off slack of the routed top, read against a sign-off run's parasitics
 # and timing (SIGNOFF_OUT)
 TOP_STUDY_DIR = $(BUILD)/top_study
-spine-delay: $(ECO_TOP_DIR)/final.odb flow/scripts/spine_delay.tcl flow/scripts/spine_delay.py
+spine-delay: $(top_DIR)/final.odb flow/scripts/spine_delay.tcl flow/scripts/spine_delay.py
 	mkdir -p $(TOP_STUDY_DIR)
-	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(ECO_TOP_DIR)/final.odb LAYOUT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(top_DIR)/final.odb LAYOUT_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	    SPINE_DELAY=$(TOP_STUDY_DIR)/spine_runs.tsv $(call layout,$(TOP_STUDY_DIR)/spine_delay.log,flow/scripts/spine_delay.tcl)
 	$(PYTHON) flow/scripts/spine_delay.py $(TOP_STUDY_DIR)/spine_runs.tsv | tee $(TOP_STUDY_DIR)/spine_delay.txt
 
-slack-correlation: $(ECO_TOP_DIR)/final.odb flow/scripts/slack_correlation.tcl flow/scripts/slack_correlation.py
+slack-correlation: $(top_DIR)/final.odb flow/scripts/slack_correlation.tcl flow/scripts/slack_correlation.py
 	mkdir -p $(TOP_STUDY_DIR)
 	$(PYTHON) flow/scripts/slack_correlation.py --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
 	    --ends $(TOP_STUDY_DIR)/ends.txt
-	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(ECO_TOP_DIR)/final.odb ENDPOINTS=$(TOP_STUDY_DIR)/ends.txt \
+	STAGE_DIR=$(top_DIR) SDC=$(top_SDC) LAYOUT_DB=$(top_DIR)/final.odb ENDPOINTS=$(TOP_STUDY_DIR)/ends.txt \
 	    CORRELATION=$(TOP_STUDY_DIR)/flow_slack.tsv \
 	    $(call layout,$(TOP_STUDY_DIR)/slack_correlation.log,flow/scripts/slack_correlation.tcl)
 	$(PYTHON) flow/scripts/slack_correlation.py --signoff $(SIGNOFF_OUT)/timing/func/SS/sta.tsv \
@@ -203,7 +200,7 @@ setup-margin:
 # clock arrival of the top's early, late and common register groups at SS and FF, on the views' extraction
 clock-groups: $(top_VIEWS) flow/scripts/clock_groups.tcl
 	for corner in SS FF; do \
-	    STAGE_DIR=$(ECO_TOP_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$$corner SDC=$(top_VIEWS_SDC) \
+	    STAGE_DIR=$(top_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$$corner SDC=$(top_VIEWS_SDC) \
 	        CLOCK_GROUPS=$(top_VIEWS_DIR)/clock_groups_$$corner.txt \
 	        $(call layout,$(top_VIEWS_DIR)/clock_groups_$$corner.log,flow/scripts/clock_groups.tcl) && \
 	    $(call layout_log_check,$(top_VIEWS_DIR)/clock_groups_$$corner.log) && \
@@ -241,21 +238,20 @@ final-top: $(top_DIR)/final.odb $(top_DIR)/final.gds
 
 # signal wires clear of the sensor keep-out but for the sensor's own nets in their corridor, on the
 # handed-over top
-KEEPOUT_TOP_DIR ?= $(ECO_TOP_DIR)
-keepout-top: $(KEEPOUT_TOP_DIR)/final.odb flow/top/check_keepout.py
-	$(PYTHON) flow/top/check_keepout.py --def $(KEEPOUT_TOP_DIR)/final.def --lef $(EXTRA_LEFS_top)
+keepout-top: $(top_DIR)/final.odb flow/top/check_keepout.py
+	$(PYTHON) flow/top/check_keepout.py --def $(top_DIR)/final.def --lef $(EXTRA_LEFS_top)
 
 # picture of the routed top for the documents, about 800 pixels wide
-image-top: $(ECO_TOP_DIR)/final.odb flow/scripts/layout_image.tcl
+image-top: $(top_DIR)/final.odb flow/scripts/layout_image.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_TOP_DIR)/final.def LAYOUT_IMAGE=doc/images/llc_cluster.png LAYOUT_RESOLUTION=1.2 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(top_DIR)/final.def LAYOUT_IMAGE=doc/images/llc_cluster.png LAYOUT_RESOLUTION=1.2 \
 	    LAYOUT_LEFS="$(slice_DIR)/views/llc_slice.lef $(EXTRA_LEFS_top)" \
-	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(ECO_TOP_DIR)/final_image.log 2>&1
+	    $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/layout_image.tcl > $(top_DIR)/final_image.log 2>&1
 
 # drop map of one core rail of the top, from the IR report of a sign-off run
 IR_MAP_NET ?= VDD
 ir-map-top:
-	$(PYTHON) flow/scripts/ir_map.py --voltage $(SIGNOFF_OUT)/ir/$(IR_MAP_NET).voltage.csv --def $(ECO_TOP_DIR)/final.def \
+	$(PYTHON) flow/scripts/ir_map.py --voltage $(SIGNOFF_OUT)/ir/$(IR_MAP_NET).voltage.csv --def $(top_DIR)/final.def \
 	    --lef $(slice_DIR)/views/llc_slice.lef $(EXTRA_LEFS_top) --supply $(if $(filter VSS,$(IR_MAP_NET)),0,0.7) \
 	    --scale-mv 14 --out doc/images/llc_cluster_ir_$(shell echo $(IR_MAP_NET) | tr A-Z a-z).png
 
@@ -273,6 +269,23 @@ model:
 bench:
 	$(SIGNOFF) run signoff/llc_cluster.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# unit benches of the reuse predictor and of the sensor interface with the sensor's model; each passes
+# only on its pass line and a clean exit
+UNIT_DIR = $(BUILD)/unit
+unit_files_reuse_predictor = rtl/common/llc_pkg.sv rtl/common/sram_256x32.sv models/fakeram7_256x32.v \
+    rtl/slice/counter_step.sv rtl/slice/reuse_predictor.sv
+unit_files_sensor_interface = rtl/top/sensor_interface.sv models/thermal_voltage_sensor.sv
+unit_pass_reuse_predictor = ^BENCH PASS
+unit_pass_sensor_interface = ^PASS sensor interface
+
+unit-%: tb/unit/%_tb.sv
+	mkdir -p $(UNIT_DIR)
+	printf '%s\n' $(unit_files_$*) $< > $(UNIT_DIR)/$*.f
+	$(call simulate,$(UNIT_DIR)/$*.f,$*_tb,) > $(UNIT_DIR)/$*.log 2>&1; status=$$?; tail -3 $(UNIT_DIR)/$*.log; \
+	    grep -q '$(unit_pass_$*)' $(UNIT_DIR)/$*.log && exit $$status || exit 1
+
+unit: unit-reuse_predictor unit-sensor_interface
+
 # slice port budgets, written into the budget document and the slice's sign-off limits
 budgets: constraints/llc_slice_budgets.tcl flow/scripts/port_budgets.py
 	$(PYTHON) flow/scripts/port_budgets.py
@@ -282,11 +295,9 @@ budgets: constraints/llc_slice_budgets.tcl flow/scripts/port_budgets.py
 ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 
-ci-function:
+ci-function: unit
 	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_slice_function
 	$(SIGNOFF) run signoff/llc_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster_function
-	$(MAKE) eco-source
-	$(SIGNOFF) run signoff/llc_cluster_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_function
 
 ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 	$(PYTHON) flow/scripts/port_budgets.py --check
@@ -297,11 +308,9 @@ ci-flow: $(slice_DIR)/scan.odb $(top_DIR)/synth.v equiv-slice
 
 # whole sign-off: every level from the sources to GDS, the command at each level, then the project's own
 # checks. Each run writes its figures to runs/signoff.csv, which is committed, and the next whole run
-# is held to them. With make -j2 the slice's run goes alongside the top's layout and the ECO. The runs of
-# the ECO top and the frozen top follow it one after the other, since each top takes its power and its
-# verdict from it: side by side at 7 jobs each, their first checks took 46 of the machine's 47 GB and one
-# run was killed for memory. The project's own checks judge the ECO top, which is the one handed over.
-# Every step runs, and the target fails at the end if any step failed.
+# is held to them. With make -j2 the slice's run goes alongside the top's layout, and the top's run
+# follows it, since the top takes its power and its verdict from it. Every step runs, and the target
+# fails at the end if any step failed.
 OWN_CHECKS = flat-timing check-top sensor-drop keepout-top scan-shift-slice scan-shift-top four-state \
     four-state-netlist slvt-slice slvt-top outline-top equiv-top check-slice
 SIGNOFF_JOBS ?= 4
@@ -309,7 +318,6 @@ SIGNOFF_JOBS ?= 4
 # 80 s each, so a top run alone takes 14 of the 15 cores.
 SLICE_SIGNOFF_JOBS ?= 8
 TOP_SIGNOFF_JOBS ?= 14
-ECO_SIGNOFF_JOBS ?= 14
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 
 signoff-slice: final-slice views-slice
@@ -318,28 +326,11 @@ signoff-slice: final-slice views-slice
 	$(SIGNOFF) run signoff/llc_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_slice || \
 	    echo "sign-off llc_slice" >> $(SIGNOFF_FAILED)
 
-define signoff_top_run
+signoff-top: final-top signoff-slice
 	$(SIGNOFF) run signoff/llc_cluster.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_cluster || \
 	    echo "sign-off llc_cluster" >> $(SIGNOFF_FAILED)
-endef
 
-define signoff_eco_run
-	$(SIGNOFF) run signoff/llc_cluster_eco.toml -j $(ECO_SIGNOFF_JOBS) --record --out $(BUILD)/signoff/llc_cluster_eco || \
-	    echo "sign-off llc_cluster_eco" >> $(SIGNOFF_FAILED)
-endef
-
-signoff-top: final-top signoff-slice
-	$(signoff_top_run)
-
-signoff-eco: eco-top signoff-slice
-	$(signoff_eco_run)
-
-# both tops, one run after the other in one recipe, the handed-over ECO top first
-signoff-tops: final-top eco-top signoff-slice
-	$(signoff_eco_run)
-	$(signoff_top_run)
-
-signoff: signoff-tops
+signoff: signoff-top
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || echo "own check $$check" >> $(SIGNOFF_FAILED); done
 	$(MAKE) handoff || echo "handoff" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
@@ -362,27 +353,27 @@ slice_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(slice_DIR)/views/llc_slice_$(co
 spef-slice: $(slice_SPEFS)
 
 # top views: abstract and netlist, then the parasitics and the timing view of each corner, one session each,
-# of the handed-over top
-top_VIEWS_DIR = $(BUILD)/llc_cluster_eco_views
+# of the routed top
+top_VIEWS_DIR = $(BUILD)/llc_cluster_views
 $(top_VIEWS_DIR)/%: override THREADS = $(VIEW_THREADS)
 top_VIEWS_SDC = constraints/llc_cluster_views.sdc
 top_VIEWS = $(addprefix $(top_VIEWS_DIR)/llc_cluster,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib _shift_$(corner).lib))
 SENSOR_VIEWS = views/thermal_voltage_sensor.lef $(foreach corner,$(VIEW_CORNERS),views/thermal_voltage_sensor_$(corner).lib)
-top_view_corner = LAYOUT_DB=$(ECO_TOP_DIR)/final.odb SPEF_CORNER=$(1) SPEF=$(top_VIEWS_DIR)/llc_cluster_$(2).spef \
+top_view_corner = LAYOUT_DB=$(top_DIR)/final.odb SPEF_CORNER=$(1) SPEF=$(top_VIEWS_DIR)/llc_cluster_$(2).spef \
     $(call layout,$(top_VIEWS_DIR)/extract_$(2).log,flow/scripts/extract_corner.tcl) && \
     $(call layout_log_check,$(top_VIEWS_DIR)/extract_$(2).log) && \
     $(call top_timing_view,$(1),func) && $(call top_timing_view,$(1),shift)
-top_timing_view = STAGE_DIR=$(ECO_TOP_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) SDC=$(top_VIEWS_SDC) \
+top_timing_view = STAGE_DIR=$(top_DIR) VIEWS_DIR=$(top_VIEWS_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) SDC=$(top_VIEWS_SDC) \
     $(call layout,$(top_VIEWS_DIR)/timing_model_$(2)_$(1).log,flow/top/timing_model.tcl) && \
     $(call layout_log_check,$(top_VIEWS_DIR)/timing_model_$(2)_$(1).log)
 
 $(top_VIEWS_DIR)/views.stamp: flow/top/abstract.tcl flow/top/timing_model.tcl flow/top/views.tcl flow/scripts/extract_corner.tcl \
-        flow/scripts/timing_view.tcl $(top_COMMON) $(top_SDC) constraints/llc_cluster_shift.sdc $(top_VIEWS_SDC) $(ECO_TOP_DIR)/final.odb \
+        flow/scripts/timing_view.tcl $(top_COMMON) $(top_SDC) constraints/llc_cluster_shift.sdc $(top_VIEWS_SDC) $(top_DIR)/final.odb \
         $(slice_VIEWS) $(SENSOR_VIEWS) FORCE
 	$(call stamp,$(PNR) $(THREADS))
 
 $(top_VIEWS) &: $(top_VIEWS_DIR)/views.stamp
-	STAGE_DIR=$(ECO_TOP_DIR) VIEWS_DIR=$(top_VIEWS_DIR) $(call layout,$(top_VIEWS_DIR)/abstract.log,flow/top/abstract.tcl)
+	STAGE_DIR=$(top_DIR) VIEWS_DIR=$(top_VIEWS_DIR) $(call layout,$(top_VIEWS_DIR)/abstract.log,flow/top/abstract.tcl)
 	$(call layout_log_check,$(top_VIEWS_DIR)/abstract.log)
 	$(call top_view_corner,SS,ss)
 	$(call top_view_corner,TT,tt)
@@ -400,8 +391,8 @@ slice_HANDOFF_DB = $(slice_DIR)/final.odb
 slice_HANDOFF_RUN = $(BUILD)/signoff/llc_slice
 slice_HANDOFF_MODES = func shift
 slice_HANDOFF_INPUTS =
-top_HANDOFF_DB = $(ECO_TOP_DIR)/final.odb
-top_HANDOFF_RUN = $(BUILD)/signoff/llc_cluster_eco
+top_HANDOFF_DB = $(top_DIR)/final.odb
+top_HANDOFF_RUN = $(BUILD)/signoff/llc_cluster
 top_HANDOFF_MODES = func shift capture
 top_HANDOFF_INPUTS = $(slice_VIEWS) $(SENSOR_VIEWS)
 level_design = $(if $(filter top,$(1)),llc_cluster,llc_slice)
@@ -455,7 +446,7 @@ handoff-sdc-check: $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK_D
 level_handoff = final-$(1):$($(1)_DIR)/final.odb:$(2)/$(2).odb final-$(1):$($(1)_DIR)/final.gds:$(2)/$(2).gds \
     $(foreach mode,$($(1)_HANDOFF_MODES),handoff-sdc:$(HANDOFF_SDC_DIR)/$(2)_$(mode).sdc:$(2)/$(2)_$(mode).sdc)
 HANDOFF_FILES = $(call level_handoff,slice,llc_slice) \
-    eco-top:$(ECO_TOP_DIR)/final.odb:llc_cluster/llc_cluster.odb eco-top:$(ECO_TOP_DIR)/final.gds:llc_cluster/llc_cluster.gds \
+    final-top:$(top_DIR)/final.odb:llc_cluster/llc_cluster.odb final-top:$(top_DIR)/final.gds:llc_cluster/llc_cluster.gds \
     $(foreach mode,$(top_HANDOFF_MODES),handoff-sdc:$(HANDOFF_SDC_DIR)/llc_cluster_$(mode).sdc:llc_cluster/llc_cluster_$(mode).sdc) \
     $(foreach view,.lef .v,views-slice:$(slice_DIR)/views/llc_slice$(view):llc_slice/llc_slice$(view)) \
     $(foreach view,$(slice_HANDOFF_VIEWS),handoff-views-slice:$(view):llc_slice/$(notdir $(view))) \
@@ -471,7 +462,7 @@ HANDOFF_FILES = $(call level_handoff,slice,llc_slice) \
 
 # The flat timing report goes with the views whatever its verdict, which the manifest repeats; its own
 # target fails the sign-off where it misses.
-handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.gds $(slice_VIEWS) $(slice_HANDOFF_VIEWS) \
+handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(top_DIR)/final.odb $(top_DIR)/final.gds $(slice_VIEWS) $(slice_HANDOFF_VIEWS) \
         $(slice_SPEFS) $(top_VIEWS) $(HANDOFF_SDC_FILES) handoff-sdc-check flat-sessions flow/scripts/handoff.py
 	rm -f $(FLAT_DIR)/flat_timing.txt
 	-$(MAKE) flat-timing
@@ -479,6 +470,5 @@ handoff: $(slice_DIR)/final.odb $(slice_DIR)/final.gds $(ECO_TOP_DIR)/final.odb 
 	$(PYTHON) flow/scripts/handoff.py --out $(HANDOFF_DIR) --verdict $(FLAT_DIR)/flat_timing.txt \
 	    $(addprefix --entry ,$(HANDOFF_FILES))
 
-include eco/eco.mk
 include checks/checks.mk
 include tools/equiv.mk

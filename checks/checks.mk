@@ -1,8 +1,7 @@
 .PHONY: slvt-slice slvt-top outline-top flat-timing flat-estimate check-top sensor-drop view-arcs view-arcs-slice view-arcs-top
 
 # netlists written from a layout database
-LAYOUT_NETLISTS = $(slice_DIR)/scan.v $(slice_DIR)/place.v $(top_DIR)/scan.v $(top_DIR)/place.v $(top_DIR)/final.v \
-    $(ECO_TOP_DIR)/final.v
+LAYOUT_NETLISTS = $(slice_DIR)/scan.v $(slice_DIR)/place.v $(top_DIR)/scan.v $(top_DIR)/place.v $(top_DIR)/final.v
 $(LAYOUT_NETLISTS): %.v: %.odb flow/scripts/write_netlist.tcl
 	LAYOUT_DB=$< NETLIST=$@ $(call layout,$*_netlist.log,flow/scripts/write_netlist.tcl)
 
@@ -10,17 +9,17 @@ $(LAYOUT_NETLISTS): %.v: %.odb flow/scripts/write_netlist.tcl
 slvt-slice: $(slice_DIR)/place.odb
 	$(PYTHON) checks/slvt_share.py --def $(slice_DIR)/place.def
 
-# the handed-over top, after the ECO
-slvt-top: $(ECO_TOP_DIR)/final.odb
-	$(PYTHON) checks/slvt_share.py --def $(ECO_TOP_DIR)/final.def
+# the handed-over top
+slvt-top: $(top_DIR)/final.odb
+	$(PYTHON) checks/slvt_share.py --def $(top_DIR)/final.def
 
 # top outline, about 2:1
-outline-top: $(ECO_TOP_DIR)/final.odb
-	$(PYTHON) checks/outline_ratio.py --def $(ECO_TOP_DIR)/final.def --ratio 2.0 --tolerance 0.05
+outline-top: $(top_DIR)/final.odb
+	$(PYTHON) checks/outline_ratio.py --def $(top_DIR)/final.def --ratio 2.0 --tolerance 0.05
 
 # flat timing of the top with its slices as hierarchy, one mode and corner a session
 FLAT_DIR = $(BUILD)/flat_timing
-SIGNOFF_OUT ?= $(BUILD)/signoff/llc_cluster_eco
+SIGNOFF_OUT ?= $(BUILD)/signoff/llc_cluster
 FLAT_SLICE_NETLIST ?= $(slice_DIR)/views/llc_slice.v
 FLAT_SLICE_SPEF ?= $(slice_DIR)/views/llc_slice.spef
 FLAT_PARASITICS ?= extracted
@@ -29,7 +28,7 @@ FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimate/llc_cluster.v
 FLAT_TOP_SPEF ?= $(FLAT_DIR)/estimate/llc_cluster.spef
 FLAT_NOTES = --note "top parasitics estimated from $(FLAT_ESTIMATE_DB)"
 else
-# The routed top is read as sign-off wrote it out and extracted it, after the ECO stage. One set of
+# The routed top is read as sign-off wrote it out and extracted it. One set of
 # RC rules serves both corners.
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -77,10 +76,10 @@ flat-estimate: $(FLAT_DIR)/estimate/llc_cluster.v
 # floorplan of the top against the specification (sections Floorplan and Sensor integration): channels of
 # at most 12 um, partitions starting at 53%, a 5 um sensor keep-out, the sensor centre at 65% of the width.
 # The 4-point utilization tolerance and the 1 um placement tolerance are the team's own.
-# The handed-over top is checked by default; any stage of the frozen top can be checked too
-# (CHECK_TOP_DIR=build/llc_cluster CHECK_TOP_STAGE=place), and wires once it is routed.
+# The routed top is checked by default; any stage can be checked too (CHECK_TOP_STAGE=place), and
+# wires once it is routed.
 CHECK_TOP_STAGE ?= final
-CHECK_TOP_DIR ?= $(ECO_TOP_DIR)
+CHECK_TOP_DIR ?= $(top_DIR)
 CHECK_TOP_DB ?= $(CHECK_TOP_DIR)/$(CHECK_TOP_STAGE).odb
 CHECK_SLICE_DB ?= $(slice_DIR)/final.odb
 CHECK_SLICE_LEF ?= $(slice_DIR)/views/llc_slice.lef

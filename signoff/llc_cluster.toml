@@ -15,6 +15,13 @@ sdc = ["constraints/llc_cluster_func.sdc"]
 name = "shift"
 sdc = ["constraints/llc_cluster_shift.sdc"]
 
+# the capture cycle of a stuck-at pattern: the clock mux clocks the sample_clk registers and the sensor
+# from clk, which neither of the other modes times
+[[mode]]
+name = "capture"
+sdc = ["constraints/llc_cluster_capture.sdc"]
+corners = ["SS", "FF"]
+
 [[macro]]
 name = "llc_slice"
 lef = "build/llc_slice/views/llc_slice.lef"
@@ -59,3 +66,26 @@ reason = "the cluster reset is an outside pin, synchronized by two flops before 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on clk between each slice chain and the top's share, open while clk is low, so that the slice's later clock cannot race the top's first capture"
+
+# scan capture clock, the shift clock's period; the locked limits give none for this mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# every port in scan capture, as in shift
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# planted faults of the sensor interface
+[[fault]]
+patch = "tests/faults/sensor_channel_at_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sensor_channel_on_flush.patch"
+fails = "bench"

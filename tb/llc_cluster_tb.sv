@@ -127,6 +127,8 @@ module llc_cluster_tb;
   bit filler_active;
   logic [11:0] last_code;
   bit last_code_valid;
+  logic [3:0] status_channel;
+  bit status_channel_known;
   int done_windows;
 
   // order-free races
@@ -679,6 +681,8 @@ module llc_cluster_tb;
 
   task automatic main_reset(input int pulse);
     reset_released = 1'b0;
+    status_channel = '0;
+    status_channel_known = 1'b1;
     reset_request = pulse;
     while (!reset_released) begin
       @(posedge clk);
@@ -748,10 +752,12 @@ module llc_cluster_tb;
     logic [31:0] status;
     sensor_send(p, OP_CONFIG_READ, REG_SENSOR_STATUS, 0, id);
     sensor_wait(id, status);
-    if (status[16] || status[11:0] != 0 || (flush_pending && !status[18])) begin
-      fail($sformatf("sensor status %h after a reset: expected code and done clear%s", status,
+    if (status[16] || status[15:0] != 0 || (flush_pending && !status[18])) begin
+      fail($sformatf("sensor status %h after a reset: expected code, channel and done clear%s", status,
                      flush_pending ? " and flush pending" : ""));
     end
+    status_channel = '0;
+    status_channel_known = 1'b1;
   endtask
 
   // status read every cycle the port allows, until the conversions end
@@ -798,6 +804,22 @@ module llc_cluster_tb;
         if (status[16] && status[17]) begin
           fail($sformatf("sensor status %h: done and busy together", status));
         end
+
+        // Status [15:12] changes only on the capture edge, to the channel this bench started with.
+        // The sensor model puts the channel in code [11:8] too, so the code is no reference.
+        if (state == 1 && status[16]) begin
+          if (status[15:12] != channels[conversion]) begin
+            fail($sformatf("sensor done with status %h, expected channel %0d in [15:12]", status,
+                           channels[conversion]));
+          end
+          status_channel = channels[conversion];
+          status_channel_known = 1'b1;
+        end else if (status_channel_known && status[15:12] != status_channel) begin
+          fail($sformatf("sensor status %h: channel %0d in [15:12] should stand until the next capture",
+                         status, status_channel));
+          status_channel_known = 1'b0;
+        end
+
         case (state)
           0: begin
             if (status[17]) begin
@@ -856,6 +878,10 @@ module llc_cluster_tb;
     if (busy_id >= 0) begin
       sensor_echo(busy_id, 32'h100 | busy_channel);
     end
+    // a conversion left busy is captured later, unseen, unless a reset drops it first
+    if (stop_when_busy && state != 2) begin
+      status_channel_known = 1'b0;
+    end
     if (test_mode && state == 2) begin
       $display("INFO test mode: conversion on channel %0d done %0d cycles after busy", channel,
                done_cycle - busy_cycle);
@@ -910,6 +936,8 @@ module llc_cluster_tb;
       if (record[16]) begin
         repeat (20) @(posedge clk);
         sensor_cleared(p, 1'b1);
+      end else begin
+        status_channel_known = 1'b0;
       end
     end
     sensor_convert(p, record[3:0], record[8], record[7:4], 1'b0, 1'b0);
@@ -1255,6 +1283,8 @@ module llc_cluster_tb;
     filler_active = 1'b0;
     last_code = '0;
     last_code_valid = 1'b0;
+    status_channel = '0;
+    status_channel_known = 1'b1;
     done_windows = 0;
     barrier_done = -1;
     east_finished = 1'b0;

@@ -34,6 +34,7 @@ module config_decoder
   input  logic             sensor_start_taken,
   output logic             sensor_reset,
   input  logic [11:0]      sensor_code,
+  input  logic [3:0]       sensor_code_channel,
   input  logic             sensor_done,
   input  logic             sensor_busy,
   input  logic             sensor_flush_pending
@@ -128,7 +129,7 @@ module config_decoder
         8'h00: read_value[port] = IDENTIFICATION;
         8'h04: read_value[port] = {31'd0, insert_distant};
         8'h08: read_value[port] = {15'd0, sensor_reset, 7'd0, start_pending, 4'd0, channel};
-        8'h0C: read_value[port] = {13'd0, status_flush_pending, sensor_busy, sensor_done, 4'd0, sensor_code};
+        8'h0C: read_value[port] = {13'd0, status_flush_pending, sensor_busy, sensor_done, sensor_code_channel, sensor_code};
         8'h10: read_value[port] = error_counts;
         8'h14: read_value[port] = {21'd0, inject_slice, 1'b0, inject_index, 2'd0, inject_data, 1'b0};
         8'h18: read_value[port] = inject_mask_low;

@@ -431,6 +431,7 @@ module llc_cluster (
   logic             sensor_start_request;
   logic             sensor_start_taken;
   logic [11:0]      sensor_status_code;
+  logic [3:0]       sensor_status_channel;
   logic             sensor_status_done;
   logic             sensor_status_busy;
   logic             sensor_flush_pending;
@@ -465,6 +466,7 @@ module llc_cluster (
     .sensor_start_taken(sensor_start_taken),
     .sensor_reset(sensor_reset_request),
     .sensor_code(sensor_status_code),
+    .sensor_code_channel(sensor_status_channel),
     .sensor_done(sensor_status_done),
     .sensor_busy(sensor_status_busy),
     .sensor_flush_pending(sensor_flush_pending)
@@ -573,6 +575,7 @@ module llc_cluster (
     .sensor_code(sensor_code),
     .sensor_done(sensor_done),
     .code(sensor_status_code),
+    .code_channel(sensor_status_channel),
     .done(sensor_status_done),
     .busy(sensor_status_busy),
     .flush_pending(sensor_flush_pending)

@@ -12,6 +12,7 @@ module sensor_interface (
   input  logic        sensor_done,
 
   output logic [11:0] code,
+  output logic [3:0]  code_channel,
   output logic        done,
   output logic        busy,
   output logic        flush_pending
@@ -38,13 +39,14 @@ module sensor_interface (
       sensor_start <= 1'b0;
       start_taken <= 1'b0;
       code <= '0;
+      code_channel <= '0;
       done <= 1'b0;
       busy <= 1'b0;
       flush_pending <= 1'b1;
     end else begin
       start_taken <= 1'b0;
       case (state)
-        // the sensor has no reset and may still be converting, so let it finish first
+        // start stays low for eight cycles after a reset before the flush start is raised
         WAIT: begin
           wait_count <= wait_count + 3'd1;
           if (wait_count == 3'd7) begin
@@ -53,20 +55,27 @@ module sensor_interface (
           end
         end
 
-        // the sensor takes start on this edge
+        // the sensor samples start on this edge, and takes it unless a conversion is running
         ISSUE: begin
           sensor_start <= 1'b0;
           done_seen_low <= 1'b0;
           state <= CONVERT;
         end
 
-        // a done is ours only after a low sample later than the start edge
+        // A done is ours only after a low sample later than the start edge. A taken start
+        // lowers done on that edge, so done high before any low means that the start met
+        // the end of a conversion (the sensor has no reset) and was ignored: it is issued
+        // again. A start ignored earlier in a conversion waits for its end, after which the
+        // sensor is idle.
         CONVERT: begin
           if (!sensor_done) begin
             done_seen_low <= 1'b1;
           end
           if (sensor_done & done_seen_low) begin
             state <= CAPTURE;
+          end else if (sensor_done) begin
+            sensor_start <= 1'b1;
+            state <= ISSUE;
           end
         end
 
@@ -76,6 +85,7 @@ module sensor_interface (
             flush_pending <= 1'b0;
           end else begin
             code <= sensor_code;
+            code_channel <= sensor_channel;
             done <= 1'b1;
             busy <= 1'b0;
           end
