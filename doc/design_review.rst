@@ -2,9 +2,10 @@ LLC cluster design review
 =========================
 
 The findings of the design review are listed below, each with its failing
-case. DR1 to DR10 and R1 to R6 concern the architecture. R7 and R8 concern the
-changes made after the RTL freeze (the ingress port register, and the early
-and late clock leaves of the top). G1 to G10 (the second table) concern the
+case. DR1 to DR10 and R1 to R6 concern the architecture. R7 to R9 concern the
+changes made after the RTL freeze (the ingress port register, the early and
+late clock leaves of the top, and the sensor flush with a conversion longer
+than the wait after a reset). G1 to G10 (the second table) concern the
 resized top grid and the spine repeaters. Each fix is written into *LLC
 cluster specification*, *LLC cluster interface* or *Top floorplan*.
 
@@ -83,8 +84,8 @@ record that covers it.
        consecutive cycles is seen by no sample clock edge.
      - high
      - After any reset the interface runs a flush conversion and discards it,
-       raises start only while the sensor is idle, and the reset bit clears
-       itself after 16 cycles, as amended by R4.
+       raises a software start only while the sensor is idle, and the reset
+       bit clears itself after 16 cycles, as amended by R4 and R9.
      - ``+test=reset`` and ``+test=sensor`` with the sensor model, which
        converts through any reset: a different channel started in the first
        cycle after each reset, and set and clear writes in consecutive cycles
@@ -187,9 +188,13 @@ record that covers it.
        before the reset, and the flush then ends on that old conversion's
        done.
      - high
-     - The interface keeps start low for 8 sample cycles, longer than a
-       conversion, before the flush start. The flush ends only on a done
-       sampled low after the sensor took the start, and then high.
+     - Start is held low for 8 sample cycles after the reset and then
+       issued for the flush. The flush ends only on a done sampled high
+       after a low sample later than that start, and its code is discarded.
+       If the sensor ignored the start during the old conversion, the flush
+       ends on that conversion's done, which leaves the sensor idle, so no
+       old done or code reaches SENSOR_STATUS. A start that meets the end
+       of a conversion is issued again (R9).
      - ``+test=reset`` and ``+test=sensor``, with sensor-domain resets during
        conversions in flight
      - fixed; tests pass
@@ -239,6 +244,26 @@ record that covers it.
      - sign-off hold of the top at FF (29.7 ps on the request pins), flat
        timing (*Whole sign-off*)
      - fixed in the specification
+   * - R9
+     - A conversion takes 12 sample cycles, and a sensor-domain reset is
+       placed so that the flush start meets the edge at which the conversion from
+       before the reset ends. The sensor ignores the start and raises done,
+       which then never falls, while the interface waits in CONVERT for a
+       low. The flush hangs, flush_pending stays 1 and no later start is
+       taken until another reset. Every conversion time of 10 sample cycles
+       or more has such a placement, for a main reset as well.
+     - medium
+     - In CONVERT, a done sampled high at the first sample edge after the
+       start, before any low, means that the sensor ignored the start at the
+       end of a conversion, and the start is issued again. The sensor is
+       then idle and takes it. The sensor model's conversion time is a
+       parameter, six sample cycles by default.
+     - ``+test=sensor_flush +sensor_conversion_cycles=12`` and ``=20``, and
+       the sensor interface's unit bench (conversion times of 6 to 20 sample
+       cycles, a reset at every placement from the take to two edges past
+       the end of the conversion), whose 240 trials pass and which fails
+       from the first placement that hangs with the re-issue removed
+     - fixed; the unit bench passes, ``+test=sensor_flush`` not yet run
 
 The review also noted that the top's estimate of 14,000 cells is likely
 about a quarter low once the ingress and egress buffers, the bus repeaters and

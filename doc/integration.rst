@@ -148,12 +148,12 @@ Reset
 2-flop synchronizer on ``clk``. It takes effect when it is low at one or more
 rising ``clk`` edges. After the synchronizer the reset is stretched to at
 least 16 cycles, however short the pulse, and reaches each slice's ``rst_n``
-pin through one more register. Both mesh ports close when the synchronized
-reset takes effect, two cycles after ``rst_n`` is sampled low, with
-``*_req_ready`` and ``*_rsp_valid`` held low. They open once all eight slices
-have initialized, which takes about 260 cycles after the slices leave reset. In
-the simulation recorded in *Scan shift and four-state checks*, ready first
-rose 277 cycles after the release of ``rst_n``.
+pin through one more register. The request channels close when the
+synchronized reset takes effect, two cycles after ``rst_n`` is sampled low,
+and the response channels one cycle later. Both ports open once all eight
+slices have initialized, which takes about 260 cycles after the slices leave
+reset. In the simulation recorded in *Scan shift and four-state checks*, ready
+first rose 277 cycles after the release of ``rst_n``.
 
 The design has two reset domains.
 
@@ -166,16 +166,43 @@ main          ``rst_n``                    at least 16 ``clk`` cycles  Every reg
                                            until every slice is        never answered, and beats in flight are dropped.
                                            initialized                 Each slice invalidates its 64 tag rows and writes
                                                                        its 256 counter rows.
-sensor domain the main reset, or a write   16 ``clk`` cycles past the  The interface's code, done and busy are cleared,
-              of 1 to SENSOR_CONTROL [16]  main reset, or 16 cycles    ``start`` stays low for 8 sample cycles and one
-                                           from the write, released on flush conversion is run and discarded. Mesh
-                                           a sample clock boundary     traffic and the other registers are untouched.
+sensor domain the main reset, or a write   16 ``clk`` cycles past the  Once the reset reaches the interface on a sample
+              of 1 to SENSOR_CONTROL [16]  main reset, or 16 cycles    clock edge, the interface's code, code_channel,
+                                           from the write, released on done and busy are cleared, and one flush
+                                           a sample clock boundary     conversion is then run and discarded. Mesh
+                                                                       traffic and the other registers are untouched.
 ============= ============================ =========================== ==================================================
 
 The mesh must drop or reissue the requests that were accepted before a main
-reset. After any reset the sensor takes a software start only after its
-flush conversion, about 17 sample cycles (about 140 ``clk`` cycles) after the
-reset ends.
+reset.
+
+After any reset the interface takes a software start only once its flush has
+ended, and a start that waits is taken on the next sample clock edge. The
+flush takes at most T + 13 sample cycles, where T is the sensor's conversion
+time in sample cycles, counted from the last sample clock edge at which the
+interface sees the sensor-domain reset. The worst case is a conversion that
+ran through the reset and ends on the edge of the flush start.
+
+=============================================== =============
+Step                                            Sample cycles
+=============================================== =============
+``start`` low after the reset                   8
+flush start, ignored as the old conversion ends 1
+``done`` sampled high, ``start`` issued again   1
+re-issued start taken by the sensor             1
+conversion                                      T
+``done`` sampled high                           1
+capture, ``flush_pending`` falls                1
+total                                           T + 13
+=============================================== =============
+
+A re-issue needs T of 10 or more, because a shorter conversion that began
+before the reset has ended by the flush start. Without one the flush takes
+T + 11 sample cycles, which is 17 with the behavioural model (T = 6). The
+reset is released on a falling ``sample_clk`` edge, four ``clk`` cycles after
+the last sample edge of the reset, so at 8 ``clk`` cycles to a sample cycle
+the flush ends at most 8T + 100 ``clk`` cycles after the release, and 132
+with the model.
 
 Supplies and bumps
 ------------------

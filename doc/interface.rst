@@ -44,7 +44,9 @@ Every output is driven from a register.
 Port                             Dir Width Function
 ================================ === ===== ==========================================================
 ``clk``                          in  1     main clock
-``rst_n``                        in  1     synchronous reset, active low
+``rst_n``                        in  1     synchronous reset, active low, registered once in the
+                                           slice, so the outputs are quiet after the third edge at
+                                           which it is low
 ``test_mode``                    in  1     test mode
 ``scan_en``                      in  1     scan shift enable
 ``scan_in``                      in  2     scan chain inputs
@@ -70,7 +72,8 @@ Port                             Dir Width Function
 ``rsp_header``                   out 24    response header, slice field 0
 ``rsp_data``                     out 256   response data
 ``cfg_insert_distant``           in  1     insertion mode (0 bypass, 1 distant)
-``cfg_inject_valid``             in  1     one-cycle pulse that arms error injection
+``cfg_inject_valid``             in  1     one-cycle pulse that arms error injection from the edge
+                                           that samples it
 ``cfg_inject_data``              in  1     injection target (0 tag word, 1 data word)
 ``cfg_inject_index``             in  3     way (tag) or 64-bit word of the line (data)
 ``cfg_inject_mask``              in  64    bits to flip
@@ -147,13 +150,15 @@ Code Status          Beats Use and data
 3    VICTIM_ADDRESS  1     first beat of a victim, data [39:0] = victim address
                            [45:6] and other bits zero, always followed by two data beats
 4    VICTIM          2     data beats of a dirty victim, after its address beat
-5    CONFIG          1     data [31:0] = register value (read) or the value written
-                           (write)
+5    CONFIG          1     data [31:0] = register value (read) or the request's data
+                           [31:0] (write), other bits zero
 6    ERROR           1     unknown opcode, unmapped configuration address,
                            uncorrectable tag error
 7    DATA_POISONED   2     READ hit on a line with an uncorrectable word, data as
                            for DATA with the bad word as read and the others corrected
-8    VICTIM_POISONED 2     data beats of a dirty victim with an uncorrectable word
+8    VICTIM_POISONED 2     data beats of a dirty victim with an uncorrectable word, data
+                           as for VICTIM with the bad word as read and the others
+                           corrected
 9-15 not used
 ==== =============== ===== =============================================================
 
@@ -170,9 +175,9 @@ valid high and the beat unchanged until the beat moves. The cluster's
 ``*_req_ready`` and ``*_rsp_valid`` are registered, and ready may fall while
 valid is high. The beats of one response leave a port consecutively, with no
 beat of another response between them, though ready low can delay any beat.
-The two beats of a FILL or WRITE must be sent consecutively on one port in the
-same way. The mesh must accept responses without waiting for a request to be
-accepted.
+The two beats of a FILL or WRITE are sent on one port with no beat of another
+request between them, and valid may be low between them. The mesh must accept
+responses without waiting for a request to be accepted.
 
 Response request and grant
 --------------------------
@@ -226,12 +231,13 @@ leave the port.
 Configuration registers
 -----------------------
 
-A configuration register is addressed by request address [7:0] and its data
-is request data [31:0]. A CONFIG_READ answers CONFIG with the register value.
-A CONFIG_WRITE answers CONFIG with the written value. Any address not in the
-map answers ERROR, for a read and for a write alike. Reserved bits read as
-zero and ignore writes. A write to a read-only register has no effect, except
-that a write to ERROR_COUNTS clears it.
+A configuration register is addressed by request address [7:0] and its data is
+request data [31:0]. A CONFIG_READ answers CONFIG with the register value. A
+CONFIG_WRITE answers CONFIG with its request data [31:0] as sent, for every
+mapped address. Any address not in the map answers ERROR, for a read and for a
+write alike. Reserved bits read as zero and ignore writes. A write to a
+read-only register has no effect, except that a write to ERROR_COUNTS clears
+it.
 
 ======= ================ ====== =========== =========================================
 Address Register         Access Reset value Contents
@@ -255,7 +261,8 @@ SENSOR_CONTROL [3:0]    RW     channel            sensor channel for the next st
 SENSOR_CONTROL [8]      W1S    start              write 1 to request a conversion, reads 1 until the
                                                   interface takes it
 SENSOR_CONTROL [16]     W1S    sensor_reset       write 1 for a 16-cycle sensor-domain reset, reads 1
-                                                  during it
+                                                  during it, and a write of 1 during it restarts the
+                                                  16 cycles
 SENSOR_STATUS [11:0]    RO     code               code of the last conversion captured
 SENSOR_STATUS [15:12]   RO     code_channel       channel of the conversion whose code is in [11:0]
 SENSOR_STATUS [16]      RO     done               code captured, and no start taken since
@@ -267,14 +274,16 @@ ERROR_COUNTS [23:16]    RO     data_corrected     line reads with a corrected wo
 ERROR_COUNTS [31:24]    RO     data_uncorrectable line reads with an uncorrectable word
 INJECT_CONTROL [0]      W1S    arm                write 1 to send one arming pulse, reads 0
 INJECT_CONTROL [1]      RW     data               0 tag word, 1 data word
-INJECT_CONTROL [6:4]    RW     index              way (tag) or 64-bit word of the line (data)
+INJECT_CONTROL [6:4]    RW     index              way (tag) or 64-bit word of the line (data), an
+                                                  index of a way that the slice lacks flips nothing
 INJECT_CONTROL [10:8]   RW     slice              slice to arm
 INJECT_MASK_LOW [31:0]  RW     mask_low           bits [31:0] of the flip mask
 INJECT_MASK_HIGH [31:0] RW     mask_high          bits [63:32] of the flip mask
 STATUS [0]              RO     initialized        every slice has finished initialization
 ======================= ====== ================== ===================================================
 
-Each error counter saturates at 255. Writing 0 to a W1S bit has no effect.
+Each error counter saturates at 255. An error is counted before the response
+of its lookup leaves the port. Writing 0 to a W1S bit has no effect.
 Because the mesh ports accept nothing until every slice is initialized,
 STATUS [0] reads 1 in every CONFIG_READ.
 
@@ -288,11 +297,12 @@ its slice holds at the edge of its decision (t+3 of its lookup).
 Error injection
 ~~~~~~~~~~~~~~~
 
-A write of INJECT_CONTROL with bit 0 set sends one pulse to the chosen slice,
-carrying the target, the index and the current 64-bit mask. The response to
-that write is sent only after the slice is armed. An armed slice stays armed
-until it uses the injection, and a second pulse before then replaces the
-first. Later writes of the mask registers do not change an armed slice.
+A write of INJECT_CONTROL with bit 0 set sends one pulse to the slice in bits
+[10:8] of that write, carrying the write's target and index and the current
+64-bit mask. The response to that write is sent only after the slice is armed.
+An armed slice stays armed until it uses the injection, and a second pulse
+before then replaces the first. Later writes of the mask registers do not
+change an armed slice.
 
 * Tag target: the slice's next tag row write, which is the write-back of its
   next lookup to any set, flips the mask bits in the stored 64-bit tag word of
@@ -309,9 +319,9 @@ one word are uncorrectable. The outcome of three or more is not specified.
 Sensor
 ~~~~~~
 
-A write of 1 to SENSOR_CONTROL [8] sets the start request, which reads 1
-until the interface takes it. The interface takes a start request only when
-no reset or flush is in progress and the sensor is idle, with the channel
+A write of 1 to SENSOR_CONTROL [8] sets the start request, which reads 1 until
+the interface takes it. The interface takes a start request only when it is
+out of reset, the flush has ended and the sensor is idle, with the channel
 that SENSOR_CONTROL [3:0] holds at that time. On the edge at which the start
 is taken, done falls and busy rises, while code and code_channel keep the
 values of the previous conversion. When the code of that conversion is
@@ -349,23 +359,32 @@ Data sheet timing, at the pins                   Value
 ``channel``, ``start`` hold after ``sample_clk`` 60 ps
 ``code``, ``done`` valid after ``sample_clk``    1.6 ns
 ``code``, ``done`` hold after ``sample_clk``     not given
-conversion time                                  6 sample cycles
+conversion time                                  not given
 ================================================ ===============
 
 If the sensor is idle and samples ``start`` high at sample edge s, it takes
-the start and latches ``channel``, and ``done`` falls. At sample edge s+6
-``done`` rises and ``code`` is valid. The sensor ignores ``start`` while
-converting and has no reset pin. The behavioural model returns ``code`` =
-{channel, an 8-bit count of conversions}.
+the start and latches ``channel``, and ``done`` falls. At sample edge s+T
+``done`` rises and ``code`` is valid, T being the conversion time in sample
+cycles. The sensor ignores ``start`` while converting, including the edge at
+which ``done`` rises, and has no reset pin, so a conversion can run through
+any reset. The behavioural model assumes T = 6, which its parameter
+``CONVERSION_CYCLES`` or the plusarg ``+sensor_conversion_cycles=N`` changes,
+and returns ``code`` = {channel, an 8-bit count of conversions}.
 
-At the pins the interface keeps to these rules.
+At the pins the interface keeps to these rules, which hold for any T.
 
-* ``start`` is high for exactly one sample cycle per conversion, and only
-  while the sensor is idle.
-* After any reset, ``start`` stays low for 8 sample cycles, and the next
-  conversion is the flush.
-* The flush ends on a ``done`` sampled high after it was sampled low at an
-  edge later than s.
+* ``start`` is high for one sample cycle per issue, so the sensor samples it
+  high at one edge s. A software start is issued only while the sensor is
+  idle.
+* After any reset, ``start`` stays low for 8 sample cycles and is then issued
+  for the flush, which may meet a conversion still running from before the
+  reset.
+* If ``done`` is sampled high at s+1, the start met the end of a conversion
+  and was ignored, and it is issued again.
+* Otherwise the conversion ends on a ``done`` sampled high after it was
+  sampled low at an edge later than s. A flush start that was ignored earlier
+  in a conversion therefore ends the flush on that conversion's ``done``,
+  after which the sensor is idle.
 * ``code`` is captured one sample cycle after ``done`` is first seen high.
 
 Where requests meet
@@ -410,20 +429,28 @@ SENSOR start while busy        The start request waits. The conversion in progre
                                conversion before it. Further starts while it waits add nothing.
 SENSOR start in reset or flush The start request waits through the reset and the flush and is
                                then taken.
-sensor reset vs conversion     The sensor finishes its conversion. Its done, code and channel never
-                               reach SENSOR_STATUS, because the interface waits, then flushes and
-                               discards the flush code. Code and code_channel read 0 from the reset
-                               on.
+sensor reset vs conversion     The sensor finishes its conversion. If its code is not captured
+                               before the reset reaches the interface, its done, code and channel
+                               never reach SENSOR_STATUS, because the interface discards every
+                               done and code up to the end of the flush. The reset reaches the
+                               interface on a sample clock edge at most 12 cycles after the
+                               response to its write. Until then SENSOR_STATUS shows the
+                               interface's code, code_channel, done and busy beside
+                               flush_pending, and from then on they read 0.
 sensor reset vs pending start  The start request is kept and taken after the flush. Busy and
-                               done read 0 until then.
+                               done read 0 from the time the reset reaches the interface until
+                               then. A start that the interface takes from the cycle before the
+                               write until the reset reaches it is converted and discarded, and
+                               is also taken again after the flush.
 first conversion after reset   After a main or a sensor reset, code and code_channel read 0
                                through the flush and while the first conversion after it is busy.
                                They change on the edge on which its code is captured.
 sensor reset vs mesh traffic   No effect on lookups or on other configuration requests.
 main reset vs traffic          Requests accepted before the reset are never answered, and
                                response beats not yet sent are dropped. No request beat is
-                               accepted and no response beat is sent from the edge at which the
-                               synchronized reset takes effect until every slice is initialized.
+                               accepted from the edge at which the synchronized reset takes
+                               effect, and no response beat is sent after it, until every slice
+                               is initialized.
 first request after reset      Ready rises once every slice is initialized, and the first request
                                then accepted is handled as in an empty cache with every counter
                                at 1.
@@ -437,8 +464,10 @@ response port stalled          Beats wait in the egress FIFO. Arbiter grants sto
 Reset at the ports
 ------------------
 
-A main reset holds ``*_req_ready`` and ``*_rsp_valid`` low from the edge at
-which the synchronized reset takes effect. Ready stays low until every slice
-has raised ``cfg_init_done``, which takes about 260 cycles after the slices
-leave reset. A sensor-domain reset alone changes nothing at the mesh ports.
-The clock must run during reset, and ``rst_n`` low for one edge is enough.
+A main reset holds ``*_req_ready`` low from the edge at which the synchronized
+reset takes effect and ``*_rsp_valid`` from the next edge, so a response beat
+can still move on that edge. Ready stays low until every slice has raised
+``cfg_init_done``, which takes about 260 cycles after the slices leave reset.
+Both ports open on the same edge. A sensor-domain reset alone changes nothing
+at the mesh ports. The clock must run during reset, and ``rst_n`` low for one
+edge is enough.

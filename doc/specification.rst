@@ -274,6 +274,8 @@ Each tag word and each 64-bit data word carries its own SEC-DED code, a
 (60,53) code for tag words and a (72,64) code for data words. A single-bit
 error is corrected and counted. Each error counter counts lookups (tags) or
 line reads (data) that met at least one error of its kind, not ways or words.
+Only a READ hit and a dirty victim read the line, so a clean victim or an
+INVALIDATE of a clean line counts no data error.
 
 A correctable tag error is corrected before the compare and scrubbed by the
 write-back. An uncorrectable tag error in any way of the set, whatever the
@@ -330,7 +332,8 @@ every four cycles, the update queue fills and issue holds until it drains.
 
 The hit latency is counted from cycle 0, in which the request beat is accepted
 at the port. Without contention, the first data beat must leave the port
-within 12 cycles.
+within 12 cycles. With ``rsp_ready`` high, beat 0 moves at most 12 edges after
+the request beat (edge 1 below).
 
 ======== =====================================================================
 Edge     Stage
@@ -376,8 +379,10 @@ Main reset
 Sensor-domain reset
    It is set by the main reset as above, or by writing SENSOR_CONTROL bit 16,
    which clears itself after 16 cycles. Alone, it clears the interface's code,
-   done and busy and runs the flush described below. A start request waits
-   until the flush has ended. Mesh traffic and the other registers are untouched.
+   code channel, done and busy once it reaches the interface on a sample clock
+   edge, and the interface then runs the flush described below. A start
+   request that is still pending then waits until the flush has ended. Mesh
+   traffic and the other registers are untouched.
 
 No port accepts a transfer while the logic behind it is in reset. A mesh
 port's ready is its ready register ANDed with the inverted reset and with
@@ -393,18 +398,22 @@ Sensor interface
 ----------------
 
 The sensor converts the input chosen by ``channel`` when it takes a start and
-raises ``done`` after six sample cycles, with ``code`` held until it takes the
-next start. It has no reset pin, so a conversion in flight runs on through any
-reset, and it ignores ``start`` while converting. The interface runs on
-``sample_clk`` and follows these rules.
+raises ``done`` when the conversion ends, with ``code`` held until it takes the
+next start. The data sheet gives no conversion time, and the interface
+assumes none. The sensor has no reset pin, so a conversion in flight runs on
+through any reset, and it ignores ``start`` while converting. The interface
+runs on ``sample_clk`` and follows these rules.
 
-* After any reset it keeps ``start`` low for 8 sample cycles, which is longer
-  than a conversion, so the sensor is idle afterwards.
-* It then runs one flush conversion. It raises ``start`` for one sample cycle
-  and ends the flush only on a ``done`` sampled high after having been sampled
-  low at a later edge than the one at which the sensor took the start. An old
-  conversion's ``done`` can't end the flush this way. The flush code is
-  discarded.
+* After any reset it keeps ``start`` low for 8 sample cycles and then runs one
+  flush conversion, whose code is discarded.
+* It raises ``start`` for one sample cycle per issue. If ``done`` is sampled
+  high at the sample edge after the one at which the sensor sampled
+  ``start``, the start met the end of a conversion and was ignored, and it is
+  issued again.
+* Otherwise a conversion ends on a ``done`` sampled high after a low. A
+  flush start that was ignored earlier in a conversion that ran through the
+  reset ends the flush on that conversion's ``done``, after which the sensor
+  is idle.
 * Software starts are taken only after the flush and only while the sensor is
   idle.
 * The data sheet gives no output hold time, so ``code`` is captured one sample
@@ -436,10 +445,11 @@ sensor pin is controlled and observed in shift.
 
 With ``test_mode`` high and ``scan_en`` low the design still runs, with every
 clock gate open. A gated register then loads in every cycle, so a request
-queue entry follows its port's request bus. A slice answers requests that
-reach it one at a time, but the line of a FILL or WRITE is the last beat on
-the bus before the data pipeline reads it, in both halves. The sensor side
-runs on ``clk``, so a conversion ends at most 12 cycles after busy is read.
+queue entry follows its port's request bus, header and data, until the slice
+reads it. A slice answers requests that reach it one at a time, but the line
+of a FILL or WRITE is the last beat on the bus before the data pipeline reads
+it, in both halves. The sensor side runs on ``clk``, so a conversion of T
+sample cycles ends at most T + 6 cycles after busy is read.
 
 Floorplan
 ---------
