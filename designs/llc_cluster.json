@@ -59,8 +59,8 @@
     "plusargs": [
       "+test=directed",
       "+test=errors",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=sensor_flush +cases=random +seed=1 +sensor_conversion_cycles=12",
+      "+test=sensor_flush +cases=random +seed=2 +sensor_conversion_cycles=20",
       "+test=dr1",
       "+test=dr3 +seed=3",
       "+test=reset +seed=4",

@@ -258,12 +258,13 @@ record that covers it.
        end of a conversion, and the start is issued again. The sensor is
        then idle and takes it. The sensor model's conversion time is a
        parameter, six sample cycles by default.
-     - ``+test=sensor_flush +sensor_conversion_cycles=12`` and ``=20``, and
+     - ``+test=sensor_flush`` at conversion times of 12 and 20 sample
+       cycles (``+sensor_conversion_cycles``, after the random cases), and
        the sensor interface's unit bench (conversion times of 6 to 20 sample
        cycles, a reset at every placement from the take to two edges past
        the end of the conversion), whose 240 trials pass and which fails
        from the first placement that hangs with the re-issue removed
-     - fixed; the unit bench passes, ``+test=sensor_flush`` not yet run
+     - fixed; tests pass
 
 The review also noted that the top's estimate of 14,000 cells is likely
 about a quarter low once the ingress and egress buffers, the bus repeaters and

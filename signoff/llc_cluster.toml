@@ -89,3 +89,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/sensor_channel_on_flush.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sensor_flush_no_reissue.patch"
+fails = "bench"

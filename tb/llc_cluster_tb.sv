@@ -6,6 +6,8 @@ module llc_cluster_tb;
   localparam int POWER_UP_CYCLES = 5;
   // a conversion takes about eight cycles on clk, so this bound still fails a slower sample clock
   localparam int TEST_MODE_CONVERSION_CYCLES = 12;
+  // cycles from a start's write to a main reset that stops the sample clock after the interface takes it
+  localparam int FLUSH_MAIN_OFFSET = 16;
 
   real period_ns;
   string test_name;
@@ -107,6 +109,7 @@ module llc_cluster_tb;
   int reset_request;
   int reset_left;
   bit reset_released;
+  int reset_release_cycle;
 
   // measurements
   int beat_cycles [PHASE_LIMIT][2][SAMPLE_LIMIT];
@@ -130,6 +133,7 @@ module llc_cluster_tb;
   logic [3:0] status_channel;
   bit status_channel_known;
   int done_windows;
+  int sensor_conversion_cycles;
 
   // order-free races
   int group_choice [GROUP_LIMIT];
@@ -137,6 +141,8 @@ module llc_cluster_tb;
   int group_first_alternative [GROUP_LIMIT];
 
   // run control
+  bit flush_sweep;
+  string case_name;
   int cursor_at [2];
   int barrier_done;
   bit east_finished;
@@ -660,6 +666,7 @@ module llc_cluster_tb;
       reset_left--;
       if (reset_left == 0) begin
         rst_n <= 1'b1;
+        reset_release_cycle = cycle;
         if (cycle + 3 > reset_window_end) begin
           reset_window_end = cycle + 3;
         end
@@ -717,7 +724,8 @@ module llc_cluster_tb;
   // sensor
   task automatic sensor_send(input int p, input logic [3:0] opcode, input logic [7:0] register,
                              input logic [31:0] value, output int id);
-    id = SENSOR_ID_BASE + sensor_next;
+    // identifiers are reused once the range is spent, long after their responses
+    id = SENSOR_ID_BASE + sensor_next % (FILLER_ID_BASE - SENSOR_ID_BASE);
     sensor_next++;
     send_own(p, id, opcode, {38'd0, register}, DATA_VALUE, value);
   endtask
@@ -951,6 +959,200 @@ module llc_cluster_tb;
     end
     sensor_echo(write_id, 32'h100 | channel);
     sensor_convert(p, channel, 1'b0, 4'd0, 1'b1, 1'b0);
+  endtask
+
+  // Once the interface leaves reset at sample edge R, the flush ends 11 to N + 12 sample cycles later:
+  // 8 with start low, the start, a low and a high sample of done and the capture, or for a start that
+  // met the end of a conversion 2 more to issue it again and N converting. R is 21 to 28 cycles after
+  // a sensor-domain reset's write executes (16-cycle pulse and crossing) and 46 after rst_n rises
+  // (synchronizer, stretch, sensor count and crossing). The bounds apply to the responses of status
+  // reads, which leave 4 cycles after the read executes, as the reset write's response does. The first
+  // read after a main reset waits for the slices, too late for the lower bound.
+  function automatic int flush_earliest();
+    return 21 + 8 * 11;
+  endfunction
+
+  function automatic int flush_latest(input bit main);
+    return (main ? 46 + 4 : 28) + 8 * (sensor_conversion_cycles + 12);
+  endfunction
+
+  // Status read every cycle until the flush ends, with code, channel, done and busy clear while it lasts.
+  // A read answered by cycle earliest must find the flush pending, and one answered after cycle latest
+  // must find it ended.
+  task automatic sensor_flush_end(input int p, input int earliest, input int latest, input string where,
+                                  output int last_pending, output int first_clear);
+    int ids [0:4095];
+    int issued;
+    int checked;
+    int answer;
+    bit ended;
+    bit early;
+    bit late;
+    logic [31:0] status;
+    issued = 0;
+    checked = 0;
+    ended = 1'b0;
+    early = 1'b0;
+    late = 1'b0;
+    last_pending = -1;
+    first_clear = -1;
+    while (!ended || checked < issued) begin
+      if (!ended && issued - checked < 12 && buffered(p) < 2 && issued < 4096) begin
+        sensor_send(p, OP_CONFIG_READ, REG_SENSOR_STATUS, 0, ids[issued]);
+        issued++;
+      end
+      while (checked < issued && request_state[ids[checked]] == STATE_ANSWERED) begin
+        status = request_value[ids[checked]];
+        answer = request_answer_cycle[ids[checked]];
+        checked++;
+        if (status[18]) begin
+          last_pending = answer;
+          if (status[17:0] != 0) begin
+            fail($sformatf("%s: sensor status %h in the flush, expected code, channel, done and busy clear", where,
+                           status));
+          end
+          if (first_clear >= 0) begin
+            fail($sformatf("%s: flush pending again in a read at cycle %0d", where, answer));
+          end else if (answer > latest && !late) begin
+            fail($sformatf("%s: flush still pending in a read at cycle %0d, %0d cycles past its bound", where,
+                           answer, answer - latest));
+            late = 1'b1;
+          end
+        end else begin
+          ended = 1'b1;
+          if (first_clear < 0) begin
+            first_clear = answer;
+          end
+          if (answer <= earliest && !early) begin
+            fail($sformatf("%s: flush ended in a read at cycle %0d, %0d cycles before it can", where, answer,
+                           earliest + 1 - answer));
+            early = 1'b1;
+          end
+        end
+      end
+      @(posedge clk);
+      if (!ended && cycle > latest + 400) begin
+        fail($sformatf("%s: flush did not end", where));
+        ended = 1'b1;
+      end
+    end
+  endtask
+
+  // One start, then a reset placed step sample edges later. A sensor-domain reset first holds the
+  // interface at sample edge step - 1 of the conversion, edge 0 being the one at which the sensor takes
+  // the start, and a main reset stops the sample clock within an edge of that one. Both writes cross to
+  // the sample clock on the same phase, so 8 cycles more between them move the reset by exactly one
+  // sample edge. At step 0 the two writes may cross together, and the start then waits through the reset.
+  task automatic sensor_flush_trial(input int p, input bit main, input int step, input int trial,
+                                    output int pending, output int clear);
+    int start_id;
+    int reset_id;
+    int second_id;
+    int start_cycle;
+    int reference;
+    int earliest;
+    int latest;
+    int last_pending;
+    int first_clear;
+    int failures_before;
+    string where;
+    logic [3:0] first;
+    logic [3:0] second;
+    logic [7:0] advance;
+    logic [11:0] previous_code;
+    first = 4'(3 * trial + 2);
+    second = first ^ 4'h8;
+    previous_code = last_code;
+    failures_before = failures;
+    where = main ? "main reset about" : "sensor-domain reset at";
+    where = $sformatf("%s sample edge %0d of a conversion", where, step - 1);
+
+    // each trial moves the writes by one more cycle against the sample clock
+    repeat (trial % 8) @(posedge clk);
+    sensor_write(p, 32'h100 | first, start_id);
+    start_cycle = cycle;
+
+    if (main) begin
+      sensor_echo(start_id, 32'h100 | first);
+      while (cycle < start_cycle + FLUSH_MAIN_OFFSET + 8 * step) begin
+        @(posedge clk);
+      end
+      main_reset(4);
+      reference = reset_release_cycle;
+      earliest = -1;
+      latest = reference + flush_latest(1'b1);
+      sensor_cleared(p, 1'b0);
+      sensor_write(p, 32'h100 | second, second_id);
+      sensor_echo(second_id, 32'h100 | second);
+    end else begin
+      while (cycle < start_cycle + 8 * step) begin
+        @(posedge clk);
+      end
+      sensor_write(p, 32'h10000 | second, reset_id);
+      sensor_write(p, 32'h100 | second, second_id);
+      sensor_echo(start_id, 32'h100 | first);
+      sensor_echo(reset_id, 32'h10000 | second);
+      sensor_echo(second_id, 32'h100 | second);
+      reference = request_answer_cycle[reset_id];
+      earliest = reference + flush_earliest();
+      latest = reference + flush_latest(1'b0);
+      repeat (20) @(posedge clk);
+      sensor_cleared(p, 1'b1);
+    end
+    sensor_flush_end(p, earliest, latest, where, last_pending, first_clear);
+    pending = last_pending < 0 ? -1 : last_pending - reference;
+    clear = first_clear < 0 ? 1 << 30 : first_clear - reference;
+
+    // The start written with the reset is taken after the flush. Since the last capture the sensor has
+    // converted it, the flush and perhaps the first start, so the model's count moves on by 1 to 3.
+    sensor_convert(p, second, 1'b0, 4'd0, 1'b1, 1'b0);
+    advance = last_code[7:0] - previous_code[7:0];
+    if (last_code[11:8] == second && (advance < 1 || advance > 3)) begin
+      fail($sformatf("%s: sensor code %h after %h, the model counts 1 to 3 conversions between them", where,
+                     last_code, previous_code));
+    end
+    if (failures > failures_before) begin
+      $display("INFO the errors above followed a %s", where);
+    end
+  endtask
+
+  // every placement of a sensor-domain reset, then of a main reset, from the edge before the sensor
+  // takes a start to the edge after the conversion's end
+  task automatic sensor_flush_sweep();
+    int trial;
+    int pending;
+    int clear;
+    int last_pending [2];
+    int first_clear [2];
+    string seen;
+    ready_percent[0] = 100;
+    ready_percent[1] = 100;
+    sensor_convert(0, 4'd1, 1'b0, 4'd0, 1'b0, 1'b0);
+    trial = 0;
+    for (int main = 0; main < 2; main++) begin
+      last_pending[main] = -1;
+      first_clear[main] = 1 << 30;
+      for (int step = 0; step < sensor_conversion_cycles + 3; step++) begin
+        sensor_flush_trial(0, main[0], step, trial, pending, clear);
+        if (pending > last_pending[main]) begin
+          last_pending[main] = pending;
+        end
+        if (clear < first_clear[main]) begin
+          first_clear[main] = clear;
+        end
+        trial++;
+      end
+    end
+    sensor_convert(1, 4'(3 * trial + 2), 1'b0, 4'd0, 1'b0, 1'b0);
+
+    $display("INFO sensor flush: %0d placements of each reset; after a sensor-domain reset's response the reads found the flush pending up to %0d cycles (bound %0d) and ended from %0d (bound %0d)",
+             sensor_conversion_cycles + 3, last_pending[0], flush_latest(1'b0), first_clear[0], flush_earliest());
+    if (last_pending[1] < 0) begin
+      seen = "no read found the flush pending";
+    end else begin
+      seen = $sformatf("the reads found the flush pending up to %0d cycles after rst_n rose", last_pending[1]);
+    end
+    $display("INFO sensor flush after main resets: %s (bound %0d)", seen, flush_latest(1'b1));
   endtask
 
   // figures
@@ -1237,31 +1439,34 @@ module llc_cluster_tb;
     end
   endtask
 
-  // settings by run
+  // settings by case file
   function automatic bit choose_settings();
     gap_percent = 0;
     second_gap_percent = 0;
     ready_percent[0] = 100;
     ready_percent[1] = 100;
     cycle_limit = 60000;
-    if (test_name == "random") begin
+    if (case_name == "random") begin
       gap_percent = 30;
       second_gap_percent = 25;
       ready_percent[0] = 70;
       ready_percent[1] = 60;
-    end else if (test_name == "dr1") begin
+    end else if (case_name == "dr1") begin
       gap_percent = 10;
-    end else if (test_name == "dr3") begin
+    end else if (case_name == "dr3") begin
       ready_percent[1] = 45;
-    end else if (test_name == "reset") begin
+    end else if (case_name == "reset") begin
       gap_percent = 20;
       second_gap_percent = 20;
       ready_percent[0] = 80;
       ready_percent[1] = 80;
-    end else if (test_name != "directed" && test_name != "errors" && test_name != "sensor"
-                 && test_name != "throughput" && test_name != "workload" && test_name != "races"
-                 && test_name != "testmode") begin
+    end else if (case_name != "directed" && case_name != "errors" && case_name != "sensor"
+                 && case_name != "throughput" && case_name != "workload" && case_name != "races"
+                 && case_name != "testmode" && !(flush_sweep && case_name == "")) begin
       return 1'b0;
+    end
+    if (flush_sweep) begin
+      cycle_limit += 2 * (sensor_conversion_cycles + 3) * (32 * sensor_conversion_cycles + 1000);
     end
     return 1'b1;
   endfunction
@@ -1286,6 +1491,7 @@ module llc_cluster_tb;
     status_channel = '0;
     status_channel_known = 1'b1;
     done_windows = 0;
+    reset_release_cycle = 0;
     barrier_done = -1;
     east_finished = 1'b0;
     reset_grace_end = 4;
@@ -1348,47 +1554,66 @@ module llc_cluster_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("sensor_conversion_cycles=%d", sensor_conversion_cycles)) begin
+      sensor_conversion_cycles = 6;
+    end
+
+    // the flush sweep may follow the cases of another test, with that test's settings
+    flush_sweep = test_name == "sensor_flush";
+    case_name = test_name;
+    if (flush_sweep && !$value$plusargs("cases=%s", case_name)) begin
+      case_name = "";
+    end
     random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
     if (random_state == 0) begin
       random_state = 1;
     end
     if (!choose_settings()) begin
-      fail($sformatf("unknown test %s", test_name));
+      fail($sformatf("unknown test %s", case_name == test_name ? test_name : {test_name, " with cases ", case_name}));
       finish_run();
     end
 
     // held from power-up, so every clock gate is open and the sensor side runs on clk
-    test_mode = test_name == "testmode";
+    test_mode = case_name == "testmode";
 
-    path = {"tests/cases/", test_name, ".hex"};
-    $readmemh(path, records);
-    record_count = int'(records[0][31:0]);
-    if (records[0][127:124] != KIND_BEGIN || record_count < 2 || record_count > RECORD_LIMIT
-        || records[record_count - 1][127:124] != KIND_END) begin
-      fail($sformatf("cannot read the cases in %s", path));
-      finish_run();
+    record_count = 0;
+    if (case_name != "") begin
+      path = {"tests/cases/", case_name, ".hex"};
+      $readmemh(path, records);
+      record_count = int'(records[0][31:0]);
+      if (records[0][127:124] != KIND_BEGIN || record_count < 2 || record_count > RECORD_LIMIT
+          || records[record_count - 1][127:124] != KIND_END) begin
+        fail($sformatf("cannot read the cases in %s", path));
+        finish_run();
+      end
     end
-    $display("INFO test %s seed %0d, %0d records, clock %0.3f ns", test_name, seed, record_count, period_ns);
+    $display("INFO test %s seed %0d, %0d records, clock %0.3f ns, sensor conversion %0d sample cycles", test_name,
+             seed, record_count, period_ns, sensor_conversion_cycles);
 
     while (!reset_released) begin
       @(posedge clk);
     end
-    fork
-      begin
-        run_cursor(1);
-        east_finished = 1'b1;
+    if (case_name != "") begin
+      fork
+        begin
+          run_cursor(1);
+          east_finished = 1'b1;
+        end
+      join_none
+      run_cursor(0);
+      while (!east_finished) begin
+        @(posedge clk);
       end
-    join_none
-    run_cursor(0);
-    while (!east_finished) begin
-      @(posedge clk);
+      drain();
+      repeat (20) @(posedge clk);
+      if (outstanding != 0) begin
+        report_missing();
+      end
+      race_summary();
     end
-    drain();
-    repeat (20) @(posedge clk);
-    if (outstanding != 0) begin
-      report_missing();
+    if (flush_sweep) begin
+      sensor_flush_sweep();
     end
-    race_summary();
     if (test_name == "sensor") begin
       $display("INFO %0d conversions read in every cycle around done", done_windows);
       if (done_windows == 0) begin
