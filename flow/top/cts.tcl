@@ -194,6 +194,46 @@ read_flow_constraints
 set_case_analysis 0 [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# late leaves within the port skew limit
+# Where the tree itself reaches a late leaf well after the mean, its late buffer would put the egress
+# registers past the port skew limit (5% of the period, 55.5 ps), so a leaf whose register reaches
+# more than 45 ps past the mean goes back on its leaf net and the repairs below take up the setup. At
+# this stage the layout read such a leaf within 1 ps of sign-off.
+set late_clock_reach 45
+set clock_arrivals [dict create]
+set arrival_sum 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    dict set clock_arrivals [$inst getName] $arrival
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+}
+set mean_arrival [expr {$arrival_sum / [dict size $clock_arrivals]}]
+set unlate_count 0
+dict for {leaf_name clock_pins} $late_pins {
+    set reach 0.0
+    foreach iterm $clock_pins {
+        set reach [expr {max($reach, [dict get $clock_arrivals [[$iterm getInst] getName]] - $mean_arrival)}]
+    }
+    if {$reach <= $late_clock_reach} continue
+    set net [$block findNet $leaf_name]
+    foreach iterm $clock_pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    for {set stage 0} {$stage < $late_clock_stages} {incr stage} {
+        set name "clkbuf_late_${stage}_$leaf_name"
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy [$block findNet "${name}_net"]
+    }
+    incr unlate_count [llength $clock_pins]
+    puts [format "cts: %s reaches %.1f ps past the mean of %.1f ps, late buffers removed" $leaf_name $reach $mean_arrival]
+}
+puts "cts: $unlate_count registers taken off late leaves"
+estimate_parasitics -placement
 report_clock_latency > $reports/clock_latency_before_repair.txt
 report_clock_skew > $reports/clock_skew_before_repair.txt
 
