@@ -342,6 +342,7 @@ signoff: signoff-top
 HANDOFF_DIR = $(BUILD)/handoff
 VIEW_CORNERS = ss tt ff
 upper_corner = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+lower_corner = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 $(slice_DIR)/views/llc_slice_%.spef: $(slice_DIR)/final.odb flow/scripts/extract_corner.tcl flow/common/platform.tcl
 	mkdir -p $(@D)
@@ -382,8 +383,8 @@ $(top_VIEWS) &: $(top_VIEWS_DIR)/views.stamp
 views-top: $(top_VIEWS)
 
 # hand-off constraints: the committed constraints of each mode as sign-off reads them on the handed-over
-# database at SS, TT and FF, with the budget rows and the reference register written out, so that they
-# load with the hand-off's files alone
+# database, one file a corner, with the budget rows and that corner's reference register written out, so
+# that they load with the hand-off's files alone
 HANDOFF_SDC_DIR = $(BUILD)/handoff_sdc
 HANDOFF_CHECK_DIR = $(HANDOFF_SDC_DIR)/check
 HANDOFF_CHECK_CORNERS = SS FF
@@ -397,15 +398,15 @@ top_HANDOFF_MODES = func shift capture
 top_HANDOFF_INPUTS = $(slice_VIEWS) $(SENSOR_VIEWS)
 level_design = $(if $(filter top,$(1)),llc_cluster,llc_slice)
 
-# handoff_sdc LEVEL DESIGN MODE
+# handoff_sdc LEVEL DESIGN MODE CORNER
 define handoff_sdc
-$(HANDOFF_SDC_DIR)/$(2)_$(3).sdc: constraints/$(2)_$(3).sdc $$($(1)_SDC_SOURCES) flow/scripts/handoff_sdc.tcl $$($(1)_COMMON) \
-        $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_RUN)/parasitics/SS.spef $$($(1)_HANDOFF_INPUTS)
+$(HANDOFF_SDC_DIR)/$(2)_$(3)_$(call lower_corner,$(4)).sdc: constraints/$(2)_$(3).sdc $$($(1)_SDC_SOURCES) flow/scripts/handoff_sdc.tcl \
+        $$($(1)_COMMON) $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_RUN)/parasitics/$(4).spef $$($(1)_HANDOFF_INPUTS)
 	mkdir -p $$(@D)
-	HANDOFF_LEVEL=$(1) STAGE_DIR=$$(patsubst %/,%,$$(dir $$($(1)_HANDOFF_DB))) LAYOUT_DB=$$($(1)_HANDOFF_DB) \
+	HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(4) STAGE_DIR=$$(patsubst %/,%,$$(dir $$($(1)_HANDOFF_DB))) LAYOUT_DB=$$($(1)_HANDOFF_DB) \
 	    HANDOFF_PARASITICS=$$($(1)_HANDOFF_RUN)/parasitics SDC=$$< HANDOFF_SDC=$$@.new \
-	    $$(call layout,$$(@D)/$(2)_$(3).log,flow/scripts/handoff_sdc.tcl)
-	$$(call layout_log_check,$$(@D)/$(2)_$(3).log)
+	    $$(call layout,$$(@:.sdc=.log),flow/scripts/handoff_sdc.tcl)
+	$$(call layout_log_check,$$(@:.sdc=.log))
 	mv $$@.new $$@
 endef
 
@@ -422,16 +423,18 @@ $(HANDOFF_CHECK_DIR)/$(1)_$(3)_$(4)_committed.tsv: constraints/$(2)_$(3).sdc $$(
         $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_RUN)/parasitics/$(4).spef $$($(1)_HANDOFF_INPUTS)
 	$$(call handoff_session,$(1),$(4),signoff,$$<,$$(@:.tsv=))
 
-$(HANDOFF_CHECK_DIR)/$(1)_$(3)_$(4)_handoff.tsv: $(HANDOFF_SDC_DIR)/$(2)_$(3).sdc checks/handoff_sdc.tcl \
+$(HANDOFF_CHECK_DIR)/$(1)_$(3)_$(4)_handoff.tsv: $(HANDOFF_SDC_DIR)/$(2)_$(3)_$(call lower_corner,$(4)).sdc checks/handoff_sdc.tcl \
         $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_RUN)/parasitics/$(4).spef $$($(1)_HANDOFF_INPUTS)
 	$$(call handoff_session,$(1),$(4),plain,$$<,$$(@:.tsv=))
 endef
 
 $(foreach level,slice top,$(foreach mode,$($(level)_HANDOFF_MODES), \
-    $(eval $(call handoff_sdc,$(level),$(call level_design,$(level)),$(mode))) \
+    $(foreach corner,SS TT FF,$(eval $(call handoff_sdc,$(level),$(call level_design,$(level)),$(mode),$(corner)))) \
     $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_check,$(level),$(call level_design,$(level)),$(mode),$(corner))))))
 
-HANDOFF_SDC_FILES = $(foreach level,slice top,$(foreach mode,$($(level)_HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(call level_design,$(level))_$(mode).sdc))
+# handoff_sdcs DESIGN MODES: the hand-off constraints of each mode and corner
+handoff_sdcs = $(foreach mode,$(2),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_SDC_DIR)/$(1)_$(mode)_$(corner).sdc))
+HANDOFF_SDC_FILES = $(call handoff_sdcs,llc_slice,$(slice_HANDOFF_MODES)) $(call handoff_sdcs,llc_cluster,$(top_HANDOFF_MODES))
 HANDOFF_CHECK_SESSIONS = $(foreach level,slice top,$(foreach mode,$($(level)_HANDOFF_MODES),$(addprefix $(level)_$(mode)_,$(HANDOFF_CHECK_CORNERS))))
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
@@ -444,10 +447,10 @@ handoff-sdc-check: $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK_D
 
 # TARGET:SOURCE:NAME of each hand-off file; the manifest names the target that wrote the source
 level_handoff = final-$(1):$($(1)_DIR)/final.odb:$(2)/$(2).odb final-$(1):$($(1)_DIR)/final.gds:$(2)/$(2).gds \
-    $(foreach mode,$($(1)_HANDOFF_MODES),handoff-sdc:$(HANDOFF_SDC_DIR)/$(2)_$(mode).sdc:$(2)/$(2)_$(mode).sdc)
+    $(foreach file,$(call handoff_sdcs,$(2),$($(1)_HANDOFF_MODES)),handoff-sdc:$(file):$(2)/$(notdir $(file)))
 HANDOFF_FILES = $(call level_handoff,slice,llc_slice) \
     final-top:$(top_DIR)/final.odb:llc_cluster/llc_cluster.odb final-top:$(top_DIR)/final.gds:llc_cluster/llc_cluster.gds \
-    $(foreach mode,$(top_HANDOFF_MODES),handoff-sdc:$(HANDOFF_SDC_DIR)/llc_cluster_$(mode).sdc:llc_cluster/llc_cluster_$(mode).sdc) \
+    $(foreach file,$(call handoff_sdcs,llc_cluster,$(top_HANDOFF_MODES)),handoff-sdc:$(file):llc_cluster/$(notdir $(file))) \
     $(foreach view,.lef .v,views-slice:$(slice_DIR)/views/llc_slice$(view):llc_slice/llc_slice$(view)) \
     $(foreach view,$(slice_HANDOFF_VIEWS),handoff-views-slice:$(view):llc_slice/$(notdir $(view))) \
     $(foreach corner,$(VIEW_CORNERS),spef-slice:$(slice_DIR)/views/llc_slice_$(corner).spef:llc_slice/llc_slice_$(corner).spef) \

@@ -103,7 +103,6 @@ sensor-drop:
 VIEW_ARCS_DIR = $(BUILD)/view_arcs
 VIEW_ARCS_TOLERANCE = 3
 VIEW_ARCS_SESSIONS = $(foreach form,flat slice top,$(foreach mode,$(VIEW_MODES),$(foreach corner,SS TT FF,$(form)_$(mode)_$(corner))))
-lower_corner = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 view_field = $(word $(2),$(subst _, ,$(1)))
 
 # session FORM_MODE_CORNER

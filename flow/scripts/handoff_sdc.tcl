@@ -1,6 +1,6 @@
 set level $::env(HANDOFF_LEVEL)
 source flow/$level/settings.tcl
-set layout_corners {SS TT FF}
+set layout_corners [list $::env(HANDOFF_CORNER)]
 source flow/common/open_corners.tcl
 if {$level eq "top"} {
     set view_corners $layout_corners
@@ -158,8 +158,8 @@ proc ::handoff::latencies {clock pin} {
 }
 
 # Sign-off reads the committed constraints one corner at a time, and each corner counts from its own
-# register nearest the mean arrival. The hand-off names one register for all corners, the one whose early
-# and late arrivals lie nearest those of each corner's choice, since port paths count from either edge.
+# register nearest the mean arrival, so the hand-off has one file a corner that names that corner's
+# register. One register for every corner came up to 2.5 ps from each corner's own on the top.
 proc ::handoff::reference {clock} {
     set sinks {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
