@@ -389,9 +389,10 @@ release 1.2, beside its ECO (*ECO: channel of the captured sensor code*).
        slice's budget file by its repository path, so chip integration can't
        load them in its own timer.
      - high
-     - Each level's and mode's SDC is written from the committed constraints
-       on the handed-over database with every budget row, port list and
-       reference register written out (``flow/scripts/handoff_sdc.tcl``).
+     - Each level's SDC of each mode and corner is written from the
+       committed constraints on the handed-over database with every budget
+       row, port list and that corner's reference register written out
+       (``flow/scripts/handoff_sdc.tcl``).
      - ``make handoff-sdc-check``: worst slack through every port equal
        within 1 ps at SS and FF in each mode; fails on a hand-off SDC with
        one input delay 5 ps off

@@ -342,15 +342,16 @@ timing target fails the sign-off by itself where it misses.
 =========================== =================================================================
 Folder                      Files
 =========================== =================================================================
-``llc_cluster/``            ``llc_cluster.odb`` and ``.gds`` (routed top after the ECO of
-                            release 1.2, with the slices merged in), ``.lef``, ``.v``,
+``llc_cluster/``            ``llc_cluster.odb`` and ``.gds`` (routed top, with the slices
+                            merged in), ``.lef``, ``.v``,
                             ``_ss``, ``_tt`` and ``_ff`` ``.lib`` of both modes and
-                            ``.spef``, ``_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``,
+                            ``.spef``, ``_func``, ``_shift`` and ``_capture`` SDCs of
+                            each corner (``_func_ss.sdc`` and so on),
                             ``llc_cluster_budgets.tcl`` (read by the top's layout only)
 ``llc_slice/``              ``llc_slice.odb`` and ``.gds``, ``.lef``, ``.v``, ``_ss``,
                             ``_tt`` and ``_ff`` ``.lib`` of both modes (``_shift_ss`` and
-                            so on for ``shift``) and ``.spef``, ``_func.sdc`` and
-                            ``_shift.sdc``, ``llc_slice_budgets.tcl``,
+                            so on for ``shift``) and ``.spef``, ``_func`` and
+                            ``_shift`` SDCs of each corner, ``llc_slice_budgets.tcl``,
                             ``mean_arrival_ss.txt``, ``_tt`` and ``_ff`` (mean register
                             arrival behind the clock pin, ps)
 ``thermal_voltage_sensor/`` the sensor's ``.lef``, its ``_ss``, ``_tt`` and ``_ff``
@@ -427,13 +428,13 @@ optimistic. The chip's timing must allow for the following.
   chip-level nets on its outputs were not measured. The sensor's views were
   not compared.
 
-The SDC files load with the hand-off's files alone. They are written from the
-committed constraints of each mode on each level's routed database, with the
-sign-off run's parasitics at SS, TT and FF. Every budget share, port list and
-reference register in them is written out. Each port delay counts from one
-register clock pin (``-reference_pin``), the register whose early and late
-clock arrivals lie within 0.7 ps of the register nearest the mean arrival at
-each corner, which sign-off takes one corner at a time. The chip's timer must
+The SDC files load with the hand-off's files alone. There is one file for
+each mode and corner (``_func_ss.sdc`` and so on), written from the committed
+constraints of that mode on each level's routed database with the sign-off
+run's parasitics of that corner. Every budget share, port list and reference
+register in them is written out. Each port delay counts from one register
+clock pin (``-reference_pin``), the register nearest the mean clock arrival
+at that corner, as sign-off takes it. The chip's timer must
 give these port paths no credit for the part of the clock tree that the
 reference register shares with the port register. With that credit a port's
 slack follows the register chosen, by up to 35 ps at the top in shift.
