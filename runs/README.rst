@@ -255,6 +255,33 @@ beside this table.
      - as the whole run
      - as the whole run
      - 43,274 and 464,150 die
+   * - ``sensor_flush`` (5f8b397, clean clone)
+     - slice, top
+     - top laid out anew with the flush fix and SENSOR_STATUS [15:12]; slice PASS (27); top FAIL clocks (port skew 74.3 ps at SS against 55.5 ps), stopped in drc
+     - slice +18.3, top 0.0 (at the latches)
+     - 0
+     - slice +9.9, top +13.4
+     - 379 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - 43,274 and 464,150 die
+   * - ``whole_signoff`` (both, a15f167, clean clone)
+     - slice, top
+     - whole sign-off: slice PASS (27), top PASS (29); every project check passes but the hand-off SDC check (1.6 to 2.5 ps against 1 ps), mended in 91f8953
+     - slice +18.3, top 0.0 (at the latches); worst flip-flop end +37.7
+     - 0
+     - slice +9.9, top +14.4
+     - 503 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router); drc passed at both levels
+     - 43,274 and 464,150 die
+   * - ``whole_signoff`` (both, b3af80a, clean clone)
+     - slice, top
+     - whole sign-off: slice PASS (27), top PASS (29); every project check passes, hand-off SDC check 10 of 10 with no difference; view-arcs fails on the slice's views (8 edges at 3.1 ps against 3 ps)
+     - slice +18.3, top 0.0 (at the latches); worst flip-flop end +37.7
+     - 0
+     - slice +9.9, top +14.4
+     - 503 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (router); drc passed at both levels
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

@@ -8,28 +8,33 @@ testbench and flow scripts stay as they are, so that ``make`` still rebuilds
 the databases of release 1.1; the slice is unchanged and keeps its signed-off
 views.
 
+The field later went into the RTL with the sensor flush fix, and the top was
+laid out anew from its RTL (*Sensor flush for any conversion time*). The
+ECO's files stay in ``eco/``, outside the build and CI; ``eco/eco.mk`` and
+``eco/llc_cluster_eco.toml`` run as this record describes at commit eb70978.
+
 Change
 ------
 
-=========================== ===================================================
-Part                        Content
-=========================== ===================================================
+============================ ===================================================
+Part                         Content
+============================ ===================================================
 ``eco/sensor_channel.patch`` RTL: ``code_channel`` in the sensor interface,
-                            loaded from ``sensor_channel`` on the capture edge
-                            that loads the code, cleared by the sensor reset,
-                            left alone by the flush; read into SENSOR_STATUS
-                            [15:12] by the configuration decoder. Testbench:
-                            every capture of the sensor runs checks [15:12]
-                            against the channel of the start that the bench
-                            sent, and every other status read against the last
-                            captured channel (0 after either reset).
-``eco/registers.txt``       the registers whose next state changes: the four
-                            ``code_channel`` flops and bits 12 to 15 of both
-                            entries of each port's response value (16 flops)
-``eco/cone_patch.py``       the fan-in cones of those registers, from the
-                            synthesized patched RTL, as lists for the layout
-``eco/eco.tcl``             the layout ECO on the frozen top's final database
-=========================== ===================================================
+                             loaded from ``sensor_channel`` on the capture edge
+                             that loads the code, cleared by the sensor reset,
+                             left alone by the flush; read into SENSOR_STATUS
+                             [15:12] by the configuration decoder. Testbench:
+                             every capture of the sensor runs checks [15:12]
+                             against the channel of the start that the bench
+                             sent, and every other status read against the last
+                             captured channel (0 after either reset).
+``eco/registers.txt``        the registers whose next state changes: the four
+                             ``code_channel`` flops and bits 12 to 15 of both
+                             entries of each port's response value (16 flops)
+``eco/cone_patch.py``        the fan-in cones of those registers, from the
+                             synthesized patched RTL, as lists for the layout
+``eco/eco.tcl``              the layout ECO on the frozen top's final database
+============================ ===================================================
 
 ``make eco-source`` applies the patch to a copy of the RTL and testbench in
 ``build/eco/src``; ``build/eco/synth.v`` is that copy synthesized as the top

@@ -2,35 +2,19 @@ name,figure,value
 llc_cluster,bench_hit_latency_cycles,12
 llc_cluster,bench_port_beats_per_1000_cycles,1000
 llc_cluster,bench_slice_lookups_per_1000_cycles,500
-llc_cluster,cell_area_um2,9055.51
+llc_cluster,cell_area_um2,9064.52
 llc_cluster,core_area_um2,83145.7
 llc_cluster,die_area_um2,464150
 llc_cluster,excepted_endpoints,2
-llc_cluster,exceptions,6
-llc_cluster,hold_slack_ns,0.01543
+llc_cluster,exceptions,8
+llc_cluster,hold_slack_ns,0.014381
 llc_cluster,max_delays_ns,1.111
 llc_cluster,period_ns,1.111
-llc_cluster,power_mw,478.676
+llc_cluster,power_mw,478.372
 llc_cluster,setup_slack_ns,0
-llc_cluster,synth_cells,25229
-llc_cluster,timed_endpoints,42046
-llc_cluster,wire_length_um,2.05845e+06
-llc_cluster_eco,bench_hit_latency_cycles,12
-llc_cluster_eco,bench_port_beats_per_1000_cycles,1000
-llc_cluster_eco,bench_slice_lookups_per_1000_cycles,500
-llc_cluster_eco,cell_area_um2,9080.03
-llc_cluster_eco,core_area_um2,83145.7
-llc_cluster_eco,die_area_um2,464150
-llc_cluster_eco,excepted_endpoints,2
-llc_cluster_eco,exceptions,8
-llc_cluster_eco,hold_slack_ns,0.015323
-llc_cluster_eco,max_delays_ns,1.111
-llc_cluster_eco,period_ns,1.111
-llc_cluster_eco,power_mw,478.681
-llc_cluster_eco,setup_slack_ns,0
-llc_cluster_eco,synth_cells,25194
-llc_cluster_eco,timed_endpoints,63093
-llc_cluster_eco,wire_length_um,2.061e+06
+llc_cluster,synth_cells,25091
+llc_cluster,timed_endpoints,63093
+llc_cluster,wire_length_um,2.08722e+06
 llc_slice,bench_hit_latency_cycles,12
 llc_slice,bench_port_beats_per_1000_cycles,1000
 llc_slice,bench_slice_lookups_per_1000_cycles,500

@@ -7,6 +7,110 @@ power, and then through the project checks. The SRAM views are typical only,
 so every slack on a path through an SRAM, and every power and IR figure, is an
 estimate.
 
+Clean checkout, commit b3af80a
+------------------------------
+
+``make -j2 signoff`` ran in a fresh clone of b3af80a with an empty
+``build/``, on 15 cores and 47 GB, from 03:39:54 to 04:48:22 on 2026-12-23
+(1 h 08 min), and exited 0: SIGNOFF PASS at ``llc_slice`` and
+``llc_cluster``, every own check passed and the hand-off was written (68
+files). The top is laid out from its RTL, with SENSOR_STATUS
+[15:12] and the sensor flush fix (*Sensor flush for any conversion time*);
+the ECO of release 1.2 is no longer built. The final DEFs are those of the
+development build and of the run of a15f167 below: slice
+8f45c49e9e1304ae1c9d8a2457443831 (as in release 1.1 and 1.2), top
+791aacd8cf16181e2ad1bbf6c84dc17d.
+
+================================== ================ ================
+Part                               Start            End
+================================== ================ ================
+slice, synthesis to GDS and views  03:39:54         03:41:38
+top, synthesis to GDS (8 threads)  03:39:54         03:51:46
+slice whole run (8 jobs)           03:41:38         03:57:28
+top whole run (14 jobs)            03:57:28         04:44:16
+own checks and hand-off            04:44:16         04:48:22
+================================== ================ ================
+
+The top's drc took 2,708 s on 951 of the die's 4,753 windows. Memory in use
+was not sampled in this run; its largest single process held 16.8 GB.
+
+The runs ended::
+
+    SIGNOFF PASS llc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS llc_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+The slice's figures in ``runs/signoff.csv`` came out unchanged; the top's
+were written anew (synthesis 25,091 cells, power 478.4 mW, hold +14.4 ps),
+and the rows of the ECO top, which is no longer built, were taken out.
+
+================ =================================================
+Check            ``llc_cluster``
+================ =================================================
+setup at SS      0.0 ps at the borrowing lockup latches (6 of 16
+                 borrow, at most 134.7 ps); worst flip-flop end
+                 +37.7 ps (``u_west_egress.buffer_header[4][1]``
+                 from ``west_rsp_ready``), macro end +95.7 ps,
+                 output +161.5 ps; +57.1 ps at TT
+hold at FF       +14.4 ps (func, shift and capture)
+capture mode     setup +4,309.8 ps at SS, hold +14.4 ps at FF
+port skew at SS  45.5 ps (at most 55.5 ps)
+static drop      VDD 1.583%, VSS 1.347%, sensor 2.63 and 1.69 mV
+power at TT      478.4 mW
+faults           3 of 3 planted faults caught
+drc              0 markers beyond the stock rules (951 of 4,753
+                 windows)
+================ =================================================
+
+Every project check passed: ``FLAT TIMING PASS`` (every flat path meets,
+setup 0.0 ps at the latches at SS and hold +10.3 ps at FF; closest crossing
+the request data at 859.9 ps against 889 ps; slice insertion 206.0 to
+207.3 ps; the slice-alone rows, -4.4 ps at SS, are not judged, as the report
+says), the top floorplan, sensor drop, keep-out, scan shift (16 chains,
+8,624 cycles at the top, chain 9 one flop shorter than the others and
+chain 15 thirteen shorter; 2 chains, 7,714 cycles in the slice), four-state
+on RTL and netlist, SLVT 0%, outline 2.013 and top equivalence. The hand-off
+SDC check passed, 10 of 10 sessions with no difference, and the hand-off
+holds 68 files. ``make view-arcs`` on this hand-off, after the run::
+
+    view arcs top: PASS, 30546 edges in 6 sessions, tolerance 3 ps
+    view arcs slice: FAIL, 201792 edges in 6 sessions, tolerance 3 ps
+      optimistic: u_slice_2/rsp_data[36] to remap105500/A (rise), view 481.4 ps, flat 484.5 ps, margin -3.1 ps
+
+The slice's 8 optimistic edges, in ``func`` and ``shift`` at FF, all come
+from one slice output into the top's long response net. The slice's views
+are those of release 1.1; the top's new routing made that net's load larger.
+The miss stands in ``signoff/pending``.
+
+Clean checkout, commit a15f167
+------------------------------
+
+``make -j2 signoff`` of a15f167 ran from 02:28:23 to 03:28:15 on 2026-12-23
+(1 h 00 min) and gave SIGNOFF PASS at ``llc_slice`` (27 checks) and
+``llc_cluster`` (29), with every own check passed, but failed the hand-off
+SDC check::
+
+    HANDOFF SDC FAIL: 10 of 10 sessions compared, 14000 problems, tolerance 1.0 ps
+    top_func_SS: east_req_data[0] setup slack 282.956 ps committed, 284.439 ps hand-off (+1.483 ps, at most 1.0 ps)
+
+Each corner times the committed constraints from its own register nearest
+the mean clock arrival, and the hand-off SDC named one register for all
+corners, the one nearest each corner's choice. On this top that register was
+1.6 ps (func) and 2.5 ps (shift and capture) from the corners' own, where on
+the earlier tops it had been within 0.65 ps. Commit 91f8953 writes one SDC a
+mode and corner, each with that corner's register; ``make handoff`` in the
+same clone then passed (10 of 10 sessions, no difference) and wrote 68
+files. A second ``make`` started by mistake in the same folder in the same
+second stopped after 13 s, in synthesis, without output; the final DEFs of
+this run equal those of the development build.
+
+Clean checkout, commit 5f8b397
+------------------------------
+
+The first run of the new top gave SIGNOFF PASS at the slice and failed the
+top's clocks check on port skew (74.3 ps at SS against 55.5 ps, 87 west
+egress registers on three late leaves). The run was stopped in drc. Cause
+and fix are in *Sensor flush for any conversion time*, section Layout.
+
 Clean checkout, commit eb70978
 ------------------------------
 
