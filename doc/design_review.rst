@@ -396,7 +396,8 @@ release 1.2, beside its ECO (*ECO: channel of the captured sensor code*).
      - ``make handoff-sdc-check``: worst slack through every port equal
        within 1 ps at SS and FF in each mode; fails on a hand-off SDC with
        one input delay 5 ps off
-     - fixed; 10 of 10 sessions within 0.65 ps on the release 1.1 databases
+     - fixed; with one file a mode and corner, 10 of 10 sessions agree to
+       0.000 ps (whole run of b3af80a)
    * - F2
      - The top view's clock-to-output arcs read early against flat timing
        (``scan_out`` 38 to 80 ps at SS).
@@ -410,7 +411,10 @@ release 1.2, beside its ECO (*ECO: channel of the captured sensor code*).
      - ``make view-arcs`` on the hand-off, both levels, both modes, SS, TT
        and FF, fails an edge over 3 ps optimistic (*Timing views as the
        design reads them*)
-     - fixed; top 0 and slice 0 of 30,546 and 203,064 edges over 3 ps on the ECO trial's hand-off
+     - open: top 0 of 30,546 edges over 3 ps; slice 8 of 201,792 edges
+       3.1 ps optimistic at FF, all from ``u_slice_2/rsp_data[36]`` into
+       the top's long response net (hand-off of b3af80a); listed in
+       ``signoff/pending``
    * - F3
      - The top's setup at SS reads 0.0 ps at the borrowing lockup latches,
        which says nothing about margin.
@@ -418,20 +422,22 @@ release 1.2, beside its ECO (*ECO: channel of the captured sensor code*).
      - ``make setup-margin`` gives the worst end of each kind and the
        latches' borrow; the README and the whole-run record give them.
      - *Whole sign-off*
-     - fixed; +63.8 ps at a register end at 5aa191b, borrow up to 103.0 ps
+     - fixed; +37.7 ps at a register end at b3af80a, 6 of 16 latches
+       borrow, up to 134.7 ps
    * - F4
      - Scan capture (``test_mode`` high, ``scan_en`` low, ``clk`` at
        100 MHz) is timed in no mode, though the clock mux then clocks the
        ``sample_clk`` registers and the sensor from ``clk``.
      - high
-     - The ECO top's sign-off times a ``capture`` mode at SS and FF
+     - The top's sign-off times a ``capture`` mode at SS and FF
        (``constraints/llc_cluster_capture.sdc``). The slice's clock structure
        in capture equals that of ``func``: ``test_mode`` reaches only the test
        enables of its 16 clock gates, held open as in shift, and it has no
        clock mux.
-     - sign-off of ``llc_cluster_eco`` (slack, clocks, sdc, crossings in
+     - sign-off of ``llc_cluster`` (slack, clocks, sdc, crossings in
        ``capture``)
-     - fixed; capture passes at SS and FF in the ECO trial (slack 48 of 48)
+     - fixed; capture setup +4,309.8 ps at SS and hold +14.4 ps at FF in
+       the whole run of b3af80a
    * - F5
      - The flat report lists the slice alone at -1.9 ps at SS, unjudged,
        above a passing verdict, while the slice's sign-off reads +18.3 ps.
