@@ -314,8 +314,9 @@ shift only.
 
 The lockup latch (``DLLx1_ASAP7_75t_R``) is open while ``clk`` is low and
 holds the slice's last bit for half a cycle, so that the slice's later clock
-can't race the top's first capture. In sign-off the top's worst setup paths
-ended on these latches, which borrow up to 10.7 ps (*Top, timing closure*).
+can't race the top's first capture. In the whole run of b3af80a the top's
+worst setup paths ended on these latches, 6 of the 16 borrowing up to
+134.7 ps (*Whole sign-off*).
 
 ASAP7's scan flop has only an inverted output, so a chain inverts at each
 flop, and the entry and exit flops each add one inverting bit. The last stage
@@ -323,10 +324,10 @@ of the clock divider is left out of its chain with its scan input on its own
 D, because the tree clocks it about 300 ps ahead of the other registers as
 the source of ``sample_clk``. The chains are stitched by placement and are
 traced from the handed-over netlist, since no separate scan order file is
-handed over. On the placed top of the frozen RTL the chains held 4,258 to
-4,261 bits (*Scan shift and four-state checks*). The top of the last whole
-sign-off run shifted its 16 chains in 8,622 cycles with no error and with
-every sensor pin controlled and observed (*Whole sign-off*).
+handed over. The top of the whole run of b3af80a held 4,291 to 4,304 bits a
+chain, 3,849 of them in the slice, and shifted its 16 chains in 8,624 cycles
+with no error and with every sensor pin controlled and observed (*Whole
+sign-off*).
 
 Hand-off
 --------

@@ -729,6 +729,10 @@ ff6f64a          the ingress registers each request beat at the port before the
 5ad048d          the port register takes the beat in every cycle, without the
                  request valid as its load enable (timing report, -85.4 ps at SS
                  from ``east_req_valid``)
+5f8b397          the sensor interface issues a start again when the sensor
+                 ignored it at the end of a conversion, and SENSOR_STATUS
+                 [15:12] is in the RTL (design review R9: the flush hangs with a
+                 conversion of 10 or more sample cycles)
 ================ ==================================================================
 
-Both change only the top. The slice RTL is as frozen.
+All three change only the top. The slice RTL is as frozen.

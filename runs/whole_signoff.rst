@@ -66,8 +66,9 @@ setup 0.0 ps at the latches at SS and hold +10.3 ps at FF; closest crossing
 the request data at 859.9 ps against 889 ps; slice insertion 206.0 to
 207.3 ps; the slice-alone rows, -4.4 ps at SS, are not judged, as the report
 says), the top floorplan, sensor drop, keep-out, scan shift (16 chains,
-8,624 cycles at the top, chain 9 one flop shorter than the others and
-chain 15 thirteen shorter; 2 chains, 7,714 cycles in the slice), four-state
+8,624 cycles at the top, 4,304 bits a chain, chain 9 one flop shorter and
+chain 15 thirteen shorter, 3,849 bits of each in the slice; 2 chains, 7,714
+cycles in the slice), four-state
 on RTL and netlist, SLVT 0%, outline 2.013 and top equivalence. The hand-off
 SDC check passed, 10 of 10 sessions with no difference, and the hand-off
 holds 68 files. ``make view-arcs`` on this hand-off, after the run::
