@@ -97,9 +97,9 @@ sensor-drop:
 # corner. Each session times one form: the top with its slices from their netlists (flat), the top with the
 # slices by their views (slice), or the top's view in a chip that only connects its pins (top). A view may
 # be pessimistic by any amount and optimistic by at most VIEW_ARCS_TOLERANCE ps.
-# The tolerance is 3 ps because the timer models a slice view's output as a driver of its own. On the top's
-# long response nets (24 to 36 fF of wire) that model arrives up to 2.8 ps ahead of the slice's own buffer
-# at FF, and every other edge of the views is pessimistic or within 1 ps.
+# The tolerance is 3 ps because the timer models a slice view's output as a driver of its own, which on the
+# top's long response nets arrives ahead of the slice's own buffer: up to 2.8 ps at FF on the hand-off of
+# 5aa191b, every other edge pessimistic or within 1 ps, and 3.1 ps at FF on that of b3af80a, which fails.
 VIEW_ARCS_DIR = $(BUILD)/view_arcs
 VIEW_ARCS_TOLERANCE = 3
 VIEW_ARCS_SESSIONS = $(foreach form,flat slice top,$(foreach mode,$(VIEW_MODES),$(foreach corner,SS TT FF,$(form)_$(mode)_$(corner))))

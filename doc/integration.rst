@@ -419,9 +419,13 @@ optimistic. The chip's timing must allow for the following.
   clock latency, so the chip's constraints must repeat the bound from its
   reset source to the ``rst_n`` pin. Timed as a clocked input, the arc is
   pessimistic by that latency (460 ps at SS).
-* Inside the cluster, a slice output that drives a long response net (24 to
-  36 fF of wire) arrives up to 2.8 ps earlier through the slice view than in
-  the flat design at FF, and 1.7 ps at TT.
+* Inside the cluster, a slice output that drives a long response net arrives
+  earlier through the slice view than in the flat design, the more so the
+  longer the net. On the hand-off of the whole run of b3af80a, 28 slice
+  outputs arrive more than 1 ps early at FF and 8 at TT; the worst,
+  ``u_slice_2`` ``rsp_data[36]`` into 34 fF, arrives 3.1 ps early at FF,
+  2.2 ps at TT and 0.8 ps at SS, beyond the 3 ps that ``make view-arcs``
+  allows (*Whole sign-off*, section Clean checkout, commit b3af80a).
 * ``scan_en`` and ``test_mode`` have no arcs in either view, because the
   constraints hold them constant. The slice view also has no setup or hold
   arc for bits 0 to 5 of both request headers, which drive no cell.

@@ -80,7 +80,14 @@ holds 68 files. ``make view-arcs`` on this hand-off, after the run::
 The slice's 8 optimistic edges, in ``func`` and ``shift`` at FF, all come
 from one slice output into the top's long response net. The slice's views
 are those of release 1.1; the top's new routing made that net's load larger.
-The miss stands in ``signoff/pending``.
+The miss stands in ``signoff/pending``. Read per slice output from the
+session files of the functional mode (latest arrival, view less flat), the
+slice view runs early at 28 outputs by more than 1 ps at FF, 5 of them by
+2.0 ps or more (``u_slice_2`` ``rsp_data[36]`` -3.1, ``u_slice_6``
+``rsp_data[255]`` -2.8, ``u_slice_6`` ``rsp_data[38]`` -2.8, ``u_slice_2``
+``rsp_data[214]`` -2.7, ``u_slice_1`` ``rsp_data[146]`` -2.0); at 8 by
+more than 1 ps at TT (worst -2.2 ps) and at none at SS (worst -0.8 ps).
+The net of ``rsp_data[36]`` holds 34 fF in the run's FF parasitics.
 
 Clean checkout, commit a15f167
 ------------------------------
