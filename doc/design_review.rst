@@ -365,8 +365,11 @@ Grid and repeater review
    * - G10
      - The repeaters' count, area and power are not given.
      - note
-     - Left to the run records of the routed top.
-     - open
+     - In the whole run of b3af80a the top holds 30,698 repair repeaters
+       (2,705 um², 9.1 mW at TT), 14,930 hold buffers (1,268 um², 1.8 mW)
+       and 386 clock buffers (95 um², 4.9 mW), of 75,495 standard cells
+       (9,065 um², 25.6 mW) in a cluster of 478.4 mW (*Whole sign-off*).
+     - answered
 
 Review of release 1.1
 ---------------------

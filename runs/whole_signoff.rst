@@ -89,6 +89,23 @@ slice view runs early at 28 outputs by more than 1 ps at FF, 5 of them by
 more than 1 ps at TT (worst -2.2 ps) and at none at SS (worst -0.8 ps).
 The net of ``rsp_data[36]`` holds 34 fF in the run's FF parasitics.
 
+Buffers that the layout added at the top, counted by instance name from the
+power check's per-instance file of this run (``instances.tsv``, TT, func
+mode), with areas from the cells' LEF sizes:
+
+======================================== ======= =========== ============
+Kind (instance name)                     Cells   Area (um²)  Power (mW)
+======================================== ======= =========== ============
+repair repeaters (``rebuffer``)           30,698     2,705.2        9.106
+slew repair (``load_slew``)                  177        16.2        0.072
+port buffers (``input``, ``output``)       1,271        99.3        0.235
+hold buffers (``hold``)                   14,930     1,268.0        1.848
+clock tree (``clkbuf``)                      386        95.1        4.870
+all top standard cells, no fill or tap    75,495     9,064.5       25.633
+======================================== ======= =========== ============
+
+Power of the whole cluster in this run is 478.4 mW.
+
 Clean checkout, commit a15f167
 ------------------------------
 
