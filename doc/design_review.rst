@@ -339,7 +339,9 @@ Grid and repeater review
      - Electromigration is not addressed.
      - minor
      - The sign-off command does not judge current density, and no check of
-       it was run.
+       it was run: the platform's technology LEF gives no current density
+       limit (no ``DCCURRENTDENSITY`` or ``ACCURRENTDENSITY``) to check
+       against.
      - open, listed
    * - G7
      - The M5 straps take about 11% of the spine's M5 tracks, and no overflow
