@@ -376,8 +376,10 @@ Grid and repeater review
 Review of release 1.1
 ---------------------
 
-These findings were raised on the hand-off of release 1.1 and are fixed in
-release 1.2, beside its ECO (*ECO: channel of the captured sensor code*).
+These findings were raised on the hand-off of release 1.1. Their fixes came
+with release 1.2, beside its ECO (*ECO: channel of the captured sensor
+code*), and release 1.3 holds them; the last column gives each one's state
+there.
 
 .. list-table::
    :header-rows: 1

@@ -478,12 +478,12 @@ Open items
 
 Both levels pass the sign-off command in the clean run at b3af80a, and every
 project check of that run passes, flat timing and the slice budgets included
-(*Whole sign-off*). That state has no release run and no tag. Two items are
-open.
+(*Whole sign-off*). That state is release 1.3, tag ``v1.3``, and passes the
+sign-off command with ``--release`` at both levels (*Release 1.3*). Two
+items are open.
 
 * The capture mode's clock period and port budgets are not among the locked
   limits. The top's sign-off times the mode with the shift mode's values.
-* Timed as a design reads them, 8 edges of the slice's hand-off views are
-  3.1 ps early against flat timing at FF, all from ``rsp_data[36]`` of
-  ``u_slice_2`` into the top's long response net. The comparison allows
-  3 ps. Every edge of the top's views is within it.
+* The slice's hand-off views run early on the top's longest response nets,
+  beyond the 3 ps that the comparison allows (View limits, above). Every
+  edge of the top's views is within it.

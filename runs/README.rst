@@ -282,6 +282,15 @@ beside this table.
      - 503 gcell edges over the adjusted capacity, all with free tracks
      - 0 (router); drc passed at both levels
      - 43,274 and 464,150 die
+   * - ``release_1_3`` (f4cf940, tag v1.3, the b3af80a run's build)
+     - both
+     - ``signoff run --release``: slice PASS (28 passed), top PASS (30 passed, 3 faults caught)
+     - as the whole run
+     - 0
+     - as the whole run
+     - as the whole run
+     - as the whole run
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

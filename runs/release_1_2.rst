@@ -5,7 +5,8 @@ Release 1.2 is to be the ECO top of *ECO: channel of the captured sensor
 code* with the slice and the frozen top of release 1.1. It is not tagged:
 the frozen top's release run has not run. The field has since gone into the
 RTL with the sensor flush fix, and the top has been laid out anew (*Sensor
-flush for any conversion time*); the runs below are those of eb70978.
+flush for any conversion time*), and that state is release 1.3 (*Release
+1.3*); the runs below are those of eb70978.
 
 Runs
 ----
