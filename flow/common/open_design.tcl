@@ -26,6 +26,17 @@ proc write_stage {name} {
     write_def $::stage_dir/$name.def
 }
 
+# slack and area of the placed design, then the stage
+proc write_placed_stage {reports} {
+    report_wns > $reports/wns.txt
+    report_tns > $reports/tns.txt
+    report_worst_slack -max > $reports/worst_setup.txt
+    report_worst_slack -min > $reports/worst_hold.txt
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/setup_paths.txt
+    report_design_area > $reports/area.txt
+    write_stage place
+}
+
 # every endpoint timed, every register clocked, every port with its delays
 # an input bounded by set_max_delay alone, such as an asynchronous reset, has no input delay, so it and
 # the endpoints that it feeds are allowed to show as unconstrained. such inputs are found in the

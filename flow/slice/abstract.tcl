@@ -7,13 +7,7 @@ file mkdir $views
 
 # supply pins stay on the M6 straps of the grid, signal pins on the spine edge
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
-set physical_cells [list $tap_cell]
-foreach flavor $flavors {
-    foreach stem $fill_stems {
-        lappend physical_cells ${stem}_ASAP7_75t_$flavor
-    }
-}
-write_verilog -remove_cells $physical_cells $views/$design.v
+write_verilog -remove_cells [concat [list $tap_cell] [fill_masters]] $views/$design.v
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $views/$design.spef

@@ -23,18 +23,4 @@ clock_tree_synthesis \
 # port budgets move to the mean register arrival of the built tree
 set clock_tree_built 1
 read_flow_constraints
-estimate_parasitics -placement
-report_clock_latency > $reports/clock_latency_before_repair.txt
-report_clock_skew > $reports/clock_skew_before_repair.txt
-
-# setup, then hold, at both corners
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_design
-
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-report_corners $reports
-write_stage cts
+repair_behind_tree $reports

@@ -29,6 +29,55 @@ clock_tree_synthesis \
     -sink_clustering_buffer $clock_leaf_buffer \
     {*}$clock_tree_options
 
+# the mean location of the instances of some pins
+proc pins_centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set location [[$iterm getInst] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# a leaf buffer at the pins' centre, driving a clock net of its own to which the pins move, and hung on
+# the source net
+proc buffer_pins {name source iterms} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_leaf_buffer] $name]
+    $buffer setLocation {*}[pins_centre $iterms]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+# the clock pins of the registers that match one of the patterns, by their leaf net
+proc clock_pins_by_leaf {patterns} {
+    set pins [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set clock_pin [$inst findITerm CLK]
+                dict lappend pins [[$clock_pin getNet] getName] $clock_pin
+                break
+            }
+        }
+    }
+    if {[dict size $pins] == 0} {
+        error "cts: no register matches $patterns"
+    }
+    return $pins
+}
+
 # leaf buffers for sinks on trunk nets
 # the tree builder may hang a sink on a trunk net beside the next trunk buffer (the divider's last stage
 # in the first route), where the slew is set by a far driver. every such sink is moved behind a leaf
@@ -52,26 +101,9 @@ foreach net [$block getNets] {
     }
     if {$tree_loads == 0 || [llength $sinks] == 0} continue
 
-    set x 0
-    set y 0
-    foreach iterm $sinks {
-        set location [[$iterm getInst] getLocation]
-        incr x [lindex $location 0]
-        incr y [lindex $location 1]
-    }
     set count [llength $sinks]
     set name "clkbuf_sink_[$net getName]"
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $buffer setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block "${name}_net"]
-    $leaf_net setSigType CLOCK
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $leaf_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf_net
+    buffer_pins $name $net $sinks
     incr moved_sinks $count
     puts "cts: [$net getName] has $tree_loads tree buffers, $count sinks moved behind $name"
 }
@@ -82,19 +114,7 @@ puts "cts: $moved_sinks sinks moved off trunk nets"
 # bus up to 800 um to the far slices, while the paths into these registers have time to spare. their
 # clock pins therefore move, leaf by leaf, behind leaf buffers of their own that hang on the tree a few
 # levels above their leaf. A leaf buffer left without sinks is taken out.
-set early_pins [dict create]
-foreach inst [$block getInsts] {
-    foreach pattern $early_clock_registers {
-        if {[string match $pattern [$inst getName]]} {
-            set clock_pin [$inst findITerm CLK]
-            dict lappend early_pins [[$clock_pin getNet] getName] $clock_pin
-            break
-        }
-    }
-}
-if {[dict size $early_pins] == 0} {
-    error "cts: no register matches $early_clock_registers"
-}
+set early_pins [clock_pins_by_leaf $early_clock_registers]
 set early_count 0
 dict for {leaf_name clock_pins} $early_pins {
     set leaf_net [$block findNet $leaf_name]
@@ -104,26 +124,8 @@ dict for {leaf_name clock_pins} $early_pins {
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_masters} break
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    set x 0
-    set y 0
-    foreach iterm $clock_pins {
-        set location [[$iterm getInst] getLocation]
-        incr x [lindex $location 0]
-        incr y [lindex $location 1]
-    }
     set count [llength $clock_pins]
-    set name "clkbuf_early_$leaf_name"
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-    $buffer setPlacementStatus PLACED
-    set early_net [odb::dbNet_create $block "${name}_net"]
-    $early_net setSigType CLOCK
-    foreach iterm $clock_pins {
-        $iterm disconnect
-        $iterm connect $early_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $early_net
+    buffer_pins "clkbuf_early_$leaf_name" $net $clock_pins
     incr early_count $count
 
     set loads 0
@@ -146,34 +148,16 @@ puts "cts: $early_count registers on [dict size $early_pins] leaves clocked $ear
 # output register drives its port pin beside it with most of the period to spare. the egress
 # storage and output registers therefore move, leaf by leaf, behind a chain of leaf buffers of
 # their own on their leaf net.
-set late_pins [dict create]
-foreach inst [$block getInsts] {
-    foreach pattern $late_clock_registers {
-        if {[string match $pattern [$inst getName]]} {
-            set clock_pin [$inst findITerm CLK]
-            dict lappend late_pins [[$clock_pin getNet] getName] $clock_pin
-            break
-        }
-    }
-}
-if {[dict size $late_pins] == 0} {
-    error "cts: no register matches $late_clock_registers"
-}
+set late_pins [clock_pins_by_leaf $late_clock_registers]
 set late_count 0
 dict for {leaf_name clock_pins} $late_pins {
-    set x 0
-    set y 0
-    foreach iterm $clock_pins {
-        set location [[$iterm getInst] getLocation]
-        incr x [lindex $location 0]
-        incr y [lindex $location 1]
-    }
+    set centre [pins_centre $clock_pins]
     set count [llength $clock_pins]
     set net [$block findNet $leaf_name]
     for {set stage 0} {$stage < $late_clock_stages} {incr stage} {
         set name "clkbuf_late_${stage}_$leaf_name"
         set buffer [odb::dbInst_create $block $leaf_master $name]
-        $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $buffer setLocation {*}$centre
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block "${name}_net"]
@@ -233,18 +217,4 @@ dict for {leaf_name clock_pins} $late_pins {
     puts [format "cts: %s reaches %.1f ps past the mean of %.1f ps, late buffers removed" $leaf_name $reach $mean_arrival]
 }
 puts "cts: $unlate_count registers taken off late leaves"
-estimate_parasitics -placement
-report_clock_latency > $reports/clock_latency_before_repair.txt
-report_clock_skew > $reports/clock_skew_before_repair.txt
-
-# setup, then hold, at both corners
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_design
-
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-report_corners $reports
-write_stage cts
+repair_behind_tree $reports

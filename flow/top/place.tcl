@@ -35,11 +35,4 @@ estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 set reports $stage_dir/place_reports
 file mkdir $reports
-report_wns > $reports/wns.txt
-report_tns > $reports/tns.txt
-report_worst_slack -max > $reports/worst_setup.txt
-report_worst_slack -min > $reports/worst_hold.txt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/setup_paths.txt
-report_design_area > $reports/area.txt
-
-write_stage place
+write_placed_stage $reports

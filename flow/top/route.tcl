@@ -12,25 +12,5 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_w
 set reports $stage_dir/route_reports
 file mkdir $reports
 
-# the rows are filled ahead of the router, because the decap cells carry M1 shapes that it must see
-set fill_cells {}
-foreach flavor $flavors {
-    foreach stem $fill_stems {
-        lappend fill_cells ${stem}_ASAP7_75t_$flavor
-    }
-}
-filler_placement -prefix FILLER_ $fill_cells
-global_connect
-
-detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
-    -output_drc $reports/route_drc.rpt \
-    -droute_end_iter 64
-write_stage route
-
-# the extraction drops the router's patches, so it follows the write
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $reports/route.spef
-read_spef $reports/route.spef
-report_corners $reports
+fill_and_route $reports
+write_routed_stage $reports
