@@ -291,6 +291,15 @@ beside this table.
      - as the whole run
      - as the whole run
      - 43,274 and 464,150 die
+   * - ``whole_signoff`` (both, d3a464c, clean clone)
+     - slice, top
+     - whole sign-off: slice PASS (27), top PASS (29); every project check passes; every stage's DEF and every sign-off figure as at b3af80a
+     - as at b3af80a
+     - 0
+     - as at b3af80a
+     - as at b3af80a
+     - 0 (router); drc passed at both levels
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level

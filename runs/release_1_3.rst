@@ -16,7 +16,10 @@ The whole run was made at b3af80a. The commits from b3af80a to f4cf940
 change documents, run records, ``signoff/pending``, the figures that the
 whole run wrote to ``runs/signoff.csv`` and the layout picture; no design,
 flow or constraint file. The commits after f4cf940 change documents, run
-records and a comment in ``checks/checks.mk``.
+records and a comment in ``checks/checks.mk``, and d3a464c moves the layout
+scripts' common steps into shared procedures, which gave the same layouts
+in a whole run of its own (*Whole sign-off*, section Clean checkout, commit
+d3a464c).
 
 Runs
 ----
