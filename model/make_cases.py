@@ -891,6 +891,21 @@ def contention():
 
 # resets
 
+# Every writable field of CONTROL and the injection registers is set away from its reset value
+# before a main reset and read after it, so a field that the reset leaves alone shows at a port.
+# The arm bit stays 0, so no slice is armed.
+def registers_across_reset(case, pulse, channel):
+    slice_number = pulse % 7 + 1
+    register_write(case, WEST, m.CONTROL, 1, serialise=True)
+    register_write(case, WEST, m.INJECT_MASK_LOW, 0xA5A5A5A5 ^ pulse)
+    register_write(case, WEST, m.INJECT_MASK_HIGH, 0x5A5A5A5A ^ pulse)
+    register_write(case, WEST, m.INJECT_CONTROL, slice_number << 8 | 0x7 << 4 | 0x2)
+    register_read(case, WEST, m.INJECT_CONTROL)
+    case.reset(pulse, filler=40, channel=channel, check_cleared=True)
+    for register in (m.CONTROL, m.INJECT_CONTROL, m.INJECT_MASK_LOW, m.INJECT_MASK_HIGH):
+        register_read(case, WEST, register)
+
+
 def reset_case():
     case = CaseFile("reset")
     rng = random.Random(4)
@@ -898,7 +913,7 @@ def reset_case():
     for pulse, channel in ((1, 3), (2, 9), (3, 12), (20, 5)):
         if pulse == 2:
             case.sensor(EAST, 11, start_only=True)
-        case.reset(pulse, filler=40, channel=channel, check_cleared=True)
+        registers_across_reset(case, pulse, channel)
         case.request(WEST, m.READ, address(pulse % 8, 7, 0x400))
         case.request(WEST, m.FILL, address(pulse % 8, 7, 0x400), 0x99)
         case.request(WEST, m.READ, address(pulse % 8, 7, 0x400))

@@ -81,7 +81,7 @@ modes = ["capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# planted faults of the sensor interface
+# planted faults: three of the sensor interface and one of the injection register's reset
 [[fault]]
 patch = "tests/faults/sensor_channel_at_start.patch"
 fails = "bench"
@@ -92,4 +92,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/sensor_flush_no_reissue.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/inject_slice_reset.patch"
 fails = "bench"
