@@ -309,3 +309,12 @@ beside this table.
      -
      -
      -
+   * - ``mutants`` (ae3acdb, function checks with faults)
+     - top
+     - lock, design, bench, coverage, mutants and faults passed: 30 of 30 and 19 of 20 mutants, 4 of 4 planted faults caught
+     -
+     -
+     -
+     -
+     -
+     -

@@ -131,3 +131,63 @@ Survivors
        reset, so the entry can be set only on that edge, and it is cleared
        again on the next. The slice reset lasts at least 16 cycles, from the
        reset controller's stretch, so the entry is invalid when reset ends.
+
+Faults outside the draw
+-----------------------
+
+A one-line fault outside the draw passed every test on c799348: in
+``config_decoder``, the main reset's clear of INJECT_CONTROL's slice field
+made an empty statement. The registers run writes the injection registers and
+clears them again by writes, and no case read them after a main reset, so a
+field that the reset leaves alone could not show at a port. The same held for
+the data, index and both mask fields.
+
+The reset run (``+test=reset``) now writes CONTROL (distant insertion), both
+mask registers and INJECT_CONTROL (data target, index 7, slice 2, 3, 4 or 7,
+arm bit 0, so no slice is armed) before each of its four main resets, reads
+INJECT_CONTROL back, and reads all four registers after the reset, where each
+must read 0. The case generator wrote the new reset case; the other case
+files came out unchanged.
+
+Each fault below was made in a copy of the RTL of ae3acdb, and the twelve
+bench runs of the cluster configuration were run in the simulator with the
+case files of c799348 and of ae3acdb:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Reset assignment emptied
+     - Old cases
+     - New cases
+   * - INJECT_CONTROL slice field (the fault above)
+     - every run passes
+     - reset run fails at all four resets
+   * - INJECT_CONTROL data field
+     - every run passes
+     - reset run fails at all four resets
+   * - INJECT_CONTROL index field
+     - every run passes
+     - reset run fails at all four resets
+   * - INJECT_MASK_LOW
+     - every run passes
+     - reset run fails at all four resets
+   * - INJECT_MASK_HIGH
+     - every run passes
+     - reset run fails at all four resets
+   * - CONTROL insertion bit
+     - 4 runs fail
+     - 5 runs fail
+
+The slice field's fault is planted in the cluster's sign-off configuration.
+The sign-off function run of ae3acdb (``--only
+lock,design,bench,coverage,mutants,faults -j 8``) passed every check it ran:
+4 of 4 planted faults caught, this one by the reset run at the first read after
+the 1-cycle reset,
+
+::
+
+    ERROR cycle 790: id 7e record 254 west CONFIG_READ address 14 signature 0 beat 0 word 0: data 00000200, expected 00000000
+
+with coverage at 100% and the draw at 30 of 30 and 19 of 20, survivor 99 as
+above.
