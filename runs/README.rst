@@ -300,6 +300,15 @@ beside this table.
      - as at b3af80a
      - 0 (router); drc passed at both levels
      - 43,274 and 464,150 die
+   * - ``whole_signoff`` (both, ae3acdb, clean clone)
+     - slice, top
+     - whole sign-off: slice PASS (27), top PASS (29, 4 of 4 faults caught); every project check passes; final DEFs and every sign-off figure as at b3af80a
+     - as at b3af80a
+     - 0
+     - as at b3af80a
+     - as at b3af80a
+     - 0 (router); drc passed at both levels
+     - 43,274 and 464,150 die
    * - ``mutants`` (8fc27c0 RTL)
      - both
      - mutant checks, 30 of 30 and 19 of 20 at each level
